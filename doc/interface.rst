@@ -1,0 +1,344 @@
+Moquegua-MCT interface
+======================
+
+Moquegua-MCT sits between a shader cluster's coalescer and the L2 fabric. You send it loads,
+stores, fences, releases and acquires, one per cycle. It sends each load and store to the
+fabric over an AXI4 master, counts what each wavefront still has outstanding in four ordering
+epochs, reports each completed fence or release on the release port, and returns every loaded
+64-byte line to the register-file write arbiter over a credit interface. This document gives
+every port and register, and the outcome wherever two requests meet on one address or one
+resource. It is written so that you can build a checking testbench from it alone.
+
+Every port is synchronous to ``clk``. Every input is registered at the pin before any logic,
+and every output comes from a flop, except the three AXI readies ``axi_awready``,
+``axi_wready`` and ``axi_arready``, which act in the cycle in which they are sampled.
+
+Ports
+-----
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ========================================================
+Port                Dir   Width  Function
+=================== ===== ====== ========================================================
+``clk``             in    1      Clock, 900 MHz in functional mode, 100 MHz in scan shift
+``rst_n``           in    1      Reset, active low, synchronous to ``clk``
+``scan_enable``     in    1      Scan shift enable, held at 0 in functional mode
+``scan_in``         in    16     Scan chain inputs
+``scan_out``        out   16     Scan chain outputs
+=================== ===== ====== ========================================================
+
+Coalescer request (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ========================================================
+Port                Dir   Width  Function
+=================== ===== ====== ========================================================
+``req_valid``       in    1      A request is offered
+``req_ready``       out   1      The block accepts the offered request
+``req_opcode``      in    3      Kind of request, see the table below
+``req_address``     in    48     Byte address of the 64-byte line, ``[5:0]`` zero
+``req_wavefront``   in    7      Issuing wavefront, 0 to 127
+``req_dest``        in    16     Destination tag of a load, returned on ``rf_dest``
+``req_data``        in    512    Store data, byte ``b`` on bits ``[8b+7:8b]``
+``req_strobe``      in    64     Store byte strobes, bit ``b`` enables byte ``b``
+=================== ===== ====== ========================================================
+
+A request is transferred at a rising edge at which ``req_valid`` and ``req_ready`` are both
+1. Once you raise ``req_valid`` you must hold it and every field until the transfer. The
+block may raise and lower ``req_ready`` at any time, and it never waits for ``req_valid``
+before raising ``req_ready``.
+
+=========== ========== ==============================================================
+Opcode      Name       Effect
+=========== ========== ==============================================================
+0           load       Reads one line. The line returns on ``rf_*``.
+1           store      Writes the bytes of one line that ``req_strobe`` enables.
+2           fence      Opens a new epoch. Completes when every older epoch has drained.
+3           release    As fence. Its completion is reported with ``release_kind`` = 1.
+4           acquire    A load that also holds its wavefront's later requests until its
+                       own read data has been accepted from the fabric.
+5 to 7      reserved   Accepted and discarded. They have no effect on any port.
+=========== ========== ==============================================================
+
+``req_dest`` is used only by loads and acquires, ``req_data`` and ``req_strobe`` only by
+stores, and ``req_address`` only by loads, acquires and stores.
+
+Line return (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ========================================================
+Port                Dir   Width  Function
+=================== ===== ====== ========================================================
+``rf_valid``        out   1      A line is delivered in this cycle
+``rf_data``         out   512    Line data, as received from the fabric
+``rf_wavefront``    out   7      Wavefront of the load
+``rf_dest``         out   16     ``req_dest`` of the load
+``rf_error``        out   1      The fabric answered SLVERR or DECERR, or the beat lacked
+                                 ``axi_rlast``. ``rf_data`` is then what the fabric sent.
+``rf_credit``       in    1      One credit returned by the receiver in this cycle
+=================== ===== ====== ========================================================
+
+``rf_valid`` is a one-cycle transfer with no ready. The block keeps a credit counter, which
+reset sets to zero. Each cycle in which ``rf_credit`` is 1 adds one credit and each line
+delivered takes one. The block never delivers a line without a credit. The receiver grants
+one credit for each free entry once it leaves reset, and one more each time it frees an
+entry. It may hold at most 63 credits unspent at the block. The receiver must be reset by
+``rst_n`` together with the block, so that both sides restart with no credit.
+
+Every load and acquire returns exactly one line. Lines are delivered in any order. A load
+that is issued, answered and delivered without contention takes 6 cycles from the edge at
+which its read beat is accepted at the north pins to the edge at which the receiver samples
+``rf_valid``. Contention here means another line that is ready for delivery at the same
+time, or no credit.
+
+Release (south edge)
+~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== ======================================================
+Port                  Dir   Width  Function
+===================== ===== ====== ======================================================
+``release_valid``     out   1      A fence or release has completed in this cycle
+``release_wavefront`` out   7      Wavefront of the fence or release
+``release_kind``      out   1      0 for a fence, 1 for a release
+===================== ===== ====== ======================================================
+
+Each fence and each release is reported exactly once, and those of one wavefront in the
+order in which they were accepted. A fence or release completes when every access of its
+wavefront that was accepted before it has been answered by the fabric (R beat or B response
+accepted). It does not wait for the delivery of the loaded lines on ``rf_*``, so
+``release_valid`` can be seen before the lines of the drained epoch. Without contention,
+``release_valid`` is sampled 5 cycles after the edge that accepts the last response of the
+drained epoch. Contention here means another completion waiting for the release port, or
+several epochs of the same wavefront completing together, which leave one per cycle.
+
+AXI4 master (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ====== ==========================================================
+Port               Dir   Width  Function
+================== ===== ====== ==========================================================
+``axi_awvalid``    out   1      Write address valid
+``axi_awready``    in    1      Write address ready
+``axi_awid``       out   9      Store ID, ``{2'b00, id[6:0]}``
+``axi_awaddr``     out   48     ``req_address`` of the store
+``axi_awlen``      out   8      0, one beat
+``axi_awsize``     out   3      6, 64 bytes
+``axi_awburst``    out   2      1, INCR
+``axi_wvalid``     out   1      Write data valid
+``axi_wready``     in    1      Write data ready
+``axi_wdata``      out   512    ``req_data`` of the store
+``axi_wstrb``      out   64     ``req_strobe`` of the store
+``axi_wlast``      out   1      1
+``axi_bvalid``     in    1      Write response valid
+``axi_bready``     out   1      Write response ready
+``axi_bid``        in    9      Store ID
+``axi_bresp``      in    2      Write response
+``axi_arvalid``    out   1      Read address valid
+``axi_arready``    in    1      Read address ready
+``axi_arid``       out   9      Load ID, 0 to 511
+``axi_araddr``     out   48     ``req_address`` of the load or acquire
+``axi_arlen``      out   8      0, one beat
+``axi_arsize``     out   3      6, 64 bytes
+``axi_arburst``    out   2      1, INCR
+``axi_rvalid``     in    1      Read data valid
+``axi_rready``     out   1      Read data ready
+``axi_rid``        in    9      Load ID
+``axi_rdata``      in    512    Read data
+``axi_rresp``      in    2      Read response
+``axi_rlast``      in    1      Last beat, expected 1 on every beat
+================== ===== ====== ==========================================================
+
+Each load and acquire is sent as one AR transfer with a load ID, and each store as one AW
+and one W transfer with a store ID. The AW and W of one store can be transferred in either
+order. Requests are sent in the order in which they issue, on each channel. An ID is not used again until its
+transaction has ended, so the fabric may answer in any order. A load ID ends when its line
+has been read out for delivery, and a store ID when its B response is accepted.
+
+``axi_rready`` and ``axi_bready`` are 1 outside reset. The block never has more loads
+outstanding than it has lines to hold them, so it never stalls the R channel. A response
+whose ID has no transaction outstanding is a protocol error of the fabric and its effect is
+undefined.
+
+``axi_bresp`` other than OKAY completes the store as usual and counts it in the
+``store_errors`` status register. ``axi_rresp`` other than OKAY completes the load as usual
+and delivers its line with ``rf_error`` set.
+
+Register port (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== ========================================================
+Port                Dir   Width  Function
+=================== ===== ====== ========================================================
+``cfg_request``     in    1      Access request
+``cfg_write``       in    1      1 for a write, 0 for a read
+``cfg_address``     in    8      Register address
+``cfg_write_data``  in    32     Write data
+``cfg_acknowledge`` out   1      Access done
+``cfg_read_data``   out   32     Read data, valid while ``cfg_acknowledge`` is 1
+=================== ===== ====== ========================================================
+
+The port uses a four-phase handshake. You raise ``cfg_request`` with ``cfg_write``,
+``cfg_address`` and ``cfg_write_data`` stable. The block performs the access once and raises
+``cfg_acknowledge``, with ``cfg_read_data`` valid for a read. You then lower ``cfg_request``
+and may change the other fields. The block lowers ``cfg_acknowledge`` after it sees
+``cfg_request`` low, and you start the next access only after you see ``cfg_acknowledge``
+low. A write takes effect for every request that issues after the edge at which
+``cfg_acknowledge`` rises. ``cfg_read_data`` is 0 for a write and while ``cfg_acknowledge``
+is 0.
+
+Registers
+---------
+
+========= ===================== ====== ============ =========================================
+Address   Name                  Access Reset        Contents
+========= ===================== ====== ============ =========================================
+0 to 127  ``quota[w]``          RW     0            ``[9:0]``: most accesses that wavefront
+                                                    ``w`` may have outstanding, 0 for no
+                                                    limit. Bits ``[31:10]`` read 0.
+128       ``loads_outstanding`` RO     0            ``[9:0]``: load IDs in use
+129       ``stores_outstanding`` RO    0            ``[7:0]``: store IDs in use
+130       ``slots_in_use``      RO     0            ``[6:0]``: wavefront slots held
+131       ``load_errors``       RW1C   0            ``[15:0]``: lines delivered with
+                                                    ``rf_error``, saturating. Writing any
+                                                    value clears it.
+132       ``store_errors``      RW1C   0            ``[15:0]``: B responses other than OKAY,
+                                                    saturating. Writing any value clears it.
+133       ``parameters``        RO     see text     ``[6:0]``: ``WAVEFRONT_SLOTS``
+========= ===================== ====== ============ =========================================
+
+Other addresses read 0 and ignore writes. A status register is read as it stood at the edge
+at which the block took the request. An error counted at the edge at which a clearing write
+takes effect is lost.
+
+Issue rules
+-----------
+
+A load, acquire or store is outstanding from the edge at which it is accepted until the
+fabric's R beat or B response for it is accepted. Fences and releases are not counted as
+outstanding accesses.
+
+The block issues at most one request per cycle. Issue of a request means that its AXI request
+is queued and it is counted in its wavefront's current epoch. The requests of one wavefront
+issue in the order in which they were accepted. Requests of different wavefronts may overtake
+each other.
+
+A request must wait when one of these holds:
+
+* Its wavefront has an acquire outstanding.
+* It is a load, acquire or store, its wavefront's quota is not 0, and the wavefront already
+  has ``quota[w]`` or more accesses outstanding.
+* It is a fence or release and its wavefront already has four epochs open, that is three
+  fences or releases not yet completed.
+* Its wavefront holds no slot and all ``WAVEFRONT_SLOTS`` slots are held by other wavefronts.
+* An earlier request of its wavefront is waiting.
+
+A waiting request moves into the park queue of four entries and later requests of other
+wavefronts go on issuing. A parked request issues as soon as nothing above holds, before any
+newer request. When the park queue is full, or a load or store needs an ID and none is free,
+``req_ready`` falls. A quota of 1 or more that stays below what a wavefront has outstanding
+only delays it: its requests park and issue once enough accesses have been answered. A quota
+of 0 means no limit.
+
+A wavefront takes a slot with its first request and gives it back when it has nothing
+outstanding, no epoch open but its current one, no uncompleted fence or release and no
+acquire outstanding. If a parked request has waited 256 cycles for a slot, the block stops
+accepting requests until a slot is given back, and gives that slot to the oldest request that
+waits for one. This bounds the wait of a wavefront without a slot while the other wavefronts
+keep their slots busy.
+
+Where requests meet
+-------------------
+
+The outcome of every case in which two requests can meet on one address or one resource is
+listed here.
+
+========================================= =============================================================
+Case                                      Outcome
+========================================= =============================================================
+Two accesses to one address, same         Unordered. The block sends both to the fabric, which may
+wavefront, a store and a later load       complete them in either order, because AXI4 does not order
+                                          reads against writes or transactions with different IDs. A
+                                          later load may see the value from before the store. If you
+                                          need order, wait for the earlier access's line, or for a
+                                          fence or release issued after it, before you send the later
+                                          access.
+Two stores to one address                 Unordered, as above, even with a fence between them. The fence
+                                          does not stall the later store, it only reports when the
+                                          earlier one is done.
+Two accesses to one address, different    Unordered.
+wavefronts
+Load ID or store ID reused                An ID is allocated again only after its transaction has
+                                          ended, so the fabric never sees two outstanding transactions
+                                          with one ID. Which free ID is given next is not specified.
+Fence or release with accesses            Issues at once and opens a new epoch. Later accesses of the
+outstanding                               wavefront issue without waiting and count in the new epoch.
+                                          Completion is reported after every older access is answered.
+Fence or release with nothing             Completes at once, 3 to 5 cycles after it issues.
+outstanding
+Fifth epoch                               A fence or release that would open a fifth epoch waits in the
+                                          park queue until the oldest epoch completes.
+Acquire and later requests of its         Later requests of the wavefront, fences included, wait until
+wavefront                                 the acquire's R beat is accepted. Other wavefronts go on.
+Acquire with an error response            Completes as usual, releases its wavefront and delivers its
+                                          line with ``rf_error`` set.
+Quota written while accesses are          Accesses already issued are not affected. The new quota is
+outstanding                               applied to every request that issues after the acknowledge.
+Quota of 0                                No limit on the wavefront.
+Quota lowered below outstanding           The wavefront's requests park until its outstanding count
+                                          falls below the quota.
+Return buffer read and write in one half  Never in one cycle. The read is chosen first and the arriving
+                                          line is written to the other half, which always has a free
+                                          line.
+Ready lines in both halves                The halves are read alternately, except that when a line is
+                                          arriving and the half that would receive it is full, that
+                                          half is read. Within a half, lines are read round-robin
+                                          from the last line read. Every ready line is delivered
+                                          within 1,024 deliveries.
+Context entry written while its row is    The write of a new load's context waits one cycle, so that
+read                                      a read never meets a write to its row. No request is lost.
+Park queue full                           ``req_ready`` falls until an entry issues.
+No credit                                 Lines wait in the return buffer. Loads keep issuing until
+                                          no load ID is free.
+Credit in the first cycle after reset     Counted.
+Error responses                           See the AXI4 master section.
+========================================= =============================================================
+
+Reset
+-----
+
+``rst_n`` resets the whole block, and it is also the reset of the AXI4 interface, the
+coalescer port and the line-return receiver. Each must be reset with the block, because the
+block forgets every transaction and every credit. Hold ``rst_n`` low for at least one rising
+edge of ``clk``.
+
+While the block is in reset, and for the cycles that its internal reset takes to clear the
+logic behind each port, the block accepts nothing. The table gives each port's state. 
+
+============================ ============================================================
+Port                         In reset
+============================ ============================================================
+``req_ready``                0 from the first edge at which ``rst_n`` is sampled 0. It
+                             stays 0 for the first four edges at which ``rst_n`` is
+                             sampled 1, and rises within six.
+``axi_awvalid``,             0 over the same edges. Any request queued before the reset
+``axi_wvalid``,              is discarded and is never offered afterwards.
+``axi_arvalid``
+``axi_rready``,              0 over the same edges
+``axi_bready``
+``rf_valid``                 0 over the same edges. Lines buffered before the reset are
+                             discarded.
+``release_valid``            0 over the same edges. Uncompleted fences are discarded.
+``cfg_acknowledge``          0 over the same edges. A request held across the reset is
+                             performed once, after it.
+Credit counter               0. A credit sampled at the first edge at which ``rst_n`` is 1,
+                             or later, is counted.
+Quota registers              0 (no limit)
+``scan_out``                 Not defined in functional mode
+============================ ============================================================
+
+The first request, credit, response or register access that you offer after the reset may
+be offered in the first cycle after ``rst_n`` rises. It is taken once the ready of its port
+rises. A reset of the block alone, with the fabric left running, is not supported, because
+the fabric would then answer transactions that the block has forgotten.

@@ -1,0 +1,307 @@
+Moquegua-MCT specification
+==========================
+
+Moquegua-MCT is the load and store completion tracker at the memory port of one shader
+cluster. It takes one request per cycle from the coalescer, gives each load and store an ID,
+sends it to the L2 fabric over a 512-bit AXI4 master, keeps each wavefront's accesses in four
+ordering epochs, buffers the returning lines and delivers one 64-byte line per cycle to the
+register-file write arbiter. It is one flat block in ASAP7 at 900 MHz with 18
+``fakeram_256x64`` and 2 ``fakeregfile_128x64`` macros. The GPU carries 48 copies, so the
+outline is kept as small as a 56% starting utilization allows.
+
+What you see at the ports and registers is specified in the interface document. This
+document describes how the block is built: its units, pipelines, floorplan, clocking, reset,
+scan and the sizes that follow from them.
+
+Throughput and latency
+----------------------
+
+======================================= ================ =====================================
+Figure                                  Target           How it is met
+======================================= ================ =====================================
+Requests issued                         1 per cycle,     One issue decision per cycle, parked
+                                        57.6 GB/s        requests bypass the intake head
+Lines delivered                         1 per cycle,     Return buffer read decided before
+                                        57.6 GB/s        the write, so writes never block it
+Read beat to line at the south pins     6 cycles         Pipeline below, no stations
+Last response to release at the pins    5 cycles         Pipeline below, no stations
+======================================= ================ =====================================
+
+Latency counts rising edges from the edge that accepts the input to the edge at which the
+receiver samples the output.
+
+Units
+-----
+
+Each unit is one module in one file under ``rtl/``. SRAMs and clock gates are used only
+through their wrappers.
+
+======================= ============================= ===============================================
+Module                  Unit                          Contents
+======================= ============================= ===============================================
+``moquegua_mct``        Top                           Wiring only
+``mct_reset``           Reset                         Pin register, stretched port reset, replicated
+                                                      two-stage logic reset
+``mct_issue``           Issue unit                    Intake register and skid buffer, park queue,
+                                                      wavefront-to-slot map, hold, quota and epoch
+                                                      checks, issue decision, issue output register,
+                                                      AXI queue credit counters
+``mct_park_queue``      Park queue                    Four entries in age order, oldest eligible
+                                                      entry per wavefront
+``mct_free_list``       ID free lists                 Bitmap with a prefetched free ID. One instance
+                                                      per context bank for load IDs (256 each), one
+                                                      for store IDs (128)
+``mct_scoreboard``      Ordering scoreboard           Per slot: four 10-bit epoch counters, total
+                                                      counter, oldest and current epoch, completed
+                                                      boundaries, wavefront. Token registers,
+                                                      counter update, drain and retirement, release
+                                                      output register
+``mct_axi_master``      AXI master                    AR, AW and W queues with head registers, R and
+                                                      B input registers, ``axi_rready``,
+                                                      ``axi_bready``, credit returns
+``mct_response``        Response unit                 Return station, context read address, store
+                                                      context (128 flop entries), decrement token
+                                                      sources, tag word
+``mct_context_table``   Context table                 Two ``mct_regfile_128x64`` banks, write
+                                                      collision delay
+``mct_return_buffer``   Return buffer                 Eighteen ``mct_sram_256x64`` in two halves,
+                                                      address multiplexers, half multiplexer
+``mct_delivery``        Delivery scheduler            Ready and free bitmaps, pick register, write
+                                                      steering, credit counter, ``rf_*`` register,
+                                                      load ID release
+``mct_register_port``   Register port                 Four-phase handshake, 128 quota registers,
+                                                      status registers
+``mct_sram_256x64``     Wrapper                       ``fakeram_256x64``
+``mct_regfile_128x64``  Wrapper                       ``fakeregfile_128x64``
+``mct_clock_gate``      Wrapper                       ``ICGx1_ASAP7_75t_L``, test enable on
+                                                      ``scan_enable``
+======================= ============================= ===============================================
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The signals that cross between units are listed here so that each unit can be built and
+tested on its own. A name ending in ``_q`` is a register output. Cycle names follow the
+pipeline tables below.
+
+====================================== =========================== ==============================================
+Signals                                From, to                    Meaning
+====================================== =========================== ==============================================
+``reset_pin_q``                        reset to delivery           Pin register, active high. Clears the credit
+                                                                   counter only.
+``reset_port``                         reset to every port flop    OR of the pin register and three delay stages.
+                                                                   Holds readies, valids and ``cfg_acknowledge``
+                                                                   low until the logic behind them is out of
+                                                                   reset.
+``reset_logic_q[3:0]``                 reset to every unit         Four copies of the second pipeline stage, one
+                                                                   per region (south, north, field, west)
+``issue_valid_q``, ``issue_store_q``,  issue to AXI master,        Issue output register, the northbound request
+``issue_acquire_q``, ``issue_id_q``,   context table, response     bus. ``issue_id_q`` is the load ID, or the
+``issue_address_q``, ``issue_data_q``, unit                        store ID in bits ``[6:0]``. The context and
+``issue_strobe_q``,                                                store context are written from it.
+``issue_wavefront_q``,
+``issue_epoch_q``, ``issue_dest_q``
+``ar_credit_q``, ``aw_credit_q``,      AXI master to issue         One pulse per queue entry that leaves its
+``w_credit_q``                                                     queue
+``token_*_q``                          issue to scoreboard         Issue token: valid, slot, kind (access,
+                                                                   fence, release), epoch, allocate, wavefront.
+                                                                   Applied one edge after it is registered.
+``slot_total_q``, ``slot_oldest_q``,   scoreboard to issue         Registered per-slot state. The issue unit adds
+``slot_current_q``,                                                the token still in flight to it.
+``slot_boundary_busy_q``,
+``slot_idle_q``
+``slot_map_q``                         issue to scoreboard         Wavefront-to-slot map, valid and slot of each
+                                                                   wavefront
+``hold_clear``                         scoreboard to issue         Slot whose acquire's R beat has been accepted
+``read_valid_q``, ``read_id_q``,       AXI master to response,     R input register (cycle t)
+``read_data_q``, ``read_error_q``      context table, delivery
+``write_response_*_q``                 AXI master to response      B input register (cycle t)
+``station_*_q``                        response to return buffer   Return station (t+1): line, load ID, error
+``context_read_data``                  context table to response,  Context word of the beat in the station, from
+                                       scoreboard, return buffer   the macro (t+1)
+``r_token_*``, ``b_token_*_q``         response to scoreboard      Decrement sources (t+1): valid, wavefront,
+                                                                   epoch, acquire
+``buffer_read_*_q``,                   delivery to return buffer   Read and write lines for the next edge
+``buffer_write_*_q``
+``buffer_read_data``,                  return buffer to delivery   Line and tag word of the half read (t+4)
+``buffer_read_tag``
+``load_free_*``, ``store_free_*``      delivery, response to       IDs given back
+                                       free lists
+``quota_q``                            register port to issue      128 quota registers
+``status`` inputs                      every unit to register port Counts for the status registers
+====================================== =========================== ==============================================
+
+Pipelines
+---------
+
+Line return
+~~~~~~~~~~~
+
+========= ======================================================================= ===============
+Edge      Stage                                                                   Place
+========= ======================================================================= ===============
+t         R input register accepts the beat. The delivery scheduler learns that   north band
+          a write is due at t+2.
+t+1       Return station holds the line. Context table read by the beat's ID.     north band
+          Read and write lines for t+2 registered by the scheduler.
+t+2       Line and tag word written to a free line of the half that is not read   macro field
+          at this edge. Ready bit set.
+t+3       Pick register loaded                                                    south band
+t+4       Return buffer read                                                      macro field
+t+5       ``rf_*`` output register loaded, load ID given back                     south band
+========= ======================================================================= ===============
+
+The receiver samples ``rf_valid`` at t+6. The scheduler decides the read first. The arriving
+line is then written to the other half. That half always has a free line, because the block
+never has more than 512 loads outstanding and a half is read in preference when it is the
+only one with room.
+
+Release
+~~~~~~~
+
+========= ======================================================================= ===============
+Edge      Stage                                                                   Place
+========= ======================================================================= ===============
+t         R or B input register accepts the last response of the epoch            north band
+t+1       Context read (loads) or store context register (stores)                 north band
+t+2       Decrement token register, after the wavefront-to-slot lookup            south band
+t+3       Counter register: update, drain detection, retirement                   south band
+t+4       ``release_*`` output register                                           south band
+========= ======================================================================= ===============
+
+The receiver samples ``release_valid`` at t+5.
+
+Issue
+~~~~~
+
+========= ======================================================================= ===============
+Edge      Stage                                                                   Place
+========= ======================================================================= ===============
+i         Request input register                                                  south band
+i+1       Skid buffer head, map and quota looked up                               south band
+i+2       Issue decision: ID taken, issue token and issue output register loaded  south band
+i+3       AR, AW and W queues written, context and store context written          north band
+i+4       Earliest AXI handshake                                                  north band
+========= ======================================================================= ===============
+
+The issue path has no latency limit. ``req_ready`` is registered, so the intake has a skid
+buffer of two entries. The queues return a credit one edge after an entry leaves, and the
+credit reaches the issue unit one edge later, so the credit loop is four cycles and each
+queue holds four entries, head register included.
+
+Ordering scoreboard
+-------------------
+
+Each of the ``WAVEFRONT_SLOTS`` slots holds four 10-bit epoch counters, a 10-bit total
+counter, the oldest and current epoch numbers, one completed-boundary bit and kind bit for
+each epoch, and the wavefront that holds the slot. A boundary is the point between two
+epochs where a fence or release stands.
+
+In every cycle the scoreboard applies one issue token and two decrement tokens (one from R,
+one from B). An access token increments the counter of its epoch and the total. A fence or
+release token advances the current epoch and records the boundary's kind. Each decrement
+token decrements its epoch's counter and the total. All three may hit one counter, so its
+change lies between -2 and +1.
+
+In the same cycle the scoreboard finds, from the oldest epoch forward, every epoch that has
+drained (counter zero after the update) and is not the current epoch, and retires them all
+at once. The oldest epoch moves past them, and the boundary after each retired epoch is
+marked complete. The release output register takes one completed boundary per cycle, from
+the slots in round-robin order and within a slot oldest first, and clears its bit. A fence
+that would open a fifth epoch, or reuse a boundary whose completion has not yet left the
+release port, waits.
+
+The counters cannot overflow. At most 512 loads and 128 stores are outstanding, which is
+below 1,023.
+
+Issue unit and park queue
+-------------------------
+
+The issue decision considers the oldest eligible parked request first and then the request
+at the intake head. It issues at most one. A request at the intake head that must wait
+moves into the park queue in the same cycle, if there is room. The rules for waiting are
+those of the interface document.
+
+The issue unit keeps its own copy of the current epoch and the hold bit of each slot,
+because it changes them at the decision. The scoreboard's copies lag by one edge. The issue
+unit adds the token in flight to the scoreboard's total when it checks a quota. A fence
+behind a fence of the same slot that is still in flight is parked, which is rare and only
+costs a cycle or two.
+
+A slot is given back by the issue unit when the scoreboard reports it idle, no token in
+flight names it, the wavefront has no parked request, and the decision does not use it.
+
+Load IDs come from two free lists, one for each context bank. A load issued in the cycle
+after another load takes its ID from the other bank, so that a context write delayed by a
+collision never meets the next one. When only one bank has a free ID, loads to that bank
+issue every second cycle.
+
+Park queue size
+~~~~~~~~~~~~~~~
+
+A request parks behind an acquire for one L2 round trip, about 40 cycles. In the sustained
+workload one request in 32 is an acquire followed by a request of its wavefront, so about
+40 / 32 = 1.25 requests are parked at a time. A quota-limited wavefront parks at most one
+request at a time in that workload. Four entries give more than twice the expected need,
+and a fifth request that would have to park stops the intake only until one issues.
+
+Context table
+-------------
+
+Load ID ``L`` owns context entry ``L``: bank ``L[8]``, row ``L[7:1]``, word ``L[0]``. Each
+entry holds 26 bits: the destination tag (16), wavefront (7), epoch (2) and acquire flag (1).
+The two words of a row are written by bit mask. A read and a write of one row at the same
+edge give no valid read data in a two-port memory, so a write that meets the read of its
+row is held one cycle in a delay register of its bank and written at the next edge. The
+behavioural model of the wrapper returns unknown data for such a read.
+
+Return buffer and delivery scheduler
+------------------------------------
+
+Each half holds 256 lines in eight data macros (64 bits each) and one tag macro. The tag
+word holds the load ID (9), error (1), wavefront (7) and destination tag (16). The scheduler
+keeps, for each half, a ready bitmap and a free bitmap, a round-robin pointer and a count of
+free lines.
+
+For the read at the next edge the scheduler needs a credit and a ready line. When only one
+half holds ready lines it reads that half. When both do it reads them alternately, except
+that when a line arrives at the next edge and the half that would receive it has no free
+line, it reads that half. Within a half it reads the first ready line after the last one
+read. The arriving line is written to the first free line of the half that is not read. With
+no read, the arriving line goes to the half with more free lines.
+
+Reset
+-----
+
+The reset arrives synchronized by the cluster and is registered at the pin. Three more
+stages follow the pin register. The port reset, the OR of all four, drives every handshake
+flop. The logic reset is the second stage, replicated four times for the regions of the
+floorplan. The port flops therefore stay in reset for one edge after the logic behind them
+is released, whatever the length of the pin reset, and no request queued before the reset
+can reach the fabric after it. The credit counter is cleared by the pin register alone, so
+that a credit in the first cycle after reset is counted. Every flop has a synchronous reset
+or none.
+
+Clock, scan and clock gating
+----------------------------
+
+There is one clock, ``clk``, and no crossing. Clock gates sit on every wide register group
+that has a valid: the intake and skid entries, park queue entries, issue output register,
+W queue entries, return station, ``rf_*`` register and the R input register's data. Each
+gate is an integrated cell behind ``mct_clock_gate``, with its test enable on
+``scan_enable``. Every flop becomes a scan flop on one of 16 chains, stitched by place.
+
+Sizes
+-----
+
+========================================= ========= ==================================================
+Item                                      Value     Derivation
+========================================= ========= ==================================================
+Load IDs                                  512       One per return buffer line
+Store IDs                                 128
+Wavefront slots                           64        Set from the first synthesis, 48 to 96 allowed
+Epoch counter width                       10 bits   640 accesses at most outstanding
+Park queue                                4         See above
+AXI queue depth                           4         Four-cycle credit loop
+Usable path at SS                         1,020 ps  1,111 ps less 33 ps uncertainty and 5% derate
+========================================= ========= ==================================================
