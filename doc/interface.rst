@@ -313,13 +313,16 @@ coalescer port and the line-return receiver. Each must be reset with the block, 
 block forgets every transaction and every credit. Hold ``rst_n`` low for at least one rising
 edge of ``clk``.
 
-While the block is in reset, and for the cycles that its internal reset takes to clear the
-logic behind each port, the block accepts nothing. The table gives each port's state. 
+``rst_n`` is registered at the pin, so the block sees a reset one edge after you drive it.
+A transfer that completes at the first edge at which ``rst_n`` is sampled 0 is discarded,
+as it is by the other side's own reset. From the second such edge, and for the cycles that
+the internal reset takes to clear the logic behind each port, the block accepts and offers
+nothing. The table gives each port's state. 
 
 ============================ ============================================================
 Port                         In reset
 ============================ ============================================================
-``req_ready``                0 from the first edge at which ``rst_n`` is sampled 0. It
+``req_ready``                0 from the second edge at which ``rst_n`` is sampled 0. It
                              stays 0 for the first four edges at which ``rst_n`` is
                              sampled 1, and rises within six.
 ``axi_awvalid``,             0 over the same edges. Any request queued before the reset
