@@ -19,21 +19,62 @@
     "rtl/moquegua_mct.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "moquegua_mct_tb",
-    "files": ["macros/fakeram_256x64.sv", "macros/fakeregfile_128x64.sv", "model/mct_reference.sv", "tb/moquegua_mct_tb.sv"],
+    "files": [
+      "macros/fakeram_256x64.sv",
+      "macros/fakeregfile_128x64.sv",
+      "model/mct_reference.sv",
+      "tb/mct_fabric.sv",
+      "tb/moquegua_mct_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=ordering", "+test=park_full", "+test=axi_random", "+test=fairness", "+test=slots", "+test=registers", "+test=collision"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset",
+      "+test=ordering",
+      "+test=park_full",
+      "+test=axi_random",
+      "+test=fairness",
+      "+test=slots",
+      "+test=registers",
+      "+test=collision"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mct_reference.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/moquegua_mct_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/moquegua_mct_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -310,8 +310,10 @@ Reset
 
 ``rst_n`` resets the whole block, and it is also the reset of the AXI4 interface, the
 coalescer port and the line-return receiver. Each must be reset with the block, because the
-block forgets every transaction and every credit. Hold ``rst_n`` low for at least one rising
-edge of ``clk``.
+block forgets every transaction and every credit. Hold ``rst_n`` low for at least two rising
+edges of ``clk``. The block registers ``rst_n`` at the pin, so its ports close one edge after
+it first samples ``rst_n`` low, and after a single low edge the other side would still see
+them open at the first edge after the reset.
 
 ``rst_n`` is registered at the pin, so the block sees a reset one edge after you drive it.
 A transfer that completes at the first edge at which ``rst_n`` is sampled 0 is discarded,

@@ -1,0 +1,63 @@
+# Testbench runs
+
+BENCH_DIR := build/bench
+BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
+BENCH_PERIOD := 1.111
+BENCH_THREADS := 4
+
+# sources and runs as design.json lists them, a run named like workload or workload-seed2
+BENCH_SOURCES := $(shell jq -r '.files[], .bench.files[]' design.json)
+BENCH_NAME := sub("^\\+test="; "") | gsub(" *\\+"; "-") | gsub("="; "")
+BENCH_RUNS := $(shell jq -r '.bench.plusargs[] | $(BENCH_NAME)' design.json)
+
+# the clock gate cell, whose model sign-off takes from the kit's Liberty
+BENCH_CELLS := $(wildcard tests/unit/ICGx1_ASAP7_75t_L.sv)
+
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	--x-initial unique --x-assign unique --top-module moquegua_mct_tb -o bench \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
+
+# one run from the project's root, judged on its last line as sign-off judges it
+define BENCH_RUN
+	entry=$$(jq -r --arg name "$$run" '.bench.plusargs[] | select(($(BENCH_NAME)) == $$name)' design.json); \
+	entry=$${entry:-+test=$$run}; \
+	log=$(BENCH_DIR)/$$run.log; \
+	start=$$(date +%s%N); \
+	$(BENCH_PROGRAM) +verilator+seed+1 $$entry +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	code=$$?; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	last=$$(grep -v -E '^- |^FIGURE |^ *$$' $$log | tail -1); \
+	grep -h '^FIGURE ' $$log; \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+		printf 'PASS %-14s %6d ms\n' "$$run" $$milliseconds; \
+		passed=$$((passed + 1)); \
+	else \
+		grep -m8 -E '^ERROR|BENCH FAIL|%Error' $$log; \
+		printf 'FAIL %-14s %6d ms, see %s\n' "$$run" $$milliseconds $$log; \
+		failed=$$((failed + 1)); \
+	fi
+endef
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_PROGRAM)
+
+$(BENCH_PROGRAM): $(BENCH_SOURCES) $(BENCH_CELLS) design.json
+	@mkdir -p $(BENCH_DIR)
+	@echo "building the bench in $(BENCH_DIR)"
+	@verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { grep -m5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+bench-%: $(BENCH_PROGRAM)
+	@passed=0; failed=0; run='$*'; \
+	$(BENCH_RUN); \
+	[ $$failed -eq 0 ]
+
+bench: $(BENCH_PROGRAM)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		$(BENCH_RUN); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
