@@ -242,8 +242,8 @@ only delays it: its requests park and issue once enough accesses have been answe
 of 0 means no limit.
 
 A wavefront takes a slot with its first request and gives it back when it has nothing
-outstanding, no epoch open but its current one, no uncompleted fence or release and no
-acquire outstanding. If a parked request has waited 256 cycles for a slot, the block stops
+outstanding, no epoch open but its current one, no fence or release whose completion has
+not yet been reported on the release port, and no acquire outstanding. If a parked request has waited 256 cycles for a slot, the block stops
 accepting requests until a slot is given back, and gives that slot to the oldest request that
 waits for one. This bounds the wait of a wavefront without a slot while the other wavefronts
 keep their slots busy.

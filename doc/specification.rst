@@ -207,12 +207,22 @@ In the same cycle the scoreboard finds, from the oldest epoch forward, every epo
 drained (counter zero after the update) and is not the current epoch, and retires them all
 at once. The oldest epoch moves past them, and the boundary after each retired epoch is
 marked complete. The release output register takes one completed boundary per cycle, from
-the slots in round-robin order and within a slot oldest first, and clears its bit. A fence
-that would open a fifth epoch, or reuse a boundary whose completion has not yet left the
-release port, waits.
+the slots in round-robin order, and clears its bit. Within a slot it takes the first
+completed boundary found from the oldest open epoch forward. Note that when the release
+port is busy a slot can hold four completed boundaries with its oldest and current epochs
+equal, and one of them then sits on the current epoch from the previous lap, so a search
+that starts after the current epoch would report a younger fence first. A fence that would
+open a fifth epoch, or reuse a boundary whose completion has not yet left the release port,
+waits.
 
-The counters cannot overflow. At most 512 loads and 128 stores are outstanding, which is
-below 1,023.
+A slot is idle when its counters are zero, its oldest epoch is its current epoch and no
+completed boundary waits for the release port. The last condition matters because a slot
+given back with a completion still waiting would have that completion reported with the
+wavefront of the slot's next owner.
+
+The counters cannot overflow. At most 512 loads and 128 stores are outstanding, and a store
+ID is given back three edges before its decrement reaches the counter, so a counter can reach
+643, which is below 1,023.
 
 Issue unit and park queue
 -------------------------
@@ -224,9 +234,11 @@ those of the interface document.
 
 The issue unit keeps its own copy of the current epoch and the hold bit of each slot,
 because it changes them at the decision. The scoreboard's copies lag by one edge. The issue
-unit adds the token in flight to the scoreboard's total when it checks a quota. A fence
+unit adds the token in flight to the scoreboard's total when it checks a quota, and does
+not subtract decrements still in flight, so a stale total can only delay a request. A fence
 behind a fence of the same slot that is still in flight is parked, which is rare and only
-costs a cycle or two.
+costs a cycle or two. The acquire hold is cleared at t+3 by the R decrement token, so the
+wavefront's next request can issue from t+4.
 
 A slot is given back by the issue unit when the scoreboard reports it idle, no token in
 flight names it, the wavefront has no parked request, and the decision does not use it.

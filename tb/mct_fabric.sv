@@ -347,17 +347,19 @@ module mct_fabric (
     writes.delete(index);
   endfunction
 
+  // AXI4 keeps RVALID and BVALID low in reset, so answers are offered only up to the edge that
+  // starts it, and only for transactions that are outstanding.
   function automatic void drive_junk();
     axi_arready <= junk_in_reset;
     axi_awready <= junk_in_reset;
     axi_wready <= junk_in_reset;
-    axi_rvalid <= junk_in_reset;
-    axi_rid <= 9'(next_random());
+    axi_rvalid <= junk_in_reset && rst_n && reads.size() > 0;
+    axi_rid <= reads.size() > 0 ? reads[0].id : 9'd0;
     axi_rdata <= {16{next_random()}};
     axi_rresp <= 2'(next_random());
     axi_rlast <= 1'b1;
-    axi_bvalid <= junk_in_reset;
-    axi_bid <= 9'(next_random());
+    axi_bvalid <= junk_in_reset && rst_n && writes.size() > 0;
+    axi_bid <= writes.size() > 0 ? {2'b00, writes[0].id} : 9'd0;
     axi_bresp <= 2'(next_random());
   endfunction
 
