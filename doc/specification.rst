@@ -106,15 +106,16 @@ Signals                                From, to                    Meaning
 ``token_*_q``                          issue to scoreboard         Issue token: valid, slot, kind (access,
                                                                    fence, release), epoch, allocate, wavefront.
                                                                    Applied one edge after it is registered.
-``slot_total_q``, ``slot_oldest_q``,   scoreboard to issue         Registered per-slot state. The issue unit adds
-``slot_current_q``,                                                the token still in flight to it.
-``slot_boundary_busy_q``,
-``slot_idle_q``
+``slot_total_q``,                      scoreboard to issue         Registered per-slot state: total outstanding,
+``slot_epoch_full_q``,                                             no boundary free for a fence, idle, and the
+``slot_idle_q``,                                                   wavefront that holds the slot. The issue unit
+``slot_wavefront_q``                                               adds the tokens still in flight to it.
 ``slot_map_q``                         issue to scoreboard         Wavefront-to-slot map, valid and slot of each
                                                                    wavefront
 ``hold_clear``                         scoreboard to issue         Slot whose acquire's R beat has been accepted
-``read_valid_q``, ``read_id_q``,       AXI master to response,     R input register (cycle t)
-``read_data_q``, ``read_error_q``      context table, delivery
+``read_valid_q``, ``read_id_q``,       AXI master to response,     R input register (cycle t). The error is
+``read_data_q``, ``read_fault_q``,     context table, delivery     formed in the response unit from the fault
+``read_last_q``                                                    bit and the last bit.
 ``write_response_*_q``                 AXI master to response      B input register (cycle t)
 ``station_*_q``                        response to return buffer   Return station (t+1): line, load ID, error
 ``context_read_data``                  context table to response,  Context word of the beat in the station, from
@@ -127,7 +128,8 @@ Signals                                From, to                    Meaning
 ``buffer_read_tag``
 ``load_free_*``, ``store_free_*``      delivery, response to       IDs given back
                                        free lists
-``quota_q``                            register port to issue      128 quota registers
+``quota_q``, ``quota_write_*_q``       register port to issue      128 quota registers, and the write that
+                                                                   changes one of them
 ``status`` inputs                      every unit to register port Counts for the status registers
 ====================================== =========================== ==============================================
 
@@ -192,7 +194,7 @@ queue holds four entries, head register included.
 Ordering scoreboard
 -------------------
 
-Each of the ``WAVEFRONT_SLOTS`` slots holds four 10-bit epoch counters, a 10-bit total
+Each of the ``WAVEFRONT_SLOTS`` slots (48) holds four 10-bit epoch counters, a 10-bit total
 counter, the oldest and current epoch numbers, one completed-boundary bit and kind bit for
 each epoch, and the wavefront that holds the slot. A boundary is the point between two
 epochs where a fence or release stands.
@@ -311,7 +313,7 @@ Item                                      Value     Derivation
 ========================================= ========= ==================================================
 Load IDs                                  512       One per return buffer line
 Store IDs                                 128
-Wavefront slots                           64        Set from the first synthesis, 48 to 96 allowed
+Wavefront slots                           48        Nearest to 50,000 cells of 48 to 96 (run 1)
 Epoch counter width                       10 bits   640 accesses at most outstanding
 Park queue                                4         See above
 AXI queue depth                           4         Four-cycle credit loop

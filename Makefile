@@ -1,0 +1,110 @@
+# Moquegua-MCT build
+
+SHELL := /bin/bash
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+BUILD_DIR ?= build/flow
+WAVEFRONT_SLOTS ?= 48
+
+DESIGN_CONFIG := $(CURDIR)/flow/config.mk
+WORK_HOME := $(abspath $(BUILD_DIR))
+RESULTS := $(WORK_HOME)/results/asap7/moquegua_mct/base
+REPORTS := $(WORK_HOME)/reports/asap7/moquegua_mct/base
+LOGS := $(WORK_HOME)/logs/asap7/moquegua_mct/base
+STAMPS := $(WORK_HOME)/stamps
+VERILOG_FILES ?= $(shell jq -r '.files[]' design.json)
+
+# Barred cells
+# The platform bars these on its own, but make's command line replaces its list, so they are repeated here.
+# DFFHQx4 has no scan twin, and SLVT stays out of synthesis so that only timing repair brings it in.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_SL
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+  WAVEFRONT_SLOTS=$(WAVEFRONT_SLOTS) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
+OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: all synth floorplan place check check-floorplan early ci timing picture clean_flow FORCE
+all: place
+
+-include mk/model.mk
+-include mk/bench.mk
+
+# Stage input digests
+# A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
+config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
+
+define update_digest
+	@mkdir -p $(STAMPS)
+	@{ $(1); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(STAMPS)/synth.md5: FORCE
+	$(call update_digest, cat $(VERILOG_FILES) constraints/*.sdc; $(call config_section,Design Synthesis); echo "$(WAVEFRONT_SLOTS) $(SYNTH_DONT_USE_CELLS)")
+
+$(STAMPS)/floorplan.md5: FORCE
+	$(call update_digest, cat flow/io.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl; $(call config_section,Floorplan); echo "$(DONT_USE_CELLS)")
+
+$(STAMPS)/place.md5: FORCE
+	$(call update_digest, cat flow/scan.tcl flow/place.tcl; $(call config_section,Placement))
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.md5
+	@echo "Synthesizing moquegua_mct (WAVEFRONT_SLOTS=$(WAVEFRONT_SLOTS)) on $(NUM_CORES) threads"
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" do-yosys-canonicalize do-yosys do-1_synth
+	@grep -A3 "Chip area" $(REPORTS)/synth_stat.txt | head -4 || true
+
+# Floorplan, macros, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.md5
+	@echo "Floorplanning"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-floorplan
+
+# Global placement, scan stitching, repair and legalization
+# The stage ends with its gate, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply pin.
+place: $(STAMPS)/place.passed
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
+	@echo "Placing"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-place
+
+$(STAMPS)/place.passed: $(RESULTS)/3_place.odb flow/check.tcl $(wildcard constraints/*.sdc)
+	@rm -f $@
+	@echo "Checking constraints, macros and supplies of the placed design"
+	RESULTS_DIR=$(RESULTS) CHECK_SDC=constraints/moquegua_mct_flow.sdc $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check_place.log; exit $${PIPESTATUS[0]}
+	@! sed -n '/^Reading constraints from/,$$p' $(LOGS)/check_place.log | grep -E "^\[(WARNING|ERROR) STA-"
+	@for mode in func shift; do \
+	  echo "Checking the names in the $$mode constraints"; \
+	  RESULTS_DIR=$(RESULTS) CHECK_SDC=constraints/moquegua_mct_$$mode.sdc CHECK_SDC_ONLY=1 $(OPENROAD) flow/check.tcl > $(LOGS)/check_$$mode.log 2>&1 || { cat $(LOGS)/check_$$mode.log; exit 1; }; \
+	  ! sed -n '/^Reading constraints from/,$$p' $(LOGS)/check_$$mode.log | grep -E "^\[(WARNING|ERROR) STA-" || exit 1; \
+	done
+	@touch $@
+
+# Floorplan and scan targets
+check-floorplan: place
+	@echo "Checking the floorplan and scan targets"
+	FLOORPLAN_ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; exit $${PIPESTATUS[0]}
+
+check: check-floorplan
+
+# Constraints and taps before routing
+early: place
+	signoff run signoff/moquegua_mct.toml --early $(RESULTS)/3_place.odb
+
+ci:
+	bash scripts/ci.sh
+
+# Placement timing
+timing: $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/report_timing.tcl
+
+# Layout picture
+picture: $(RESULTS)/3_place.odb
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+
+clean_flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,69 @@
+# Moquegua-MCT flow settings
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_SCRIPTS)/..)
+
+# Design
+export DESIGN_NAME      = moquegua_mct
+export DESIGN_NICKNAME  = moquegua_mct
+export PLATFORM         = asap7
+export VERILOG_FILES   ?= $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json))
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/moquegua_mct_flow.sdc
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Synthesis
+WAVEFRONT_SLOTS        ?= 48
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = WAVEFRONT_SLOTS $(WAVEFRONT_SLOTS)
+export CORNER           = WC
+export ASAP7_USE_VT     = LVT SLVT
+export ADDER_MAP_FILE   =
+export SYNTH_ARGS       = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Floorplan
+# The die is derived from the 48-slot synthesized area (27,348 um2 with macros, run 1) at 56% of the core, and again at RTL freeze.
+export DIE_WIDTH        = 159.4
+export DIE_HEIGHT       = 318.8
+export PIN_MARGIN       = 2.0
+export DIE_AREA         = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA        = $(PIN_MARGIN) $(PIN_MARGIN) \
+                          $(shell echo "$(DIE_WIDTH) $(PIN_MARGIN)" | awk '{print $$1 - $$2}') \
+                          $(shell echo "$(DIE_HEIGHT) $(PIN_MARGIN)" | awk '{print $$1 - $$2}')
+
+# Macros, pins and power grid
+export MACRO_FIELD_BOTTOM   = 104.0
+export MACRO_ROW_CORRIDOR   = 12.0
+export CONTEXT_TABLE_GAP    = 4.0
+export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/io.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export SUPPLY_STRAP_WIDTH   = 1.6
+export SUPPLY_STRAP_SPACING = 1.0
+export MESH_STRAP_WIDTH     = 0.48
+export MESH_STRAP_SPACING   = 0.48
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan.tcl
+
+# Routing layers
+# M1 carries the cells' own pins, so the router starts on M2. M8 and M9 are kept for the supply mesh.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# Placement
+export PLACE_DENSITY        = 0.60
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+export SCAN_CHAINS          = 16
+export TNS_END_PERCENT      = 100
+
+# Skip the stock metrics reports
+# They take about five minutes a stage at this size, and make timing writes the placement report instead.
+export SKIP_REPORT_METRICS ?= 1
