@@ -53,7 +53,9 @@
       "+test=fairness",
       "+test=slots",
       "+test=registers",
-      "+test=collision"
+      "+test=collision",
+      "+test=murphi_cases",
+      "+test=workload +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,7 +105,9 @@ Port                  Dir   Width  Function
 ===================== ===== ====== ======================================================
 
 Each fence and each release is reported exactly once, and those of one wavefront in the
-order in which they were accepted. A fence or release completes when every access of its
+order in which they were accepted. Completions of different wavefronts are reported in
+round-robin order over the wavefront slots, so a completion waits behind at most
+``WAVEFRONT_SLOTS`` - 1 reports of other wavefronts. A fence or release completes when every access of its
 wavefront that was accepted before it has been answered by the fabric (R beat or B response
 accepted). It does not wait for the delivery of the loaded lines on ``rf_*``, so
 ``release_valid`` can be seen before the lines of the drained epoch. Without contention,
@@ -234,16 +236,18 @@ A request must wait when one of these holds:
 * Its wavefront holds no slot and all ``WAVEFRONT_SLOTS`` slots are held by other wavefronts.
 * An earlier request of its wavefront is waiting.
 
-A waiting request moves into the park queue of four entries and later requests of other
-wavefronts go on issuing. A parked request issues as soon as nothing above holds, before any
-newer request. When the park queue is full, or a load or store needs an ID and none is free,
-``req_ready`` falls. A quota of 1 or more that stays below what a wavefront has outstanding
+A waiting request is parked, up to four at a time, and later requests of other wavefronts go
+on issuing. A parked request issues as soon as nothing above holds, before any newer request.
+When four requests are parked and another must wait, or a load or store needs an ID and none
+is free, the intake stops and ``req_ready`` falls. A quota of 1 or more that stays below what a wavefront has outstanding
 only delays it: its requests park and issue once enough accesses have been answered. A quota
 of 0 means no limit.
 
 A wavefront takes a slot with its first request and gives it back when it has nothing
 outstanding, no epoch open but its current one, no fence or release whose completion has
-not yet been reported on the release port, and no acquire outstanding. If a parked request has waited 256 cycles for a slot, the block stops
+not yet been reported on the release port, and no acquire outstanding. Slots are given back
+one per cycle, so once the block holds no request and nothing is outstanding, every slot is
+free within 64 cycles and ``slots_in_use`` reads 0. If a parked request has waited 256 cycles for a slot, the block stops
 accepting requests until a slot is given back, and gives that slot to the oldest request that
 waits for one. This bounds the wait of a wavefront without a slot while the other wavefronts
 keep their slots busy.
@@ -298,7 +302,9 @@ Ready lines in both halves                The halves are read alternately, excep
                                           within 1,024 deliveries.
 Context entry written while its row is    The write of a new load's context waits one cycle, so that
 read                                      a read never meets a write to its row. No request is lost.
-Park queue full                           ``req_ready`` falls until an entry issues.
+Four requests parked                      A fifth request that must wait stops the intake.
+                                          ``req_ready`` falls when the intake's three
+                                          entries fill, until an entry issues.
 No credit                                 Lines wait in the return buffer. Loads keep issuing until
                                           no load ID is free.
 Credit in the first cycle after reset     Counted.

@@ -42,12 +42,12 @@ Module                  Unit                          Contents
 ``moquegua_mct``        Top                           Wiring only
 ``mct_reset``           Reset                         Pin register, stretched port reset, replicated
                                                       two-stage logic reset
-``mct_issue``           Issue unit                    Intake register and skid buffer, park queue,
+``mct_issue``           Issue unit                    Intake register, request pool,
                                                       wavefront-to-slot map, hold, quota and epoch
                                                       checks, issue decision, issue output register,
                                                       AXI queue credit counters
-``mct_park_queue``      Park queue                    Four entries in age order, oldest eligible
-                                                      entry per wavefront
+``mct_park_queue``      Request pool                  Seven entries, at most four of them parked,
+                                                      with their age order and slot status
 ``mct_free_list``       ID free lists                 Bitmap with a prefetched free ID. One instance
                                                       per context bank for load IDs (256 each), one
                                                       for store IDs (128)
@@ -179,15 +179,16 @@ Issue
 ========= ======================================================================= ===============
 Edge      Stage                                                                   Place
 ========= ======================================================================= ===============
-i         Request input register                                                  south band
-i+1       Skid buffer head, map and quota looked up                               south band
-i+2       Issue decision: ID taken, issue token and issue output register loaded  south band
-i+3       AR, AW and W queues written, context and store context written          north band
-i+4       Earliest AXI handshake                                                  north band
+i         Request input register, wavefront-to-slot map looked up                 south band
+i+1       Request written to the pool                                             south band
+i+2       Slot status of each pool entry registered                               south band
+i+3       Issue decision: ID taken, issue token and issue output register loaded  south band
+i+4       AR, AW and W queues written, context and store context written          north band
+i+5       Earliest AXI handshake                                                  north band
 ========= ======================================================================= ===============
 
-The issue path has no latency limit. ``req_ready`` is registered, so the intake has a skid
-buffer of two entries. The queues return a credit one edge after an entry leaves, and the
+The issue path has no latency limit. ``req_ready`` is registered and falls when the pool
+has no free entry. The queues return a credit one edge after an entry leaves, and the
 credit reaches the issue unit one edge later, so the credit loop is four cycles and each
 queue holds four entries, head register included.
 
@@ -226,13 +227,21 @@ The counters cannot overflow. At most 512 loads and 128 stores are outstanding, 
 ID is given back three edges before its decrement reaches the counter, so a counter can reach
 643, which is below 1,023.
 
-Issue unit and park queue
--------------------------
+Issue unit and request pool
+---------------------------
 
-The issue decision considers the oldest eligible parked request first and then the request
-at the intake head. It issues at most one. A request at the intake head that must wait
-moves into the park queue in the same cycle, if there is room. The rules for waiting are
-those of the interface document.
+A request is written once from the input register into a pool of seven entries and stays
+there until it issues. An entry is either on the intake, in acceptance order, or parked, and
+at most four entries are parked. The decision issues at most one request per cycle: the
+oldest eligible parked entry, else the intake head, else the entry behind the head. The
+entry behind the head may issue only when nothing older of its wavefront is in the pool,
+because only requests of different wavefronts may overtake each other. A head that must wait
+is parked in the same cycle. The rules for waiting are those of the interface document.
+
+Each entry reads its slot's status again in every cycle through a pre-decoded select and
+compares the total against its quota, so the decision reads only registered flags. When the
+decision gives a slot to a wavefront, the younger entries of that wavefront take it at the
+same edge.
 
 The issue unit keeps its own copy of the current epoch and the hold bit of each slot,
 because it changes them at the decision. The scoreboard's copies lag by one edge. The issue
@@ -243,21 +252,26 @@ costs a cycle or two. The acquire hold is cleared at t+3 by the R decrement toke
 wavefront's next request can issue from t+4.
 
 A slot is given back by the issue unit when the scoreboard reports it idle, no token in
-flight names it, the wavefront has no parked request, and the decision does not use it.
+flight names it, the wavefront has no request in the pool, and the decision does not use it.
+The lowest such slot is given back, one per cycle. A request still in the input register
+does not hold its wavefront's slot, so it may find the slot gone and take a new one.
 
 Load IDs come from two free lists, one for each context bank. A load issued in the cycle
 after another load takes its ID from the other bank, so that a context write delayed by a
 collision never meets the next one. When only one bank has a free ID, loads to that bank
 issue every second cycle.
 
-Park queue size
-~~~~~~~~~~~~~~~
+Pool size
+~~~~~~~~~
 
 A request parks behind an acquire for one L2 round trip, about 40 cycles. In the sustained
 workload one request in 32 is an acquire followed by a request of its wavefront, so about
 40 / 32 = 1.25 requests are parked at a time. A quota-limited wavefront parks at most one
-request at a time in that workload. Four entries give more than twice the expected need,
-and a fifth request that would have to park stops the intake only until one issues.
+request at a time in that workload. Four parked entries give more than twice the expected
+need. The three intake entries cover the registered ``req_ready`` (two entries) and one more
+for the cycle in which a parked request issues ahead of the intake head, so the intake can
+fall behind by one request and catch up in a later cycle. With six entries the workload lost
+14 issue cycles in 6,000, and with seven it loses none.
 
 Context table
 -------------
@@ -300,7 +314,7 @@ Clock, scan and clock gating
 ----------------------------
 
 There is one clock, ``clk``, and no crossing. Clock gates sit on every wide register group
-that has a valid: the intake and skid entries, park queue entries, issue output register,
+that has a valid: the request pool entries, issue output register,
 W queue entries, return station, ``rf_*`` register and the R input register's data. Each
 gate is an integrated cell behind ``mct_clock_gate``, with its test enable on
 ``scan_enable``. Every flop becomes a scan flop on one of 16 chains, stitched by place.
@@ -315,7 +329,7 @@ Load IDs                                  512       One per return buffer line
 Store IDs                                 128
 Wavefront slots                           48        Nearest to 50,000 cells of 48 to 96 (run 1)
 Epoch counter width                       10 bits   640 accesses at most outstanding
-Park queue                                4         See above
+Request pool                              7         Four parked and three intake, see above
 AXI queue depth                           4         Four-cycle credit loop
 Usable path at SS                         1,020 ps  1,111 ps less 33 ps uncertainty and 5% derate
 ========================================= ========= ==================================================

@@ -14,6 +14,7 @@ module mct_context_table
   input  logic [WAVEFRONT_BITS-1:0]  issue_wavefront_q,
   input  logic [EPOCH_BITS-1:0]      issue_epoch_q,
   input  logic [DEST_BITS-1:0]       issue_dest_q,
+  input  logic [SLOT_FIELD_BITS-1:0] issue_slot_q,
 
   // read by the beat in the R input register
   input  logic                       context_read_valid,
@@ -40,7 +41,7 @@ module mct_context_table
   assign write_bank = issue_id_q[LOAD_ID_BITS-1];
   assign write_row = issue_id_q[ROW_BITS:1];
   assign write_word = issue_id_q[0];
-  assign write_entry = '{acquire: issue_acquire_q, epoch: issue_epoch_q, wavefront: issue_wavefront_q, dest: issue_dest_q};
+  assign write_entry = '{slot: issue_slot_q, acquire: issue_acquire_q, epoch: issue_epoch_q, wavefront: issue_wavefront_q, dest: issue_dest_q};
   assign read_bank = context_read_id[LOAD_ID_BITS-1];
   assign read_row = context_read_id[ROW_BITS:1];
 

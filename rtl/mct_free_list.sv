@@ -98,23 +98,24 @@ module mct_free_list #(
     end
   end
 
-  // Count takes and gives apart, so that the late take only enables a register.
+  // Count takes and gives one edge late, so that the late take only loads a flop. The count
+  // is a status figure, so the lag of one cycle does no harm.
+  logic                  take_q;
+  logic                  give_q;
   logic [COUNT_BITS-1:0] taken_q;
   logic [COUNT_BITS-1:0] given_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      take_q <= 1'b0;
+      give_q <= 1'b0;
       taken_q <= '0;
-    end else if (take) begin
-      taken_q <= taken_q + COUNT_BITS'(1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
       given_q <= '0;
-    end else if (give) begin
-      given_q <= given_q + COUNT_BITS'(1);
+    end else begin
+      take_q <= take;
+      give_q <= give;
+      taken_q <= taken_q + COUNT_BITS'(take_q);
+      given_q <= given_q + COUNT_BITS'(give_q);
     end
   end
 

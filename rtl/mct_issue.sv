@@ -50,10 +50,6 @@ module mct_issue #(
   output logic                                          token_allocate_q,
   output logic [6:0]                                    token_wavefront_q,
 
-  // wavefront-to-slot map
-  output logic [mct_pkg::WAVEFRONTS-1:0]                slot_map_valid_q,
-  output logic [mct_pkg::WAVEFRONTS-1:0][SLOT_BITS-1:0] slot_map_q,
-
   // slot status
   input  logic [WAVEFRONT_SLOTS-1:0][9:0]               slot_total_q,
   input  logic [WAVEFRONT_SLOTS-1:0]                    slot_epoch_full_q,
@@ -74,11 +70,14 @@ module mct_issue #(
   output logic [6:0]                                    slots_in_use
 );
 
+  // wavefront-to-slot map
+  logic [mct_pkg::WAVEFRONTS-1:0]                slot_map_valid_q;
+  logic [mct_pkg::WAVEFRONTS-1:0][SLOT_BITS-1:0] slot_map_q;
+
   import mct_pkg::*;
 
-  localparam int ENTRIES = PARK_ENTRIES;
-  localparam int CANDIDATES = ENTRIES + 1;
-  localparam int HEAD = ENTRIES;
+  localparam int ENTRIES = PARK_ENTRIES + 3;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   typedef struct packed {
     logic [2:0]   opcode;
@@ -89,41 +88,20 @@ module mct_issue #(
     logic [63:0]  strobe;
   } request_t;
 
-  // slot and quota of a waiting request
-  typedef struct packed {
-    logic                 slot_valid;
-    logic [SLOT_BITS-1:0] slot;
-    logic [9:0]           quota;
-  } lookup_t;
-
   logic                 issue;
   logic                 allocate;
-  logic                 input_allocate_hit;
-  logic                 spare_allocate_hit;
-  logic                 head_allocate_hit;
-  logic [ENTRIES-1:0]   park_allocate_hit;
   logic [SLOT_BITS-1:0] free_slot;
   logic                 free_slot_available;
   logic                 starving;
-  logic                 head_dequeue;
-
-  // update a waiting request for this edge's slot allocation and quota write
-  function automatic lookup_t refresh(lookup_t current, logic [6:0] wavefront, logic allocate_hit);
-    refresh = current;
-    if (allocate_hit) begin
-      refresh.slot_valid = 1'b1;
-      refresh.slot = free_slot;
-    end
-    if (quota_write_valid_q && (quota_write_wavefront_q == wavefront)) begin
-      refresh.quota = quota_write_data_q;
-    end
-  endfunction
 
   // request input register
   logic     input_valid_q;
   request_t input_q;
   logic     input_clk;
   logic     input_move;
+  logic     input_reserved;
+  logic     pool_full;
+  logic     pool_write;
 
   mct_clock_gate u_input_gate (
     .clk        (clk),
@@ -151,10 +129,15 @@ module mct_issue #(
     end
   end
 
-  // look up the slot and quota of the request entering the skid buffer
-  lookup_t              input_lookup;
+  // Discard reserved opcodes here, so that they never take a pool entry.
+  assign input_reserved = (input_q.opcode > OPCODE_ACQUIRE);
+  assign input_move = input_valid_q && (input_reserved || !pool_full);
+  assign pool_write = input_valid_q && !input_reserved && !pool_full;
+
+  // look up the slot and quota of the request entering the pool
   logic                 input_slot_valid;
   logic [SLOT_BITS-1:0] input_slot;
+  logic                 input_token_hit;
 
   // add the slot taken by the last token, which the map receives one edge later
   always_comb begin
@@ -166,178 +149,87 @@ module mct_issue #(
     end
   end
 
-  always_comb begin
-    input_lookup.slot_valid = input_slot_valid;
-    input_lookup.slot = input_slot;
-    input_lookup.quota = quota_q[input_q.wavefront];
-    if (input_allocate_hit) begin
-      input_lookup.slot_valid = 1'b1;
-      input_lookup.slot = free_slot;
-    end
-  end
+  assign input_token_hit = token_valid_q && (token_wavefront_q == input_q.wavefront);
 
-  // skid buffer of two entries, head first
-  logic     head_valid_q;
-  request_t head_q;
-  lookup_t  head_lookup_q;
-  logic     spare_valid_q;
-  request_t spare_q;
-  lookup_t  spare_lookup_q;
-  logic     head_free;
-  logic     head_load;
-  logic     spare_load;
-  logic     head_clk;
-  logic     spare_clk;
-  lookup_t  head_lookup_next;
-  lookup_t  spare_lookup_next;
-  lookup_t  head_lookup_refreshed;
-  lookup_t  spare_lookup_refreshed;
-
-  assign head_free = !head_valid_q || head_dequeue;
-  assign head_load = head_free && (spare_valid_q || input_valid_q);
-  assign spare_load = input_valid_q && (head_free ? spare_valid_q : !spare_valid_q);
-  assign input_move = input_valid_q && (!spare_valid_q || head_free);
-
-  mct_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (head_load),
-    .scan_enable(scan_enable),
-    .gated_clk  (head_clk)
-  );
-
-  mct_clock_gate u_spare_gate (
-    .clk        (clk),
-    .enable     (spare_load),
-    .scan_enable(scan_enable),
-    .gated_clk  (spare_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_q <= spare_valid_q ? spare_q : input_q;
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare_q <= input_q;
-  end
-
-  assign head_lookup_refreshed = refresh(head_lookup_q, head_q.wavefront, head_allocate_hit);
-  assign spare_lookup_refreshed = refresh(spare_lookup_q, spare_q.wavefront, spare_allocate_hit);
-
-  always_comb begin
-    spare_lookup_next = spare_load ? input_lookup : spare_lookup_refreshed;
-    head_lookup_next = head_lookup_refreshed;
-    if (head_load) begin
-      head_lookup_next = spare_valid_q ? spare_lookup_refreshed : input_lookup;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_lookup_q <= head_lookup_next;
-    spare_lookup_q <= spare_lookup_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_logic_q) begin
-      head_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
-    end else begin
-      head_valid_q <= head_free ? (spare_valid_q || input_valid_q) : 1'b1;
-      spare_valid_q <= head_free ? (spare_valid_q && input_valid_q) : (spare_valid_q || input_valid_q);
-    end
-  end
-
-  // park queue
-  logic [ENTRIES-1:0]                park_push_entry;
-  logic [ENTRIES-1:0]                park_valid_q;
-  logic                              park_full;
-  logic [ENTRIES-1:0]                park_first;
-  logic [ENTRIES-1:0][ENTRIES-1:0]   park_older_q;
-  logic [ENTRIES-1:0][2:0]           park_opcode_q;
-  logic [ENTRIES-1:0][6:0]           park_wavefront_q;
-  logic [ENTRIES-1:0]                park_slot_valid_q;
-  logic [ENTRIES-1:0][SLOT_BITS-1:0] park_slot_q;
-  logic [ENTRIES-1:0][9:0]           park_quota_q;
-  logic [ENTRIES-1:0]                park_expired;
-  logic [ENTRIES-1:0][47:0]          park_address_q;
-  logic [ENTRIES-1:0][15:0]          park_dest_q;
-  logic [ENTRIES-1:0][511:0]         park_data_q;
-  logic [ENTRIES-1:0][63:0]          park_strobe_q;
-  logic                              head_park;
-  logic [ENTRIES-1:0]                park_win;
+  // Hold every request that has left the input register in one pool, parked or not, so that
+  // it never moves again. A parked request that issues takes the cycle of the intake head,
+  // and the intake catches up later when its head parks and the entry behind it issues. The
+  // entries beyond the four parked ones and the two in the pipeline hold that lag. With six
+  // entries the workload still loses cycles, with seven it loses none.
+  logic [ENTRIES-1:0]                write_entry;
+  logic [ENTRIES-1:0]                valid_q;
+  logic [ENTRIES-1:0]                parked_q;
+  logic [ENTRIES-1:0][6:0]           wavefront_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0]   older_q;
+  logic [ENTRIES-1:0][ENTRIES-1:0]   behind_q;
+  logic [ENTRIES-1:0]                blocked;
+  logic [ENTRIES-1:0]                head;
+  logic [ENTRIES-1:0]                next;
+  logic [COUNT_BITS-1:0]             pool_count;
+  logic [COUNT_BITS-1:0]             parked_count;
+  logic [ENTRIES-1:0][47:0]          address_q;
+  logic [ENTRIES-1:0][15:0]          dest_q;
+  logic [ENTRIES-1:0][511:0]         data_q;
+  logic [ENTRIES-1:0][63:0]          strobe_q;
+  logic [ENTRIES-1:0]                win;
+  logic [ENTRIES-1:0]                park;
 
   mct_park_queue #(
-    .WAVEFRONT_SLOTS(WAVEFRONT_SLOTS)
+    .ENTRIES(ENTRIES)
   ) u_park_queue (
-    .clk                    (clk),
-    .reset                  (reset_logic_q),
-    .scan_enable            (scan_enable),
-    .push                   (head_park),
-    .push_entry             (park_push_entry),
-    .push_opcode            (head_q.opcode),
-    .push_address           (head_q.address),
-    .push_wavefront         (head_q.wavefront),
-    .push_dest              (head_q.dest),
-    .push_data              (head_q.data),
-    .push_strobe            (head_q.strobe),
-    .push_slot_valid        (head_lookup_refreshed.slot_valid),
-    .push_slot              (head_lookup_refreshed.slot),
-    .push_quota             (head_lookup_refreshed.quota),
-    .valid_q                (park_valid_q),
-    .full                   (park_full),
-    .first_of_wavefront     (park_first),
-    .older_q                (park_older_q),
-    .opcode_q               (park_opcode_q),
-    .wavefront_q            (park_wavefront_q),
-    .slot_valid_q           (park_slot_valid_q),
-    .slot_q                 (park_slot_q),
-    .quota_q                (park_quota_q),
-    .slot_wait_expired      (park_expired),
-    .address_q              (park_address_q),
-    .dest_q                 (park_dest_q),
-    .data_q                 (park_data_q),
-    .strobe_q               (park_strobe_q),
-    .pop                    (park_win),
-    .slot_allocate_hit      (park_allocate_hit),
-    .slot_allocate_slot     (free_slot),
-    .quota_write_valid_q    (quota_write_valid_q),
-    .quota_write_wavefront_q(quota_write_wavefront_q),
-    .quota_write_data_q     (quota_write_data_q)
+    .clk            (clk),
+    .reset          (reset_logic_q),
+    .scan_enable    (scan_enable),
+    .write          (pool_write),
+    .write_entry    (write_entry),
+    .full           (pool_full),
+    .write_wavefront(input_q.wavefront),
+    .write_address  (input_q.address),
+    .write_dest     (input_q.dest),
+    .write_data     (input_q.data),
+    .write_strobe   (input_q.strobe),
+    .leave          (win),
+    .park           (park),
+    .valid_q        (valid_q),
+    .parked_q       (parked_q),
+    .wavefront_q    (wavefront_q),
+    .older_q        (older_q),
+    .behind_q       (behind_q),
+    .blocked        (blocked),
+    .head           (head),
+    .next           (next),
+    .count          (pool_count),
+    .parked_count   (parked_count),
+    .address_q      (address_q),
+    .dest_q         (dest_q),
+    .data_q         (data_q),
+    .strobe_q       (strobe_q)
   );
-
-  // A parked request that has waited too long for a slot stops the intake and keeps the head
-  // from taking a slot, so the next slot given back goes to the park queue.
-  assign starving = |park_expired;
 
   // issue-side slot state
   logic [WAVEFRONT_SLOTS-1:0]      hold_q;
   logic [WAVEFRONT_SLOTS-1:0][1:0] current_q;
   logic [WAVEFRONT_SLOTS-1:0]      slot_held_q;
 
-  // AXI queue credits and ID resources
-  logic [2:0]           ar_count_q;
-  logic [2:0]           aw_count_q;
-  logic [2:0]           w_count_q;
-  logic [1:0]           load_available;
-  logic [1:0][8:0]      load_id;
-  logic [1:0]           load_take;
-  logic                 last_load_q;
-  logic                 other_bank_q;
-  logic                 load_bank;
-  logic                 load_ready;
-  logic                 store_available;
-  logic [6:0]           store_id;
-  logic                 store_ready;
+  // kind of the newest token
+  logic token_acquire_q;
 
-  // Alternate the banks for back-to-back loads, so that a delayed context write never meets
-  // the next one.
-  assign load_bank = last_load_q ? other_bank_q : !load_available[0];
-  assign load_ready = (last_load_q ? load_available[other_bank_q] : (|load_available)) && (ar_count_q != '0);
-  assign store_ready = store_available && (aw_count_q != '0) && (w_count_q != '0);
+  localparam int GROUPS = (WAVEFRONT_SLOTS + 7) / 8;
 
-  // Look up the slot state of every waiting request one edge ahead of the decision. The two
-  // tokens decided since then are added back at the decision, and the hold clears and
-  // decrements that the lookup misses only delay a request. The lookups do not depend on
-  // the decision: it only registers which of them each position takes.
+  // slot as one group bit and one bit within the group, for the status lookup
+  typedef struct packed {
+    logic [GROUPS-1:0] group;
+    logic [7:0]        member;
+  } select_t;
+
+  function automatic select_t decode(logic [SLOT_BITS-1:0] slot);
+    decode.group = '0;
+    decode.member = '0;
+    decode.group[slot / 8] = 1'b1;
+    decode.member[slot % 8] = 1'b1;
+  endfunction
+
+  // slot status of each entry, read one edge ahead of the decision
   typedef struct packed {
     logic [2:0] quota_reached;
     logic       full;
@@ -345,234 +237,341 @@ module mct_issue #(
     logic [1:0] current;
   } status_t;
 
-  // compare the quota with the total and with one or two more accesses
+  // Compare the total against the quota less one or two, so that the subtraction runs beside
+  // the slot lookup instead of after it.
   function automatic logic [2:0] reached(logic [9:0] total, logic [9:0] limit);
     for (int extra = 0; extra < 3; extra++) begin
-      reached[extra] = (limit != '0) && ((11'(total) + 11'(extra)) >= 11'(limit));
+      reached[extra] = (limit != '0) && ((limit <= 10'(extra)) || (total >= (limit - 10'(extra))));
     end
   endfunction
 
-  function automatic status_t status_of(logic [SLOT_BITS-1:0] index, logic [9:0] limit);
-    status_of.quota_reached = reached(slot_total_q[index], limit);
-    status_of.full = slot_epoch_full_q[index];
-    status_of.hold = hold_q[index];
-    status_of.current = current_q[index];
+  // read the slot state through the decoded select, first within each group of eight
+  function automatic status_t status_of(select_t select, logic [9:0] limit);
+    logic [GROUPS-1:0][12:0] group_state;
+    logic [12:0]             state;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_state[group] = '0;
+      for (int member = 0; member < 8; member++) begin
+        if ((group * 8 + member) < WAVEFRONT_SLOTS) begin
+          group_state[group] |= select.member[member]
+                                ? {slot_total_q[group * 8 + member], slot_epoch_full_q[group * 8 + member],
+                                   current_q[group * 8 + member]}
+                                : '0;
+        end
+      end
+    end
+    state = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      state |= select.group[group] ? group_state[group] : '0;
+    end
+    status_of.quota_reached = reached(state[12:3], limit);
+    status_of.full = state[2];
+    status_of.current = state[1:0];
+    status_of.hold = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int member = 0; member < 8; member++) begin
+        if ((group * 8 + member) < WAVEFRONT_SLOTS) begin
+          status_of.hold |= select.group[group] && select.member[member] && hold_q[group * 8 + member];
+        end
+      end
+    end
   endfunction
 
-  // A slot taken by the last token was idle, so its total is zero and it holds no open
-  // boundary or acquire.
-  logic [1:0] taken_slot_epoch;
-  logic [1:0] free_slot_epoch;
+  logic [ENTRIES-1:0]                slot_valid_q;
+  logic [ENTRIES-1:0][SLOT_BITS-1:0] slot_q;
+  select_t [ENTRIES-1:0]             slot_select_q;
+  logic [ENTRIES-1:0][9:0]           quota_entry_q;
+  logic [ENTRIES-1:0][9:0]           quota_next;
+  status_t [ENTRIES-1:0]             status_q;
+  logic [ENTRIES-1:0]                looked_up_q;
+  logic [ENTRIES-1:0]                is_load_q;
+  logic [ENTRIES-1:0]                is_store_q;
+  logic [ENTRIES-1:0]                is_boundary_q;
+  logic [ENTRIES-1:0]                is_acquire_q;
+  logic [ENTRIES-1:0]                is_release_q;
+  logic [ENTRIES-1:0]                last_access_q;
+  logic [ENTRIES-1:0]                last_boundary_q;
+  logic [ENTRIES-1:0]                last_acquire_q;
+  logic [ENTRIES-1:0]                previous_access_q;
+  logic [ENTRIES-1:0]                previous_boundary_q;
+  logic [ENTRIES-1:0]                previous_acquire_q;
+  logic [ENTRIES-1:0]                earlier_boundary_q;
+  logic [4:0]                        input_kind;
+  logic                              returned_q;
+  logic [SLOT_BITS-1:0]              returned_slot_q;
+  logic [1:0]                        free_slot_epoch;
+  logic [ENTRIES-1:0][7:0]           slot_wait_q;
+  logic [ENTRIES-1:0]                share;
+  logic [ENTRIES-1:0]                learn;
+  logic [ENTRIES-1:0]                expired;
 
-  assign taken_slot_epoch = current_q[token_slot_q];
   assign free_slot_epoch = current_q[free_slot];
 
-  function automatic status_t taken_status(logic [9:0] limit);
-    taken_status.quota_reached = reached(10'd0, limit);
-    taken_status.full = 1'b0;
-    taken_status.hold = 1'b0;
-    taken_status.current = taken_slot_epoch;
-  endfunction
-
-  localparam logic [1:0] FROM_HEAD = 2'd0;
-  localparam logic [1:0] FROM_SPARE = 2'd1;
-  localparam logic [1:0] FROM_INPUT = 2'd2;
-
-  status_t                 head_stay_q;
-  status_t                 head_spare_q;
-  status_t                 head_input_q;
-  logic [1:0]              head_source_q;
-  logic                    head_taken_q;
-  status_t [ENTRIES-1:0]   park_own_q;
-  logic [ENTRIES-1:0]      park_pushed_q;
-  logic [ENTRIES-1:0]      park_taken_q;
-  logic [ENTRIES-1:0][9:0] park_quota_next;
-
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      park_quota_next[entry] = park_quota_q[entry];
-      if (quota_write_valid_q && (quota_write_wavefront_q == park_wavefront_q[entry])) begin
-        park_quota_next[entry] = quota_write_data_q;
+      quota_next[entry] = quota_entry_q[entry];
+      if (quota_write_valid_q && (quota_write_wavefront_q == wavefront_q[entry])) begin
+        quota_next[entry] = quota_write_data_q;
       end
     end
   end
 
-  // look up every source
-  always_ff @(posedge clk) begin
-    head_stay_q <= status_of(head_lookup_q.slot, head_lookup_refreshed.quota);
-    head_spare_q <= status_of(spare_lookup_q.slot, spare_lookup_refreshed.quota);
-    head_input_q <= status_of(input_slot, input_lookup.quota);
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      park_own_q[entry] <= status_of(park_slot_q[entry], park_quota_next[entry]);
-    end
-  end
+  // Give the slot that the winner takes to the younger entries of its wavefront at once. An
+  // entry written at the same edge misses it and learns it from the token one edge later.
+  logic [ENTRIES-1:0] token_hit;
+  logic [ENTRIES-1:0] access_q;
+  logic [ENTRIES-1:0] win_access;
+  logic [ENTRIES-1:0] win_boundary_hit;
+  logic [ENTRIES-1:0] win_acquire;
 
-  // record which lookup each position takes
-  always_ff @(posedge clk) begin
-    if (!head_load) begin
-      head_source_q <= FROM_HEAD;
-      head_taken_q <= head_allocate_hit;
-    end else if (spare_valid_q) begin
-      head_source_q <= FROM_SPARE;
-      head_taken_q <= spare_allocate_hit;
-    end else begin
-      head_source_q <= FROM_INPUT;
-      head_taken_q <= input_allocate_hit;
-    end
-    park_pushed_q <= park_push_entry;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      park_taken_q[entry] <= park_push_entry[entry] ? head_allocate_hit : park_allocate_hit[entry];
-    end
-  end
-
-  // tokens decided since the lookup, newest first
-  logic                 previous_valid_q;
-  logic [SLOT_BITS-1:0] previous_slot_q;
-  logic [1:0]           previous_kind_q;
-  logic                 previous_acquire_q;
-  logic                 earlier_valid_q;
-  logic [SLOT_BITS-1:0] earlier_slot_q;
-  logic [1:0]           earlier_kind_q;
-  logic                 token_acquire_q;
-
-  // candidates: park entries, then the intake head
-  logic [CANDIDATES-1:0][2:0]           opcode;
-  logic [CANDIDATES-1:0][6:0]           wavefront;
-  logic [CANDIDATES-1:0]                slot_valid;
-  logic [CANDIDATES-1:0][SLOT_BITS-1:0] slot;
-  status_t [CANDIDATES-1:0]             status;
-  logic [CANDIDATES-1:0]                is_load;
-  logic [CANDIDATES-1:0]                is_store;
-  logic [CANDIDATES-1:0]                is_boundary;
-  logic [CANDIDATES-1:0]                must_wait;
-  logic [CANDIDATES-1:0]                resources;
-  logic [CANDIDATES-1:0][1:0]           epoch;
-  logic [CANDIDATES-1:0]                win;
+  assign access_q = is_load_q | is_store_q;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      opcode[entry] = park_opcode_q[entry];
-      wavefront[entry] = park_wavefront_q[entry];
-      slot_valid[entry] = park_slot_valid_q[entry];
-      slot[entry] = park_slot_q[entry];
-      if (park_taken_q[entry]) begin
-        status[entry] = taken_status(park_quota_q[entry]);
-      end else if (park_pushed_q[entry]) begin
-        status[entry] = head_stay_q;
+      win_access[entry] = ((win & behind_q[entry] & access_q) != '0);
+      win_boundary_hit[entry] = ((win & behind_q[entry] & is_boundary_q) != '0);
+      win_acquire[entry] = ((win & behind_q[entry] & is_acquire_q) != '0);
+      share[entry] = ((win & behind_q[entry] & ~slot_valid_q) != '0);
+      token_hit[entry] = token_valid_q && (token_wavefront_q == wavefront_q[entry]);
+      learn[entry] = !slot_valid_q[entry] && token_allocate_q && token_hit[entry];
+    end
+  end
+
+  // The status of a slot that was just taken is that of an idle slot.
+  status_t [ENTRIES-1:0] status_looked_up;
+  status_t [ENTRIES-1:0] status_idle;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      status_looked_up[entry] = status_of(slot_select_q[entry], quota_next[entry]);
+      status_idle[entry].quota_reached = reached(10'd0, quota_next[entry]);
+      status_idle[entry].full = 1'b0;
+      status_idle[entry].hold = 1'b0;
+      status_idle[entry].current = free_slot_epoch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      status_q[entry] <= share[entry] ? status_idle[entry] : status_looked_up[entry];
+    end
+  end
+
+  // record the tokens that the status misses, by kind
+  assign input_kind = {(input_q.opcode == OPCODE_RELEASE), (input_q.opcode == OPCODE_ACQUIRE),
+                       (input_q.opcode == OPCODE_FENCE) || (input_q.opcode == OPCODE_RELEASE),
+                       (input_q.opcode == OPCODE_STORE),
+                       (input_q.opcode == OPCODE_LOAD) || (input_q.opcode == OPCODE_ACQUIRE)};
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      last_access_q[entry] <= win_access[entry];
+      last_boundary_q[entry] <= win_boundary_hit[entry];
+      last_acquire_q[entry] <= win_acquire[entry];
+      earlier_boundary_q[entry] <= previous_boundary_q[entry];
+      if (write_entry[entry]) begin
+        {is_release_q[entry], is_acquire_q[entry], is_boundary_q[entry], is_store_q[entry], is_load_q[entry]} <= input_kind;
+        previous_access_q[entry] <= input_token_hit && (token_kind_q == TOKEN_ACCESS);
+        previous_boundary_q[entry] <= input_token_hit && (token_kind_q != TOKEN_ACCESS);
+        previous_acquire_q[entry] <= input_token_hit && token_acquire_q;
       end else begin
-        status[entry] = park_own_q[entry];
+        previous_access_q[entry] <= token_hit[entry] && (token_kind_q == TOKEN_ACCESS);
+        previous_boundary_q[entry] <= token_hit[entry] && (token_kind_q != TOKEN_ACCESS);
+        previous_acquire_q[entry] <= token_hit[entry] && token_acquire_q;
       end
     end
-    opcode[HEAD] = head_q.opcode;
-    wavefront[HEAD] = head_q.wavefront;
-    slot_valid[HEAD] = head_lookup_q.slot_valid;
-    slot[HEAD] = head_lookup_q.slot;
-    if (head_taken_q) begin
-      status[HEAD] = taken_status(head_lookup_q.quota);
-    end else begin
-      unique case (head_source_q)
-        FROM_SPARE: status[HEAD] = head_spare_q;
-        FROM_INPUT: status[HEAD] = head_input_q;
-        default:    status[HEAD] = head_stay_q;
-      endcase
-    end
   end
 
-  // check each candidate against its slot
-  for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_candidate
-    logic        last_hit;
-    logic        previous_hit;
-    logic        last_access;
-    logic        last_boundary;
-    logic        previous_access;
-    logic        previous_boundary;
-    logic        earlier_boundary;
-    logic [1:0]  recent_accesses;
-    logic        hold_wait;
-    logic        quota_wait;
-    logic        epoch_wait;
-    logic        slot_wait;
+  // A slotless entry follows the free slot at every edge, because its slot is not read until
+  // its valid bit is set. A share then only sets the valid bit, which keeps the decision off
+  // the slot registers.
+  logic [ENTRIES-1:0]                slot_valid_early;
+  logic [ENTRIES-1:0][SLOT_BITS-1:0] slot_early;
+  select_t [ENTRIES-1:0]             select_early;
+  logic [ENTRIES-1:0]                drop;
+  select_t                           input_select;
+  select_t                           token_select;
+  select_t                           free_select;
 
-    assign is_load[candidate] = (opcode[candidate] == OPCODE_LOAD) || (opcode[candidate] == OPCODE_ACQUIRE);
-    assign is_store[candidate] = (opcode[candidate] == OPCODE_STORE);
-    assign is_boundary[candidate] = (opcode[candidate] == OPCODE_FENCE) || (opcode[candidate] == OPCODE_RELEASE);
-
-    // add back the tokens that the lookup missed
-    assign last_hit = token_valid_q && (token_slot_q == slot[candidate]);
-    assign previous_hit = previous_valid_q && (previous_slot_q == slot[candidate]);
-    assign last_access = last_hit && (token_kind_q == TOKEN_ACCESS);
-    assign last_boundary = last_hit && (token_kind_q != TOKEN_ACCESS);
-    assign previous_access = previous_hit && (previous_kind_q == TOKEN_ACCESS);
-    assign previous_boundary = previous_hit && (previous_kind_q != TOKEN_ACCESS);
-
-    // the epoch status lags the counters by one more edge
-    assign earlier_boundary = earlier_valid_q && (earlier_slot_q == slot[candidate]) && (earlier_kind_q != TOKEN_ACCESS);
-    assign recent_accesses = 2'(last_access) + 2'(previous_access);
-
-    assign hold_wait = slot_valid[candidate] && (status[candidate].hold || (last_hit && token_acquire_q)
-                                                 || (previous_hit && previous_acquire_q));
-    assign quota_wait = (is_load[candidate] || is_store[candidate]) && slot_valid[candidate]
-                        && status[candidate].quota_reached[recent_accesses];
-    assign epoch_wait = is_boundary[candidate] && slot_valid[candidate]
-                        && (status[candidate].full || last_boundary || previous_boundary || earlier_boundary);
-    if (candidate == HEAD) begin : g_head
-      assign slot_wait = !slot_valid[candidate] && (!free_slot_available || starving);
-    end else begin : g_parked
-      assign slot_wait = !slot_valid[candidate] && !free_slot_available;
-    end
-
-    assign must_wait[candidate] = hold_wait || quota_wait || epoch_wait || slot_wait;
-    assign resources[candidate] = is_load[candidate] ? load_ready : (is_store[candidate] ? store_ready : 1'b1);
-    assign epoch[candidate] = slot_valid[candidate]
-                              ? (status[candidate].current + 2'(last_boundary) + 2'(previous_boundary))
-                              : free_slot_epoch;
-  end
-
-  // pick the oldest eligible parked request
-  logic [ENTRIES-1:0] eligible;
-  logic               park_issue;
+  assign input_select = decode(input_slot);
+  assign token_select = decode(token_slot_q);
+  assign free_select = decode(free_slot);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      eligible[entry] = park_valid_q[entry] && park_first[entry] && !must_wait[entry] && resources[entry];
+      drop[entry] = returned_q && !looked_up_q[entry] && slot_valid_q[entry] && (slot_q[entry] == returned_slot_q);
+      slot_valid_early[entry] = slot_valid_q[entry];
+      slot_early[entry] = slot_q[entry];
+      select_early[entry] = slot_select_q[entry];
+      if (write_entry[entry]) begin
+        slot_valid_early[entry] = input_slot_valid;
+        slot_early[entry] = input_slot;
+        select_early[entry] = input_select;
+      end else if (learn[entry]) begin
+        slot_valid_early[entry] = 1'b1;
+        slot_early[entry] = token_slot_q;
+        select_early[entry] = token_select;
+      end else if (drop[entry]) begin
+        slot_valid_early[entry] = 1'b0;
+      end else if (!slot_valid_q[entry]) begin
+        slot_early[entry] = free_slot;
+        select_early[entry] = free_select;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      park_win[entry] = eligible[entry];
-      for (int other = 0; other < ENTRIES; other++) begin
-        if (eligible[other] && park_older_q[other][entry]) begin
-          park_win[entry] = 1'b0;
+      slot_valid_q[entry] <= slot_valid_early[entry] || share[entry];
+      slot_q[entry] <= slot_early[entry];
+      slot_select_q[entry] <= select_early[entry];
+      if (write_entry[entry]) begin
+        quota_entry_q[entry] <= quota_q[input_q.wavefront];
+        looked_up_q[entry] <= 1'b0;
+        slot_wait_q[entry] <= '0;
+      end else begin
+        quota_entry_q[entry] <= quota_next[entry];
+        looked_up_q[entry] <= !learn[entry];
+        if (parked_q[entry] && !slot_valid_q[entry] && (slot_wait_q[entry] != 8'hff)) begin
+          slot_wait_q[entry] <= slot_wait_q[entry] + 8'd1;
         end
       end
     end
   end
 
-  assign park_issue = |eligible;
+  // A parked request that has waited too long for a slot stops the intake and keeps the
+  // intake entries from taking a slot, so the next slot given back goes to a parked request.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      expired[entry] = valid_q[entry] && parked_q[entry] && !slot_valid_q[entry] && (slot_wait_q[entry] == 8'hff);
+    end
+  end
 
-  // decide the intake head
-  logic head_blocked;
-  logic head_reserved;
-  logic head_issue;
+  // Register the starvation flag, which only delays the intake by one more cycle.
+  always_ff @(posedge clk) begin
+    if (reset_logic_q) begin
+      starving <= 1'b0;
+    end else begin
+      starving <= (expired != '0);
+    end
+  end
+
+  // AXI queue credits and ID resources
+  logic [2:0]      ar_count_q;
+  logic [2:0]      aw_count_q;
+  logic [2:0]      w_count_q;
+  logic [2:0]      ar_count_next;
+  logic [2:0]      aw_count_next;
+  logic [2:0]      w_count_next;
+  logic            ar_open_q;
+  logic            aw_open_q;
+  logic            w_open_q;
+  logic [1:0]      load_available;
+  logic [1:0][8:0] load_id;
+  logic [1:0]      load_take;
+  logic            last_load_q;
+  logic            other_bank_q;
+  logic            load_bank;
+  logic            load_ready;
+  logic            store_available;
+  logic [6:0]      store_id;
+  logic            store_ready;
+
+  // Alternate the banks for back-to-back loads, so that a delayed context write never meets
+  // the next one.
+  assign load_bank = last_load_q ? other_bank_q : !load_available[0];
+  assign load_ready = (last_load_q ? load_available[other_bank_q] : (|load_available)) && ar_open_q;
+  assign store_ready = store_available && aw_open_q && w_open_q;
+
+  // check each entry against its slot and the tokens that its status misses
+  logic [ENTRIES-1:0]      must_wait;
+  logic [ENTRIES-1:0]      eligible;
+  logic [ENTRIES-1:0][1:0] epoch;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_check
+    logic [2:0] reached_now;
+    logic       quota_hit;
+    logic       hold_wait;
+    logic       quota_wait;
+    logic       epoch_wait;
+    logic       slot_wait;
+    logic       resources;
+
+    assign reached_now = status_q[entry].quota_reached;
+
+    // pick the comparison for the accesses issued since the status was read
+    always_comb begin
+      if (last_access_q[entry] && previous_access_q[entry]) begin
+        quota_hit = reached_now[2];
+      end else if (last_access_q[entry] || previous_access_q[entry]) begin
+        quota_hit = reached_now[1];
+      end else begin
+        quota_hit = reached_now[0];
+      end
+    end
+
+    assign hold_wait = slot_valid_q[entry]
+                       && (status_q[entry].hold || last_acquire_q[entry] || previous_acquire_q[entry]);
+    assign quota_wait = access_q[entry] && slot_valid_q[entry] && quota_hit;
+    assign epoch_wait = is_boundary_q[entry] && slot_valid_q[entry]
+                        && (status_q[entry].full || last_boundary_q[entry] || previous_boundary_q[entry]
+                            || earlier_boundary_q[entry]);
+    assign slot_wait = !slot_valid_q[entry] && (!free_slot_available || (starving && !parked_q[entry]));
+
+    assign must_wait[entry] = hold_wait || quota_wait || epoch_wait || slot_wait;
+    assign resources = (!is_load_q[entry] || load_ready) && (!is_store_q[entry] || store_ready);
+    assign eligible[entry] = valid_q[entry] && looked_up_q[entry] && !must_wait[entry] && !blocked[entry] && resources;
+    assign epoch[entry] = slot_valid_q[entry]
+                          ? (status_q[entry].current + 2'(last_boundary_q[entry]) + 2'(previous_boundary_q[entry]))
+                          : free_slot_epoch;
+  end
+
+  // Issue the oldest eligible parked request, else the intake head. When the head cannot
+  // issue, the entry behind it may, which lets the intake catch up after a parked request
+  // has taken a cycle.
+  logic [ENTRIES-1:0] parked_eligible;
+  logic [ENTRIES-1:0] oldest_parked;
+  logic               park_issue;
+  logic               head_eligible;
+  logic               next_eligible;
+  logic               park_room;
 
   always_comb begin
-    head_blocked = 1'b0;
+    parked_eligible = eligible & parked_q;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (park_valid_q[entry] && (park_wavefront_q[entry] == head_q.wavefront)) begin
-        head_blocked = 1'b1;
+      oldest_parked[entry] = parked_eligible[entry];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (parked_eligible[other] && older_q[other][entry]) begin
+          oldest_parked[entry] = 1'b0;
+        end
       end
     end
   end
 
-  assign head_reserved = head_valid_q && (head_q.opcode > OPCODE_ACQUIRE);
-  assign head_issue = head_valid_q && !head_reserved && !must_wait[HEAD] && !head_blocked
-                      && resources[HEAD] && !park_issue;
-  assign head_park = head_valid_q && !head_reserved && (must_wait[HEAD] || head_blocked) && !park_full;
-  assign head_dequeue = head_issue || head_park || head_reserved;
+  assign park_issue = (parked_eligible != '0);
+  assign head_eligible = ((head & eligible) != '0);
+  assign next_eligible = ((next & eligible) != '0);
+  assign win = oldest_parked
+               | (head & eligible & {ENTRIES{!park_issue}})
+               | (next & eligible & {ENTRIES{!park_issue && !head_eligible}});
+  assign issue = park_issue || head_eligible || next_eligible;
 
-  assign win = {head_issue, park_win};
-  assign issue = park_issue || head_issue;
+  // Select the payload without the eligibility of the entry behind the head, which matters
+  // only when something issues. The select then differs from the winner, so the payload's
+  // large fanout stays off the winner's other loads.
+  logic [ENTRIES-1:0] payload_select;
+
+  assign payload_select = oldest_parked
+                          | (head & {ENTRIES{!park_issue && head_eligible}})
+                          | (next & {ENTRIES{!park_issue && !head_eligible}});
+
+  // park the intake head when it must wait
+  assign park_room = (parked_count < COUNT_BITS'(PARK_ENTRIES));
+  assign park = head & looked_up_q & (must_wait | blocked) & {ENTRIES{park_room}};
 
   // select the winner
-  logic [2:0]           win_opcode;
+  logic                 win_acquire_kind;
+  logic                 win_release;
   logic [6:0]           win_wavefront;
   logic                 win_slot_valid;
   logic [SLOT_BITS-1:0] win_slot;
@@ -586,7 +585,8 @@ module mct_issue #(
   logic [63:0]          win_strobe;
 
   always_comb begin
-    win_opcode = '0;
+    win_acquire_kind = 1'b0;
+    win_release = 1'b0;
     win_wavefront = '0;
     win_slot_valid = 1'b0;
     win_slot = '0;
@@ -594,70 +594,46 @@ module mct_issue #(
     win_load = 1'b0;
     win_store = 1'b0;
     win_boundary = 1'b0;
-    win_address = head_issue ? head_q.address : '0;
-    win_dest = head_issue ? head_q.dest : '0;
-    win_data = head_issue ? head_q.data : '0;
-    win_strobe = head_issue ? head_q.strobe : '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      win_opcode |= win[candidate] ? opcode[candidate] : '0;
-      win_wavefront |= win[candidate] ? wavefront[candidate] : '0;
-      win_slot_valid |= win[candidate] && slot_valid[candidate];
-      win_slot |= win[candidate] ? slot[candidate] : '0;
-      win_epoch |= win[candidate] ? epoch[candidate] : '0;
-      win_load |= win[candidate] && is_load[candidate];
-      win_store |= win[candidate] && is_store[candidate];
-      win_boundary |= win[candidate] && is_boundary[candidate];
-    end
+    win_address = '0;
+    win_dest = '0;
+    win_data = '0;
+    win_strobe = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      win_address |= park_win[entry] ? park_address_q[entry] : '0;
-      win_dest |= park_win[entry] ? park_dest_q[entry] : '0;
-      win_data |= park_win[entry] ? park_data_q[entry] : '0;
-      win_strobe |= park_win[entry] ? park_strobe_q[entry] : '0;
+      win_acquire_kind |= win[entry] && is_acquire_q[entry];
+      win_release |= win[entry] && is_release_q[entry];
+      win_wavefront |= win[entry] ? wavefront_q[entry] : '0;
+      win_slot_valid |= win[entry] && slot_valid_q[entry];
+      win_slot |= win[entry] ? slot_q[entry] : '0;
+      win_epoch |= win[entry] ? epoch[entry] : '0;
+      win_load |= win[entry] && is_load_q[entry];
+      win_store |= win[entry] && is_store_q[entry];
+      win_boundary |= win[entry] && is_boundary_q[entry];
+      win_address |= payload_select[entry] ? address_q[entry] : '0;
+      win_dest |= payload_select[entry] ? dest_q[entry] : '0;
+      win_data |= payload_select[entry] ? data_q[entry] : '0;
+      win_strobe |= payload_select[entry] ? strobe_q[entry] : '0;
     end
   end
 
   assign allocate = issue && !win_slot_valid;
-
-  // match the waiting requests to the winner's wavefront without waiting for its fields
-  logic [CANDIDATES-1:0] allocate_by;
-
-  assign allocate_by = win & ~slot_valid;
-
-  always_comb begin
-    input_allocate_hit = 1'b0;
-    spare_allocate_hit = 1'b0;
-    head_allocate_hit = 1'b0;
-    park_allocate_hit = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (allocate_by[candidate]) begin
-        input_allocate_hit |= (input_q.wavefront == wavefront[candidate]);
-        spare_allocate_hit |= (spare_q.wavefront == wavefront[candidate]);
-        head_allocate_hit |= (head_q.wavefront == wavefront[candidate]);
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          park_allocate_hit[entry] |= (park_wavefront_q[entry] == wavefront[candidate]);
-        end
-      end
-    end
-  end
 
   logic [SLOT_BITS-1:0] issue_slot;
 
   assign issue_slot = win_slot_valid ? win_slot : free_slot;
 
   // issue token
-  always_ff @(posedge clk) begin
-    if (reset_logic_q) begin
-      token_valid_q <= 1'b0;
-    end else begin
-      token_valid_q <= issue;
-    end
-  end
+  logic                 previous_valid_q;
+  logic [SLOT_BITS-1:0] previous_slot_q;
+  logic                 earlier_valid_q;
+  logic [SLOT_BITS-1:0] earlier_slot_q;
 
   always_ff @(posedge clk) begin
     if (reset_logic_q) begin
+      token_valid_q <= 1'b0;
       previous_valid_q <= 1'b0;
       earlier_valid_q <= 1'b0;
     end else begin
+      token_valid_q <= issue;
       previous_valid_q <= token_valid_q;
       earlier_valid_q <= previous_valid_q;
     end
@@ -665,27 +641,24 @@ module mct_issue #(
 
   always_ff @(posedge clk) begin
     earlier_slot_q <= previous_slot_q;
-    earlier_kind_q <= previous_kind_q;
     previous_slot_q <= token_slot_q;
-    previous_kind_q <= token_kind_q;
-    previous_acquire_q <= token_acquire_q;
-    token_acquire_q <= (win_opcode == OPCODE_ACQUIRE);
+    token_acquire_q <= win_acquire_kind;
     token_slot_q <= issue_slot;
-    token_kind_q <= win_boundary ? ((win_opcode == OPCODE_RELEASE) ? TOKEN_RELEASE : TOKEN_FENCE) : TOKEN_ACCESS;
+    token_kind_q <= win_boundary ? (win_release ? TOKEN_RELEASE : TOKEN_FENCE) : TOKEN_ACCESS;
     token_epoch_q <= win_epoch;
     token_allocate_q <= allocate;
     token_wavefront_q <= win_wavefront;
   end
-
   // issue output register
   logic issue_access;
   logic issue_clk;
 
   assign issue_access = issue && (win_load || win_store);
 
+  // Clock the register on every issue, because the valid alone marks a fence.
   mct_clock_gate u_issue_gate (
     .clk        (clk),
-    .enable     (issue_access),
+    .enable     (issue),
     .scan_enable(scan_enable),
     .gated_clk  (issue_clk)
   );
@@ -700,7 +673,7 @@ module mct_issue #(
 
   always_ff @(posedge issue_clk) begin
     issue_store_q <= win_store;
-    issue_acquire_q <= (win_opcode == OPCODE_ACQUIRE);
+    issue_acquire_q <= win_acquire_kind;
     issue_id_q <= win_store ? {2'b00, store_id} : load_id[load_bank];
     issue_address_q <= win_address;
     issue_data_q <= win_data;
@@ -765,96 +738,120 @@ module mct_issue #(
     end
   end
 
-  // AXI queue credits
+  // AXI queue credits, with a registered flag for a credit left
+  assign ar_count_next = ar_count_q + 3'(ar_credit_q) - 3'(load_issue);
+  assign aw_count_next = aw_count_q + 3'(aw_credit_q) - 3'(store_issue);
+  assign w_count_next = w_count_q + 3'(w_credit_q) - 3'(store_issue);
+
   always_ff @(posedge clk) begin
     if (reset_logic_q) begin
       ar_count_q <= 3'(QUEUE_DEPTH);
       aw_count_q <= 3'(QUEUE_DEPTH);
       w_count_q <= 3'(QUEUE_DEPTH);
+      ar_open_q <= 1'b1;
+      aw_open_q <= 1'b1;
+      w_open_q <= 1'b1;
     end else begin
-      ar_count_q <= ar_count_q + 3'(ar_credit_q) - 3'(load_issue);
-      aw_count_q <= aw_count_q + 3'(aw_credit_q) - 3'(store_issue);
-      w_count_q <= w_count_q + 3'(w_credit_q) - 3'(store_issue);
+      ar_count_q <= ar_count_next;
+      aw_count_q <= aw_count_next;
+      w_count_q <= w_count_next;
+      ar_open_q <= (ar_count_next != '0);
+      aw_open_q <= (aw_count_next != '0);
+      w_open_q <= (w_count_next != '0);
     end
   end
 
   // slot give-back, chosen one edge ahead and checked again when it is applied
-  logic                 giveback_valid_q;
-  logic [SLOT_BITS-1:0] giveback_slot_q;
-  logic [6:0]           giveback_wavefront_q;
-  logic                 giveback_pending;
-  logic                 giveback;
-  logic                 giveback_found;
-  logic [SLOT_BITS-1:0] giveback_next;
+  logic                       giveback_valid_q;
+  logic [SLOT_BITS-1:0]       giveback_slot_q;
+  logic [WAVEFRONT_SLOTS-1:0] giveback_select_q;
+  logic [6:0]                 giveback_wavefront_q;
+  logic                       giveback_pending;
+  logic                       giveback;
+  logic                       giveback_found;
+  logic [SLOT_BITS-1:0]       giveback_next;
+  logic [6:0]                 giveback_wavefront;
 
-  // lowest set bit, found by a tree of two-way choices
-  function automatic logic [SLOT_BITS:0] lowest(logic [WAVEFRONT_SLOTS-1:0] bits);
-    logic            node_valid [SLOT_BITS + 1][1 << SLOT_BITS];
-    logic [SLOT_BITS-1:0] node_index [SLOT_BITS + 1][1 << SLOT_BITS];
+  // Find the lowest candidate by a tree of two-way choices that carries each slot's wavefront
+  // along, so that no multiplexer follows the search. Leave out the slot under check, so that
+  // no slot is chosen twice in a row and every edge can give one back.
+  always_comb begin
+    logic [WAVEFRONT_SLOTS-1:0] candidates;
+    logic                       node_valid [SLOT_BITS + 1][1 << SLOT_BITS];
+    logic [SLOT_BITS-1:0]       node_index [SLOT_BITS + 1][1 << SLOT_BITS];
+    logic [6:0]                 node_wavefront [SLOT_BITS + 1][1 << SLOT_BITS];
+    candidates = slot_held_q & slot_idle_q & ~hold_q & ~giveback_select_q;
     for (int leaf = 0; leaf < (1 << SLOT_BITS); leaf++) begin
-      node_valid[0][leaf] = (leaf < WAVEFRONT_SLOTS) ? bits[leaf] : 1'b0;
+      node_valid[0][leaf] = (leaf < WAVEFRONT_SLOTS) ? candidates[leaf] : 1'b0;
       node_index[0][leaf] = '0;
+      node_wavefront[0][leaf] = (leaf < WAVEFRONT_SLOTS) ? slot_wavefront_q[leaf] : '0;
     end
     for (int level = 1; level <= SLOT_BITS; level++) begin
       for (int node = 0; node < ((1 << SLOT_BITS) >> level); node++) begin
         node_valid[level][node] = node_valid[level - 1][2 * node] || node_valid[level - 1][2 * node + 1];
         if (node_valid[level - 1][2 * node]) begin
           node_index[level][node] = node_index[level - 1][2 * node];
+          node_wavefront[level][node] = node_wavefront[level - 1][2 * node];
         end else begin
           node_index[level][node] = node_index[level - 1][2 * node + 1] | (SLOT_BITS'(1) << (level - 1));
+          node_wavefront[level][node] = node_wavefront[level - 1][2 * node + 1];
         end
       end
     end
-    lowest = {node_valid[SLOT_BITS][0], node_index[SLOT_BITS][0]};
-  endfunction
-
-  always_comb begin
-    logic [WAVEFRONT_SLOTS-1:0] candidates;
-    logic [WAVEFRONT_SLOTS-1:0] later;
-    logic                       later_found;
-    logic [SLOT_BITS-1:0]       later_slot;
-    candidates = slot_held_q & slot_idle_q & ~hold_q;
-    for (int index = 0; index < WAVEFRONT_SLOTS; index++) begin
-      later[index] = candidates[index] && (index > int'(giveback_slot_q));
-    end
-    {later_found, later_slot} = lowest(later);
-    {giveback_found, giveback_next} = lowest(candidates);
-    if (later_found) begin
-      giveback_next = later_slot;
-    end
+    giveback_found = node_valid[SLOT_BITS][0];
+    giveback_next = node_index[SLOT_BITS][0];
+    giveback_wavefront = node_wavefront[SLOT_BITS][0];
   end
 
   always_ff @(posedge clk) begin
     if (reset_logic_q) begin
       giveback_valid_q <= 1'b0;
       giveback_slot_q <= '0;
+      giveback_select_q <= '0;
     end else begin
       giveback_valid_q <= giveback_found;
       giveback_slot_q <= giveback_next;
+      giveback_select_q <= WAVEFRONT_SLOTS'(giveback_found) << giveback_next;
     end
+  end
+
+  // remember the slot given back, for a request that moved into the pool at the same edge
+  always_ff @(posedge clk) begin
+    if (reset_logic_q) begin
+      returned_q <= 1'b0;
+    end else begin
+      returned_q <= giveback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_slot_q <= giveback_slot_q;
   end
 
   // A held slot keeps its wavefront, and one that was just taken fails the token check below.
   always_ff @(posedge clk) begin
-    giveback_wavefront_q <= slot_wavefront_q[giveback_next];
+    giveback_wavefront_q <= giveback_wavefront;
   end
 
-  // keep the slot of any wavefront that still has a request waiting
+  // Keep the slot of a wavefront that has a request in the pool. A request in the input
+  // register is not checked, to keep it off the map lookup's fanout. If it moves into the pool
+  // at the same edge, it drops the slot one edge later and takes a new one when it issues.
   always_comb begin
-    giveback_pending = (input_valid_q && (input_q.wavefront == giveback_wavefront_q))
-                       || (spare_valid_q && (spare_q.wavefront == giveback_wavefront_q))
-                       || (head_valid_q && (head_q.wavefront == giveback_wavefront_q));
+    giveback_pending = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (park_valid_q[entry] && (park_wavefront_q[entry] == giveback_wavefront_q)) begin
+      if (valid_q[entry] && (wavefront_q[entry] == giveback_wavefront_q)) begin
         giveback_pending = 1'b1;
       end
     end
   end
 
-  assign giveback = giveback_valid_q && slot_held_q[giveback_slot_q] && slot_idle_q[giveback_slot_q]
-                    && !hold_q[giveback_slot_q] && !giveback_pending
+  // The candidate was held, idle and free of an acquire when it was chosen. Only a token
+  // decided since then can change that, so the three newest tokens are checked instead of
+  // reading the slot state again.
+  assign giveback = giveback_valid_q && !giveback_pending
                     && !(token_valid_q && (token_slot_q == giveback_slot_q))
-                    && !(previous_valid_q && (previous_slot_q == giveback_slot_q));
+                    && !(previous_valid_q && (previous_slot_q == giveback_slot_q))
+                    && !(earlier_valid_q && (earlier_slot_q == giveback_slot_q));
 
   // slot free list
   logic [$clog2(WAVEFRONT_SLOTS + 1)-1:0] slot_in_use;
@@ -893,7 +890,7 @@ module mct_issue #(
         end
         if (allocate && (free_slot == SLOT_BITS'(index))) begin
           slot_held_q[index] <= 1'b1;
-        end else if (giveback && (giveback_slot_q == SLOT_BITS'(index))) begin
+        end else if (giveback && giveback_select_q[index]) begin
           slot_held_q[index] <= 1'b0;
         end
       end
@@ -922,17 +919,18 @@ module mct_issue #(
   end
 
   // request ready
-  logic [1:0] occupancy;
-
-  assign occupancy = 2'(input_valid_q) + 2'(spare_valid_q) + 2'(head_valid_q);
+  logic [COUNT_BITS:0] held_next;
 
   // Count a request that may arrive at this edge as present, because req_valid must not reach
   // logic before its input register.
+  assign held_next = (COUNT_BITS + 1)'(pool_count) - (COUNT_BITS + 1)'(issue) + (COUNT_BITS + 1)'(pool_write)
+                     + (COUNT_BITS + 1)'(req_ready || (input_valid_q && !input_move));
+
   always_ff @(posedge clk) begin
     if (reset_port) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= !starving && ((3'(occupancy) + 3'(req_ready) - 3'(head_dequeue)) <= 3'd2);
+      req_ready <= !starving && (held_next <= (COUNT_BITS + 1)'(ENTRIES - 1));
     end
   end
 
@@ -950,5 +948,6 @@ module mct_issue #(
   assert property (@(posedge clk) disable iff (reset_logic_q) w_count_q <= 3'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (reset_logic_q) issue && win_boundary |-> !slot_epoch_full_q[issue_slot]
                                                                  || !win_slot_valid);
+  assert property (@(posedge clk) disable iff (reset_logic_q) (win & park) == '0);
 
 endmodule

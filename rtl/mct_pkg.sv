@@ -23,6 +23,7 @@ package mct_pkg;
   localparam int BUFFER_LINES = 256;
   localparam int BUFFER_ROW_BITS = 8;
   localparam int CREDIT_BITS = 6;
+  localparam int SLOT_FIELD_BITS = 6;
 
   // request opcodes
   localparam logic [2:0] OPCODE_LOAD = 3'd0;
@@ -36,12 +37,14 @@ package mct_pkg;
   localparam logic [1:0] TOKEN_FENCE = 2'd1;
   localparam logic [1:0] TOKEN_RELEASE = 2'd2;
 
-  // context entry, 26 bits used of each 32-bit word
+  // context entry, filling its 32-bit word
+  // The slot field takes the last six free bits, which limits WAVEFRONT_SLOTS to 64.
   typedef struct packed {
-    logic                      acquire;
-    logic [EPOCH_BITS-1:0]     epoch;
-    logic [WAVEFRONT_BITS-1:0] wavefront;
-    logic [DEST_BITS-1:0]      dest;
+    logic [SLOT_FIELD_BITS-1:0] slot;
+    logic                       acquire;
+    logic [EPOCH_BITS-1:0]      epoch;
+    logic [WAVEFRONT_BITS-1:0]  wavefront;
+    logic [DEST_BITS-1:0]       dest;
   } context_entry_t;
 
   // return buffer tag word, 33 bits used of 64

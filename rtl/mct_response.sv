@@ -14,8 +14,8 @@ module mct_response
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LOAD_ID_BITS-1:0]    issue_id_q,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [WAVEFRONT_BITS-1:0]  issue_wavefront_q,
   input  logic [EPOCH_BITS-1:0]      issue_epoch_q,
+  input  logic [SLOT_FIELD_BITS-1:0] issue_slot_q,
 
   // R input register
   input  logic                       read_valid_q,
@@ -40,11 +40,11 @@ module mct_response
 
   // decrement tokens
   output logic                       r_token_valid_q,
-  output logic [WAVEFRONT_BITS-1:0]  r_token_wavefront,
+  output logic [SLOT_FIELD_BITS-1:0] r_token_slot,
   output logic [EPOCH_BITS-1:0]      r_token_epoch,
   output logic                       r_token_acquire,
   output logic                       b_token_valid_q,
-  output logic [WAVEFRONT_BITS-1:0]  b_token_wavefront_q,
+  output logic [SLOT_FIELD_BITS-1:0] b_token_slot_q,
   output logic [EPOCH_BITS-1:0]      b_token_epoch_q,
 
   // store ID release and errors
@@ -54,8 +54,8 @@ module mct_response
 );
 
   typedef struct packed {
-    logic [WAVEFRONT_BITS-1:0] wavefront;
-    logic [EPOCH_BITS-1:0]     epoch;
+    logic [SLOT_FIELD_BITS-1:0] slot;
+    logic [EPOCH_BITS-1:0]      epoch;
   } store_context_t;
 
   logic                    station_clk;
@@ -92,7 +92,7 @@ module mct_response
   end
 
   // R decrement token from the context word
-  assign r_token_wavefront = context_read_data.wavefront;
+  assign r_token_slot = context_read_data.slot;
   assign r_token_epoch = context_read_data.epoch;
   assign r_token_acquire = context_read_data.acquire;
 
@@ -105,7 +105,7 @@ module mct_response
   // write the store context at issue
   always_ff @(posedge clk) begin
     if (issue_valid_q && issue_store_q) begin
-      store_context_q[issue_id_q[STORE_ID_BITS-1:0]] <= '{wavefront: issue_wavefront_q, epoch: issue_epoch_q};
+      store_context_q[issue_id_q[STORE_ID_BITS-1:0]] <= '{slot: issue_slot_q, epoch: issue_epoch_q};
     end
   end
 
@@ -114,7 +114,7 @@ module mct_response
 
   always_ff @(posedge clk) begin
     if (write_response_valid_q) begin
-      b_token_wavefront_q <= write_response_context.wavefront;
+      b_token_slot_q <= write_response_context.slot;
       b_token_epoch_q <= write_response_context.epoch;
       store_free_id_q <= write_response_id_q;
     end

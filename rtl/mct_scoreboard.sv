@@ -4,168 +4,159 @@ module mct_scoreboard #(
   parameter  int WAVEFRONT_SLOTS = 64,
   localparam int SLOT_BITS = $clog2(WAVEFRONT_SLOTS)
 ) (
-  input  logic                                          clk,
-  input  logic                                          reset_logic_q,
-  input  logic                                          reset_port,
+  input  logic                            clk,
+  input  logic                            reset_logic_q,
+  input  logic                            reset_port,
 
   // issue token
-  input  logic                                          token_valid_q,
-  input  logic [SLOT_BITS-1:0]                          token_slot_q,
-  input  logic [1:0]                                    token_kind_q,
-  input  logic [1:0]                                    token_epoch_q,
-  input  logic                                          token_allocate_q,
-  input  logic [6:0]                                    token_wavefront_q,
-
-  // wavefront-to-slot map
-  input  logic [mct_pkg::WAVEFRONTS-1:0]                slot_map_valid_q,
-  input  logic [mct_pkg::WAVEFRONTS-1:0][SLOT_BITS-1:0] slot_map_q,
+  input  logic                            token_valid_q,
+  input  logic [SLOT_BITS-1:0]            token_slot_q,
+  input  logic [1:0]                      token_kind_q,
+  input  logic [1:0]                      token_epoch_q,
+  input  logic                            token_allocate_q,
+  input  logic [6:0]                      token_wavefront_q,
 
   // read decrement source
-  input  logic                                          r_token_valid_q,
-  input  logic [6:0]                                    r_token_wavefront,
-  input  logic [1:0]                                    r_token_epoch,
-  input  logic                                          r_token_acquire,
+  input  logic                            r_token_valid_q,
+  input  logic [SLOT_BITS-1:0]            r_token_slot,
+  input  logic [1:0]                      r_token_epoch,
+  input  logic                            r_token_acquire,
 
   // write decrement source
-  input  logic                                          b_token_valid_q,
-  input  logic [6:0]                                    b_token_wavefront_q,
-  input  logic [1:0]                                    b_token_epoch_q,
+  input  logic                            b_token_valid_q,
+  input  logic [SLOT_BITS-1:0]            b_token_slot_q,
+  input  logic [1:0]                      b_token_epoch_q,
 
   // slot status
-  output logic [WAVEFRONT_SLOTS-1:0][9:0]               slot_total_q,
-  output logic [WAVEFRONT_SLOTS-1:0]                    slot_epoch_full_q,
-  output logic [WAVEFRONT_SLOTS-1:0]                    slot_idle_q,
-  output logic [WAVEFRONT_SLOTS-1:0][6:0]               slot_wavefront_q,
+  output logic [WAVEFRONT_SLOTS-1:0][9:0] slot_total_q,
+  output logic [WAVEFRONT_SLOTS-1:0]      slot_epoch_full_q,
+  output logic [WAVEFRONT_SLOTS-1:0]      slot_idle_q,
+  output logic [WAVEFRONT_SLOTS-1:0][6:0] slot_wavefront_q,
 
   // acquire answered
-  output logic                                          hold_clear_valid,
-  output logic [SLOT_BITS-1:0]                          hold_clear_slot,
+  output logic                            hold_clear_valid,
+  output logic [SLOT_BITS-1:0]            hold_clear_slot,
 
   // release port
-  output logic                                          release_valid,
-  output logic [6:0]                                    release_wavefront,
-  output logic                                          release_kind
+  output logic                            release_valid,
+  output logic [6:0]                      release_wavefront,
+  output logic                            release_kind
 );
 
   import mct_pkg::*;
 
-  localparam int EPOCH_COUNT = EPOCHS;
+  localparam int LOW_BITS = SLOT_BITS / 2;
+  localparam int HIGH_BITS = SLOT_BITS - LOW_BITS;
+
+  // The decrement tokens carry the slot in the six-bit slot field of the context entry, so at
+  // most 64 slots can be used.
+  assert property (@(posedge clk) SLOT_BITS <= SLOT_FIELD_BITS);
+
+  // Decode a slot number through two predecoded halves, so that each token bit drives a few
+  // gates and every slot is one AND behind them.
+  function automatic logic [WAVEFRONT_SLOTS-1:0] decode(logic valid, logic [SLOT_BITS-1:0] slot);
+    logic [(1 << HIGH_BITS)-1:0] high;
+    logic [(1 << LOW_BITS)-1:0]  low;
+    for (int h = 0; h < (1 << HIGH_BITS); h++) begin
+      high[h] = valid && (slot[SLOT_BITS-1:LOW_BITS] == HIGH_BITS'(h));
+    end
+    for (int l = 0; l < (1 << LOW_BITS); l++) begin
+      low[l] = (slot[LOW_BITS-1:0] == LOW_BITS'(l));
+    end
+    for (int s = 0; s < WAVEFRONT_SLOTS; s++) begin
+      decode[s] = high[s >> LOW_BITS] && low[s % (1 << LOW_BITS)];
+    end
+  endfunction
 
   // decrement token registers
-  logic                 read_valid_q;
-  logic [SLOT_BITS-1:0] read_slot_q;
-  logic [1:0]           read_epoch_q;
-  logic                 read_acquire_q;
-  logic [1:0]           write_epoch_q;
-  logic [SLOT_BITS-1:0] read_lookup;
-  logic [SLOT_BITS-1:0] write_lookup;
-
-  // Register the decrement slots decoded, so that each slot's counters load from a flop of
-  // their own instead of a comparator on a shared bus.
   logic [WAVEFRONT_SLOTS-1:0] read_hit_q;
   logic [WAVEFRONT_SLOTS-1:0] write_hit_q;
-
-  assign read_lookup = slot_map_q[r_token_wavefront];
-  assign write_lookup = slot_map_q[b_token_wavefront_q];
-
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < WAVEFRONT_SLOTS; index++) begin
-      if (reset_logic_q) begin
-        read_hit_q[index] <= 1'b0;
-        write_hit_q[index] <= 1'b0;
-      end else begin
-        read_hit_q[index] <= r_token_valid_q && (read_lookup == SLOT_BITS'(index));
-        write_hit_q[index] <= b_token_valid_q && (write_lookup == SLOT_BITS'(index));
-      end
-    end
-  end
+  logic [EPOCHS-1:0]          read_epoch_q;
+  logic [EPOCHS-1:0]          write_epoch_q;
+  logic                       read_acquire_q;
+  logic [SLOT_BITS-1:0]       read_slot_q;
 
   always_ff @(posedge clk) begin
     if (reset_logic_q) begin
-      read_valid_q <= 1'b0;
+      read_hit_q <= '0;
+      write_hit_q <= '0;
+      read_acquire_q <= 1'b0;
     end else begin
-      read_valid_q <= r_token_valid_q;
+      read_hit_q <= decode(r_token_valid_q, r_token_slot);
+      write_hit_q <= decode(b_token_valid_q, b_token_slot_q);
+      read_acquire_q <= r_token_valid_q && r_token_acquire;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_slot_q <= read_lookup;
-    read_epoch_q <= r_token_epoch;
-    read_acquire_q <= r_token_acquire;
-    write_epoch_q <= b_token_epoch_q;
+    read_slot_q <= r_token_slot;
+    read_epoch_q <= EPOCHS'(1) << r_token_epoch;
+    write_epoch_q <= EPOCHS'(1) << b_token_epoch_q;
   end
 
-  assign hold_clear_valid = read_valid_q & read_acquire_q;
+  assign hold_clear_valid = read_acquire_q;
   assign hold_clear_slot = read_slot_q;
 
+  // decode the issue token
+  logic [WAVEFRONT_SLOTS-1:0] access_hit;
+  logic [WAVEFRONT_SLOTS-1:0] boundary_hit;
+
+  assign access_hit = decode(token_valid_q && (token_kind_q == TOKEN_ACCESS), token_slot_q);
+  assign boundary_hit = decode(token_valid_q && (token_kind_q != TOKEN_ACCESS), token_slot_q);
+
   // per-slot state
-  logic [WAVEFRONT_SLOTS-1:0][EPOCH_COUNT-1:0][COUNTER_BITS-1:0] counter_q;
-  logic [WAVEFRONT_SLOTS-1:0][1:0]                               oldest_q;
-  logic [WAVEFRONT_SLOTS-1:0][1:0]                               current_q;
-  logic [WAVEFRONT_SLOTS-1:0][EPOCH_COUNT-1:0]                   completed_q;
-  logic [WAVEFRONT_SLOTS-1:0][EPOCH_COUNT-1:0]                   kind_q;
+  logic [WAVEFRONT_SLOTS-1:0][EPOCHS-1:0][COUNTER_BITS-1:0] counter_q;
+  logic [WAVEFRONT_SLOTS-1:0][1:0]                          oldest_q;
+  logic [WAVEFRONT_SLOTS-1:0][1:0]                          current_q;
+  logic [WAVEFRONT_SLOTS-1:0][EPOCHS-1:0]                   kind_q;
+
+  // Completed boundaries wait for the release port from release_q up to oldest_q. The pending
+  // bit tells all four waiting from none when the two are equal.
+  logic [WAVEFRONT_SLOTS-1:0][1:0]                          release_q;
+  logic [WAVEFRONT_SLOTS-1:0]                               pending_q;
 
   // release pick
-  logic [WAVEFRONT_SLOTS-1:0]        pending;
-  logic [WAVEFRONT_SLOTS-1:0][1:0]   pending_epoch;
-  logic [WAVEFRONT_SLOTS-1:0]        pending_kind;
-  logic [WAVEFRONT_SLOTS-1:0]        later_q;
-  logic                              pending_any;
-  logic                              pick_valid;
-  logic [SLOT_BITS-1:0]              pick_slot;
-  logic [WAVEFRONT_SLOTS-1:0]        pick_clear;
+  logic [WAVEFRONT_SLOTS-1:0] grant;
 
   for (genvar s = 0; s < WAVEFRONT_SLOTS; s++) begin : g_slot
-    logic                               issue_hit;
-    logic                               access;
-    logic                               boundary;
-    logic [EPOCH_COUNT-1:0]             increment;
-    logic [EPOCH_COUNT-1:0]             read_decrement;
-    logic [EPOCH_COUNT-1:0]             write_decrement;
-    logic [EPOCH_COUNT-1:0][9:0]        counter_next;
-    logic [EPOCH_COUNT-1:0]             drained;
-    logic [1:0]                         total_delta;
-    logic [9:0]                         total_next;
-    logic [1:0]                         current_next;
-    logic [2:0]                         retire;
-    logic [EPOCH_COUNT-1:0]             retire_mask;
-    logic [1:0]                         retire_count;
-    logic [1:0]                         oldest_next;
-    logic [EPOCH_COUNT-1:0]             completed_next;
-    logic                               full_now;
-    logic                               idle_now;
-    logic [EPOCH_COUNT-1:0]             release_clear;
-    logic [EPOCH_COUNT-1:0]             completed_rotated;
+    logic [EPOCHS-1:0]              increment;
+    logic [EPOCHS-1:0]              read_decrement;
+    logic [EPOCHS-1:0]              write_decrement;
+    logic [EPOCHS-1:0][9:0]         counter_next;
+    logic [EPOCHS-1:0]              drained;
+    logic [1:0]                     total_delta;
+    logic [9:0]                     total_next;
+    logic [1:0]                     gap;
+    logic [2:0]                     drained_run;
+    logic [2:0]                     retire_plain;
+    logic [2:0]                     retire_boundary;
+    logic [1:0]                     oldest_next;
+    logic                           retire_any;
+    logic                           last_waiting;
+    logic                           pending_next;
+    logic                           full_now;
+    logic                           idle_now;
 
-    // decode tokens
-    assign issue_hit = token_valid_q && (token_slot_q == SLOT_BITS'(s));
-    assign access = issue_hit && (token_kind_q == TOKEN_ACCESS);
-    assign boundary = issue_hit && (token_kind_q != TOKEN_ACCESS);
-
-    for (genvar e = 0; e < EPOCH_COUNT; e++) begin : g_epoch
+    for (genvar e = 0; e < EPOCHS; e++) begin : g_epoch
       logic [9:0] counter;
       logic [1:0] delta;
       logic       upper_zero;
 
-      assign increment[e] = access && (token_epoch_q == 2'(e));
-      assign read_decrement[e] = read_hit_q[s] && (read_epoch_q == 2'(e));
-      assign write_decrement[e] = write_hit_q[s] && (write_epoch_q == 2'(e));
+      // Count an access in the slot's own current epoch, which the token's epoch always
+      // equals, so that no epoch decode is fanned out to every slot.
+      assign increment[e] = access_hit[s] && (current_q[s] == 2'(e));
+      assign read_decrement[e] = read_hit_q[s] && read_epoch_q[e];
+      assign write_decrement[e] = write_hit_q[s] && write_epoch_q[e];
 
       // apply the change as a two-bit signed step
       assign counter = counter_q[s][e];
       assign delta = step(increment[e], read_decrement[e], write_decrement[e]);
       assign counter_next[e] = counter + {{8{delta[1]}}, delta};
 
-      // detect drain from the old value so the adder stays off the retire path
+      // Detect drain from the old value and the decrements alone. An increment always lands on
+      // the current epoch, which cannot retire in a cycle without a boundary token.
       assign upper_zero = (counter[9:2] == '0);
-      always_comb begin
-        unique case (delta)
-          2'b01:   drained[e] = 1'b0;
-          2'b11:   drained[e] = upper_zero && (counter[1:0] == 2'd1);
-          2'b10:   drained[e] = upper_zero && (counter[1:0] == 2'd2);
-          default: drained[e] = upper_zero && (counter[1:0] == 2'd0);
-        endcase
-      end
+      assign drained[e] = upper_zero && (counter[1:0] == {read_decrement[e] && write_decrement[e], read_decrement[e] ^ write_decrement[e]});
 
       // check counter range
       assert property (@(posedge clk) disable iff (reset_logic_q || reset_port)
@@ -174,59 +165,33 @@ module mct_scoreboard #(
         !(delta == 2'b01 && counter == 10'h3ff));
     end
 
-    assign total_delta = step(access, |read_decrement, |write_decrement);
+    assign total_delta = step(access_hit[s], read_hit_q[s], write_hit_q[s]);
     assign total_next = slot_total_q[s] + {{8{total_delta[1]}}, total_delta};
 
-    assign current_next = current_q[s] + 2'(boundary);
+    // find the run of drained epochs from the oldest
+    assign gap = current_q[s] - oldest_q[s];
+    assign drained_run[0] = drained[oldest_q[s]];
+    assign drained_run[1] = drained_run[0] && drained[oldest_q[s] + 2'd1];
+    assign drained_run[2] = drained_run[1] && drained[oldest_q[s] + 2'd2];
 
-    // retire drained epochs from the oldest forward
-    always_comb begin
-      logic [1:0] epoch;
-      logic       chain;
-      chain = 1'b1;
-      for (int j = 0; j < 3; j++) begin
-        epoch = oldest_q[s] + 2'(j);
-        chain = chain && drained[epoch] && (epoch != current_next);
-        retire[j] = chain;
-      end
+    // Retire up to the current epoch, or through it when a boundary arrives. The boundary hit
+    // comes last, so it only selects between the two results.
+    for (genvar j = 0; j < 3; j++) begin : g_retire
+      assign retire_plain[j] = drained_run[j] && (gap > 2'(j));
+      assign retire_boundary[j] = drained_run[j] && (3'(gap) + 3'd1 > 3'(j));
     end
 
-    always_comb begin
-      retire_mask = '0;
-      for (int j = 0; j < 3; j++) begin
-        retire_mask[oldest_q[s] + 2'(j)] = retire[j];
-      end
-    end
+    assign oldest_next = boundary_hit[s] ? advance(oldest_q[s], retire_boundary) : advance(oldest_q[s], retire_plain);
+    assign retire_any = boundary_hit[s] ? retire_boundary[0] : retire_plain[0];
 
-    assign retire_count = 2'(retire[0]) + 2'(retire[1]) + 2'(retire[2]);
-    assign oldest_next = oldest_q[s] + retire_count;
+    // report waiting boundaries one at a time
+    assign last_waiting = (release_q[s] + 2'd1 == oldest_q[s]);
+    assign pending_next = retire_any || (pending_q[s] && !(grant[s] && last_waiting));
 
-    // find the oldest completed boundary
-    assign completed_rotated = EPOCH_COUNT'({completed_q[s], completed_q[s]} >> oldest_q[s]);
-    assign pending[s] = |completed_q[s];
-
-    always_comb begin
-      pending_epoch[s] = oldest_q[s] + 2'd3;
-      for (int j = 2; j >= 0; j--) begin
-        if (completed_rotated[j]) begin
-          pending_epoch[s] = oldest_q[s] + 2'(j);
-        end
-      end
-    end
-
-    assign pending_kind[s] = kind_q[s][pending_epoch[s]];
-
-    always_comb begin
-      release_clear = '0;
-      release_clear[pending_epoch[s]] = pick_clear[s];
-    end
-
-    assign completed_next = (completed_q[s] & ~release_clear) | retire_mask;
-
-    // Register the status from the state registers, one edge after the update, to keep it
-    // off the drain and retire path. The issue unit adds back the tokens it has not seen.
-    assign full_now = (current_q[s] + 2'd1 == oldest_q[s]) || completed_q[s][current_q[s]];
-    assign idle_now = (oldest_q[s] == current_q[s]) && (counter_q[s][current_q[s]] == '0) && (completed_q[s] == '0);
+    // Register the status from the state registers, one edge after the update, to keep it off
+    // the drain and retire path. The issue unit adds back the tokens it has not seen.
+    assign full_now = (current_q[s] + 2'd1 == oldest_q[s]) || (pending_q[s] && (current_q[s] == release_q[s]));
+    assign idle_now = (oldest_q[s] == current_q[s]) && (counter_q[s][current_q[s]] == '0) && !pending_q[s];
 
     always_ff @(posedge clk) begin
       if (reset_logic_q) begin
@@ -234,36 +199,43 @@ module mct_scoreboard #(
         slot_total_q[s] <= '0;
         oldest_q[s] <= '0;
         current_q[s] <= '0;
-        completed_q[s] <= '0;
+        release_q[s] <= '0;
+        pending_q[s] <= 1'b0;
         slot_epoch_full_q[s] <= 1'b0;
         slot_idle_q[s] <= 1'b1;
       end else begin
         counter_q[s] <= counter_next;
         slot_total_q[s] <= total_next;
         oldest_q[s] <= oldest_next;
-        current_q[s] <= current_next;
-        completed_q[s] <= completed_next;
+        current_q[s] <= current_q[s] + 2'(boundary_hit[s]);
+        release_q[s] <= release_q[s] + 2'(grant[s]);
+        pending_q[s] <= pending_next;
         slot_epoch_full_q[s] <= full_now;
         slot_idle_q[s] <= idle_now;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (boundary) begin
+      if (boundary_hit[s]) begin
         kind_q[s][current_q[s]] <= (token_kind_q == TOKEN_RELEASE);
       end
-      if (token_valid_q && token_allocate_q && (token_slot_q == SLOT_BITS'(s))) begin
+      if ((access_hit[s] || boundary_hit[s]) && token_allocate_q) begin
         slot_wavefront_q[s] <= token_wavefront_q;
       end
     end
 
     // check epoch bookkeeping
     assert property (@(posedge clk) disable iff (reset_logic_q)
-      boundary |-> !full_now);
+      boundary_hit[s] |-> !full_now);
 
-    // the current epoch may still carry the completion of its boundary from the previous lap
     assert property (@(posedge clk) disable iff (reset_logic_q)
-      (completed_q[s] & open_mask(oldest_q[s], current_q[s]) & ~(EPOCH_COUNT'(1) << current_q[s])) == '0);
+      access_hit[s] |-> (token_epoch_q == current_q[s]));
+
+    assert property (@(posedge clk) disable iff (reset_logic_q)
+      !pending_q[s] |-> (release_q[s] == oldest_q[s]));
+
+    assert property (@(posedge clk) disable iff (reset_logic_q)
+      pending_q[s] |-> (waiting_count(release_q[s], oldest_q[s]) + 3'(gap) <= 3'd4));
 
     assert property (@(posedge clk) disable iff (reset_logic_q)
       closed_epochs_zero(counter_q[s], open_mask(oldest_q[s], current_q[s])));
@@ -284,12 +256,32 @@ module mct_scoreboard #(
     endcase
   endfunction
 
+  // move the oldest epoch past a run of retired epochs
+  function automatic logic [1:0] advance(logic [1:0] oldest, logic [2:0] run);
+    if (run[2]) begin
+      advance = oldest + 2'd3;
+    end else if (run[1]) begin
+      advance = oldest + 2'd2;
+    end else if (run[0]) begin
+      advance = oldest + 2'd1;
+    end else begin
+      advance = oldest;
+    end
+  endfunction
+
+  // boundaries waiting for the release port, when at least one does
+  function automatic logic [2:0] waiting_count(logic [1:0] first, logic [1:0] oldest);
+    logic [1:0] distance;
+    distance = oldest - first;
+    waiting_count = (distance == 2'd0) ? 3'd4 : 3'(distance);
+  endfunction
+
   // epochs from oldest to current inclusive
-  function automatic logic [EPOCH_COUNT-1:0] open_mask(logic [1:0] oldest, logic [1:0] current);
+  function automatic logic [EPOCHS-1:0] open_mask(logic [1:0] oldest, logic [1:0] current);
     logic [1:0] epoch;
     open_mask = '0;
     epoch = oldest;
-    for (int j = 0; j < EPOCH_COUNT; j++) begin
+    for (int j = 0; j < EPOCHS; j++) begin
       if (epoch - oldest <= current - oldest) begin
         open_mask[epoch] = 1'b1;
       end
@@ -297,71 +289,73 @@ module mct_scoreboard #(
     end
   endfunction
 
-  function automatic logic closed_epochs_zero(logic [EPOCH_COUNT-1:0][9:0] counters, logic [EPOCH_COUNT-1:0] open);
+  function automatic logic closed_epochs_zero(logic [EPOCHS-1:0][9:0] counters, logic [EPOCHS-1:0] open);
     closed_epochs_zero = 1'b1;
-    for (int e = 0; e < EPOCH_COUNT; e++) begin
+    for (int e = 0; e < EPOCHS; e++) begin
       if (!open[e] && (counters[e] != '0)) begin
         closed_epochs_zero = 1'b0;
       end
     end
   endfunction
 
-  // check decrement lookups
-  assert property (@(posedge clk) disable iff (reset_logic_q || reset_port)
-    r_token_valid_q |-> slot_map_valid_q[r_token_wavefront]);
-
-  assert property (@(posedge clk) disable iff (reset_logic_q || reset_port)
-    b_token_valid_q |-> slot_map_valid_q[b_token_wavefront_q]);
-
-  // lowest set bit, found by a tree of two-way choices
-  function automatic logic [SLOT_BITS:0] lowest(logic [WAVEFRONT_SLOTS-1:0] bits);
-    logic            node_valid [SLOT_BITS + 1][1 << SLOT_BITS];
-    logic [SLOT_BITS-1:0] node_index [SLOT_BITS + 1][1 << SLOT_BITS];
-    for (int leaf = 0; leaf < (1 << SLOT_BITS); leaf++) begin
-      node_valid[0][leaf] = (leaf < WAVEFRONT_SLOTS) ? bits[leaf] : 1'b0;
-      node_index[0][leaf] = '0;
+  // OR of every lower bit, in log2 stages
+  function automatic logic [WAVEFRONT_SLOTS-1:0] below(logic [WAVEFRONT_SLOTS-1:0] bits);
+    below = bits << 1;
+    for (int span = 1; span < WAVEFRONT_SLOTS; span = span * 2) begin
+      below = below | (below << span);
     end
-    for (int level = 1; level <= SLOT_BITS; level++) begin
-      for (int node = 0; node < ((1 << SLOT_BITS) >> level); node++) begin
-        node_valid[level][node] = node_valid[level - 1][2 * node] || node_valid[level - 1][2 * node + 1];
-        if (node_valid[level - 1][2 * node]) begin
-          node_index[level][node] = node_index[level - 1][2 * node];
-        end else begin
-          node_index[level][node] = node_index[level - 1][2 * node + 1] | (SLOT_BITS'(1) << (level - 1));
-        end
-      end
-    end
-    lowest = {node_valid[SLOT_BITS][0], node_index[SLOT_BITS][0]};
   endfunction
 
-  // pick the next slot after the last one served
-  always_comb begin
-    logic                       later_found;
-    logic [SLOT_BITS-1:0]       later_slot;
-    logic [SLOT_BITS-1:0]       any_slot;
-    {later_found, later_slot} = lowest(pending & later_q);
-    {pending_any, any_slot} = lowest(pending);
-    pick_slot = later_found ? later_slot : any_slot;
-  end
+  // pick the first pending slot after the last one served, else the first pending slot
+  logic [WAVEFRONT_SLOTS-1:0] later_q;
+  logic [WAVEFRONT_SLOTS-1:0] pending_later;
+  logic [WAVEFRONT_SLOTS-1:0] before_later;
+  logic [WAVEFRONT_SLOTS-1:0] before_any;
+  logic                       found_later;
+  logic                       pick_valid;
+
+  assign pending_later = pending_q & later_q;
+  assign before_later = below(pending_later);
+  assign before_any = below(pending_q);
+  assign found_later = |pending_later;
 
   // hold completions while the release port is in reset
-  assign pick_valid = pending_any && !reset_port;
+  assign pick_valid = (|pending_q) && !reset_port;
 
   always_comb begin
-    pick_clear = '0;
-    pick_clear[pick_slot] = pick_valid;
-  end
-
-  // keep the slots after the last one served as a mask, so the search starts from a register
-  always_ff @(posedge clk) begin
     for (int index = 0; index < WAVEFRONT_SLOTS; index++) begin
-      if (reset_logic_q) begin
-        later_q[index] <= 1'b1;
-      end else if (pick_valid) begin
-        later_q[index] <= (index > int'(pick_slot));
+      if (found_later) begin
+        grant[index] = pending_later[index] && !before_later[index] && !reset_port;
+      end else begin
+        grant[index] = pending_q[index] && !before_any[index] && !reset_port;
       end
     end
   end
+
+  // The lower-bit ORs of the winning search already mark the slots after the winner.
+  always_ff @(posedge clk) begin
+    if (reset_logic_q) begin
+      later_q <= '1;
+    end else if (pick_valid) begin
+      later_q <= found_later ? before_later : before_any;
+    end
+  end
+
+  // select the release with the one-hot grant
+  logic [6:0] pick_wavefront;
+  logic       pick_kind;
+
+  always_comb begin
+    pick_wavefront = '0;
+    pick_kind = 1'b0;
+    for (int index = 0; index < WAVEFRONT_SLOTS; index++) begin
+      pick_wavefront |= grant[index] ? slot_wavefront_q[index] : '0;
+      pick_kind |= grant[index] && kind_q[index][release_q[index]];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_logic_q)
+    ((grant & (grant - 1'b1)) == '0) && ((grant != '0) == pick_valid));
 
   // release output register
   always_ff @(posedge clk) begin
@@ -371,8 +365,8 @@ module mct_scoreboard #(
       release_kind <= 1'b0;
     end else begin
       release_valid <= pick_valid;
-      release_wavefront <= slot_wavefront_q[pick_slot];
-      release_kind <= pending_kind[pick_slot];
+      release_wavefront <= pick_wavefront;
+      release_kind <= pick_kind;
     end
   end
 

@@ -1,7 +1,7 @@
 // Moquegua-MCT top
 
 module moquegua_mct #(
-  parameter int WAVEFRONT_SLOTS = 64
+  parameter int WAVEFRONT_SLOTS = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -100,6 +100,7 @@ module moquegua_mct #(
   logic [WAVEFRONT_BITS-1:0] issue_wavefront_q;
   logic [EPOCH_BITS-1:0]     issue_epoch_q;
   logic [DEST_BITS-1:0]      issue_dest_q;
+  logic [SLOT_BITS-1:0]      issue_slot_q;
 
   // queue credits
   logic ar_credit_q;
@@ -119,10 +120,6 @@ module moquegua_mct #(
   logic [1:0]           token_epoch_q;
   logic                 token_allocate_q;
   logic [6:0]           token_wavefront_q;
-
-  // wavefront-to-slot map
-  logic [WAVEFRONTS-1:0]                slot_map_valid_q;
-  logic [WAVEFRONTS-1:0][SLOT_BITS-1:0] slot_map_q;
 
   // slot status
   logic [WAVEFRONT_SLOTS-1:0][9:0] slot_total_q;
@@ -163,13 +160,13 @@ module moquegua_mct #(
   buffer_tag_t          station_tag;
 
   // decrement tokens
-  logic                      r_token_valid_q;
-  logic [WAVEFRONT_BITS-1:0] r_token_wavefront;
-  logic [EPOCH_BITS-1:0]     r_token_epoch;
-  logic                      r_token_acquire;
-  logic                      b_token_valid_q;
-  logic [WAVEFRONT_BITS-1:0] b_token_wavefront_q;
-  logic [EPOCH_BITS-1:0]     b_token_epoch_q;
+  logic                       r_token_valid_q;
+  logic [SLOT_FIELD_BITS-1:0] r_token_slot;
+  logic [EPOCH_BITS-1:0]      r_token_epoch;
+  logic                       r_token_acquire;
+  logic                       b_token_valid_q;
+  logic [SLOT_FIELD_BITS-1:0] b_token_slot_q;
+  logic [EPOCH_BITS-1:0]      b_token_epoch_q;
 
   // return buffer lines
   logic [1:0]                 buffer_read_enable_q;
@@ -230,8 +227,6 @@ module moquegua_mct #(
     .token_epoch_q           (token_epoch_q),
     .token_allocate_q        (token_allocate_q),
     .token_wavefront_q       (token_wavefront_q),
-    .slot_map_valid_q        (slot_map_valid_q),
-    .slot_map_q              (slot_map_q),
     .slot_total_q            (slot_total_q),
     .slot_epoch_full_q       (slot_epoch_full_q),
     .slot_idle_q             (slot_idle_q),
@@ -247,6 +242,10 @@ module moquegua_mct #(
     .slots_in_use            (slots_in_use)
   );
 
+  // Take the slot of the northbound request from the issue token, which is loaded at the same
+  // edge as the issue output register.
+  assign issue_slot_q = token_slot_q;
+
   // ordering scoreboard
   mct_scoreboard #(
     .WAVEFRONT_SLOTS (WAVEFRONT_SLOTS)
@@ -260,14 +259,12 @@ module moquegua_mct #(
     .token_epoch_q       (token_epoch_q),
     .token_allocate_q    (token_allocate_q),
     .token_wavefront_q   (token_wavefront_q),
-    .slot_map_valid_q    (slot_map_valid_q),
-    .slot_map_q          (slot_map_q),
     .r_token_valid_q     (r_token_valid_q),
-    .r_token_wavefront   (r_token_wavefront),
+    .r_token_slot        (r_token_slot[SLOT_BITS-1:0]),
     .r_token_epoch       (r_token_epoch),
     .r_token_acquire     (r_token_acquire),
     .b_token_valid_q     (b_token_valid_q),
-    .b_token_wavefront_q (b_token_wavefront_q),
+    .b_token_slot_q      (b_token_slot_q[SLOT_BITS-1:0]),
     .b_token_epoch_q     (b_token_epoch_q),
     .slot_total_q        (slot_total_q),
     .slot_epoch_full_q   (slot_epoch_full_q),
@@ -366,8 +363,8 @@ module moquegua_mct #(
     .issue_valid_q          (issue_valid_q),
     .issue_store_q          (issue_store_q),
     .issue_id_q             (issue_id_q),
-    .issue_wavefront_q      (issue_wavefront_q),
     .issue_epoch_q          (issue_epoch_q),
+    .issue_slot_q           (SLOT_FIELD_BITS'(issue_slot_q)),
     .read_valid_q           (read_valid_q),
     .read_id_q              (read_id_q),
     .read_data_q            (read_data_q),
@@ -382,11 +379,11 @@ module moquegua_mct #(
     .station_line_q         (station_line_q),
     .station_tag            (station_tag),
     .r_token_valid_q        (r_token_valid_q),
-    .r_token_wavefront      (r_token_wavefront),
+    .r_token_slot           (r_token_slot),
     .r_token_epoch          (r_token_epoch),
     .r_token_acquire        (r_token_acquire),
     .b_token_valid_q        (b_token_valid_q),
-    .b_token_wavefront_q    (b_token_wavefront_q),
+    .b_token_slot_q         (b_token_slot_q),
     .b_token_epoch_q        (b_token_epoch_q),
     .store_free_valid_q     (store_free_valid_q),
     .store_free_id_q        (store_free_id_q),
@@ -404,6 +401,7 @@ module moquegua_mct #(
     .issue_wavefront_q  (issue_wavefront_q),
     .issue_epoch_q      (issue_epoch_q),
     .issue_dest_q       (issue_dest_q),
+    .issue_slot_q       (SLOT_FIELD_BITS'(issue_slot_q)),
     .context_read_valid (context_read_valid),
     .context_read_id    (context_read_id),
     .context_read_data  (context_read_data)

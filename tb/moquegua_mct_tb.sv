@@ -682,6 +682,15 @@ module moquegua_mct_tb;
     send(RELEASE, 42, 0);
     wait_idle(400);
 
+    // Keep the latency longer than a round so that every wavefront holds its slot, which then closes all four of its epochs.
+    phase($sformatf("latency: a fence in every epoch of all %0d slots", reference.wavefront_slots));
+    for (int round = 0; round < 4; round++)
+      for (int w = 0; w < reference.wavefront_slots; w++) begin
+        send(LOAD, w, 2 * reference.wavefront_slots + 32);
+        send(round % 2 == 0 ? FENCE : RELEASE, w, 0);
+      end
+    wait_idle(2000);
+
     phase("latency: a lone fence with nothing outstanding");
     send(FENCE, 43, 0);
     fence_address = last_address();
@@ -800,11 +809,11 @@ module moquegua_mct_tb;
     count = 0;
     for (int index = 0; index < 32; index++)
       count -= reference.handshaken[64 + index];
-    send(ACQUIRE, 1, 120);
+    send(ACQUIRE, 1, 160);
     send(LOAD, 1, 10);
     send(STORE, 1, 5);
     send(FENCE, 1, 0);
-    send(LOAD, 1, 3);
+    send(LOAD, 1, 60);
     wait_sent();
     wait_cycles(100);
     for (int index = 0; index < 32; index++)
@@ -812,6 +821,7 @@ module moquegua_mct_tb;
     checks++;
     if (count < 10)
       fail($sformatf("only %0d accesses of other wavefronts issued while an acquire was held", count));
+    send(FENCE, 1, 0);
     wait_wavefront(1, 800);
 
     phase("ordering: a load after a completed release sees the store");
@@ -863,13 +873,18 @@ module moquegua_mct_tb;
     if (reference.issued_at[last_load] <= reference.completed_at[first_load])
       fail("load behind a fifth epoch issued before the oldest epoch drained");
 
+    // Leave a write of quota[4] = 1 on the register port without a request while the loads wait behind an acquire.
     phase("ordering: quota 0 sets no limit");
+    cfg_write <= 1'b1;
+    cfg_address <= 8'd4;
+    cfg_write_data <= 32'd1;
     count = reference.handshaken[4];
+    send(ACQUIRE, 4, 30);
     for (int index = 0; index < 40; index++)
       send(LOAD, 4, HELD);
     wait_sent();
     wait_cycles(60);
-    expect_equal("loads of wavefront 4 sent with quota 0", reference.handshaken[4] - count, 40);
+    expect_equal("loads of wavefront 4 sent with quota 0", reference.handshaken[4] - count, 41);
     release_held();
     wait_wavefront(4, 800);
 
@@ -908,6 +923,43 @@ module moquegua_mct_tb;
     set_quota(5, 0);
     set_quota(6, 0);
 
+    // Park a waiting request and a follower that is free on its own, so the follower must wait behind it. The first
+    // round fills the park queue with two such pairs, the second puts a pair between two single requests.
+    phase("ordering: followers of waiting requests stay behind them");
+    for (int round = 0; round < 2; round++) begin
+      int pair[2];
+      pair[0] = 11 + 4 * round;
+      pair[1] = 12 + 4 * round;
+      wait_sent();
+      for (int index = 0; index < 2; index++) begin
+        set_quota(pair[index], 1);
+        send(LOAD, pair[index], HELD);
+      end
+      if (round == 1) begin
+        send(ACQUIRE, 13 + 4 * round, HELD);
+        send(ACQUIRE, 14 + 4 * round, HELD);
+      end
+      wait_sent();
+      wait_cycles(10);
+      if (round == 1)
+        send(LOAD, 13 + 4 * round, 10);
+      send(LOAD, pair[0], 200);
+      send(FENCE, pair[0], 0);
+      if (round == 0) begin
+        send(STORE, pair[1], 200);
+        send(RELEASE, pair[1], 0);
+      end else begin
+        send(LOAD, 14 + 4 * round, 10);
+      end
+      wait_sent();
+      wait_cycles(20);
+      release_held();
+      for (int index = 0; index < 2; index++)
+        wait_wavefront(pair[index], 1000);
+      for (int index = 0; index < 2; index++)
+        set_quota(pair[index], 0);
+    end
+
     phase("ordering: acquire answered with an error");
     send(ACQUIRE, 7, 40, SLVERR);
     send(LOAD, 7, 10);
@@ -921,16 +973,35 @@ module moquegua_mct_tb;
       send(3'(opcode), 8, 10);
     send(FENCE, 8, 0);
     wait_wavefront(8, 400);
-
     stop_traffic();
     rate_percent = 100;
+    wait_idle(2000);
+
+    // Send each step to every wavefront in turn, so that every slot stays held and takes each epoch in every role. In
+    // the first four groups the oldest epoch retires alone, and in the last four a third load stops retirement after two.
+    // That third load is answered well after the release backlog of the two before it has drained.
+    phase($sformatf("ordering: epochs retire from the oldest in all %0d slots", reference.wavefront_slots));
+    for (int group = 0; group < 8; group++) begin
+      bit chained = group >= 4;
+      for (int step = 0; step < (chained ? 6 : 5); step++)
+        for (int w = 0; w < reference.wavefront_slots; w++)
+          case (step)
+            0: send(LOAD, w, (chained ? 360 : 300) * reference.wavefront_slots / 64);
+            2: send(LOAD, w, (chained ? 100 : 250) * reference.wavefront_slots / 64);
+            4: send(chained ? LOAD : FENCE, w, 260 * reference.wavefront_slots / 64);
+            default: send(step == 5 ? RELEASE : FENCE, w, 0);
+          endcase
+    end
+    wait_idle(8000);
   endtask
 
   // more waiting requests than park entries
   task automatic test_park_full();
+    logic [31:0] value;
     int start_stalled;
     int others;
     int count;
+    int delivered;
 
     phase("park_full: background traffic");
     use_wavefronts(40, 24, 1);
@@ -1017,7 +1088,38 @@ module moquegua_mct_tb;
       fail($sformatf("req_ready fell for only %0d cycles with no load ID free", stalled - start_stalled));
     release_held();
     wait_idle(3000);
+
+    // The block holds the credits granted before the stop, so the loads answered beyond 512 are those it could deliver.
+    phase("park_full: every line waits in the return buffer");
+    credit_stop = 1'b1;
+    count = reference.loads_handshaken;
+    delivered = reference.lines_delivered;
+    for (int index = 0; index < 600; index++)
+      send(LOAD, 70 + index % 16, 5);
+    wait_cycles(900);
+    start_stalled = stalled;
+    wait_cycles(100);
+    expect_equal("loads sent with no credit", reference.loads_handshaken - count, 512 + reference.lines_delivered - delivered);
+    checks++;
+    if (stalled - start_stalled < 100)
+      fail($sformatf("req_ready fell for only %0d cycles with every line waiting for a credit", stalled - start_stalled));
+    cfg_read_register(128, value);
+    expect_equal("loads_outstanding with every line waiting", value, 512);
+
+    // A slow receiver keeps the buffer full, so each write lands on a line freed by the last reads as they go round.
+    phase("park_full: a full return buffer drained by a slow receiver");
+    use_wavefronts(70, 16, 1);
+    set_mix(1000, 0, 0, 0, 0);
+    latency_low = 5;
+    latency_high = 12;
     rate_percent = 100;
+    credit_every = 3;
+    credit_stop = 1'b0;
+    generate_enable = 1'b1;
+    wait_cycles(1600);
+    stop_traffic();
+    credit_every = 1;
+    wait_idle(3000);
   endtask
 
   // random fabric timing and error responses
@@ -1113,10 +1215,12 @@ module moquegua_mct_tb;
   // every slot busy while another wavefront waits for one
   task automatic test_slots();
     logic [31:0] value;
-    logic [47:0] store_address;
+    logic [47:0] store_address[3];
+    logic [47:0] last_store;
     int slots = reference.wavefront_slots;
-    int store_accept;
+    int send_cycle;
     int start_stalled;
+    int first_stall = -1;
 
     phase($sformatf("slots: %0d wavefronts keep every slot busy", slots));
     use_wavefronts(0, slots, 1);
@@ -1129,25 +1233,54 @@ module moquegua_mct_tb;
     cfg_read_register(130, value);
     expect_equal("slots_in_use with every slot busy", value, slots);
 
-    phase("slots: a store of wavefront 120 waits for a slot");
+    phase("slots: stores of wavefronts 120 to 122 wait for slots");
     generate_enable = 1'b0;
-    send(STORE, 120, 20);
-    store_address = last_address();
-    wait_sent();
-    store_accept = last_accept_cycle;
+    for (int index = 0; index < 3; index++) begin
+      send(STORE, 120 + index, 20);
+      store_address[index] = last_address();
+    end
+    send_cycle = cycle;
     start_stalled = stalled;
     generate_enable = 1'b1;
-    // bound the wait by the 256-cycle slot wait, the longest latency of the loads that hold the slots, and pipeline margin
-    while (!reference.issued_at.exists(store_address) && cycle - store_accept < 256 + latency_high + 64)
+    // bound the wait by two 256-cycle slot waits, the longest latency of the loads that hold the slots, and pipeline margin
+    while (!(reference.issued_at.exists(store_address[0]) && reference.issued_at.exists(store_address[1])
+             && reference.issued_at.exists(store_address[2])) && cycle - send_cycle < 2 * (256 + latency_high + 64)) begin
+      if (first_stall < 0 && stalled != start_stalled)
+        first_stall = cycle;
       @(posedge clk);
+    end
+    for (int index = 0; index < 3; index++) begin
+      checks++;
+      if (!reference.issued_at.exists(store_address[index]))
+        fail($sformatf("store of wavefront %0d not issued within %0d cycles", 120 + index, 2 * (256 + latency_high + 64)));
+      else
+        $display("store of wavefront %0d issued %0d cycles after it was offered", 120 + index,
+                 reference.issued_at[store_address[index]] - send_cycle);
+    end
     checks++;
-    if (!reference.issued_at.exists(store_address))
-      fail($sformatf("store without a slot not issued within %0d cycles", 256 + latency_high + 64));
+    if (first_stall < 0)
+      fail("intake never stopped for the stores that waited for slots");
+    else if (first_stall - send_cycle < 256)
+      fail($sformatf("intake stopped %0d cycles after the stores were offered, before their 256-cycle slot wait", first_stall - send_cycle));
     else
-      $display("store issued %0d cycles after its acceptance", reference.issued_at[store_address] - store_accept);
-    checks++;
-    if (stalled == start_stalled)
-      fail("intake never stopped for the store that waited for a slot");
+      $display("intake stopped %0d cycles after the stores were offered", first_stall - send_cycle);
+
+    phase("slots: wavefront 124 waits for a slot with requests behind it");
+    send(STORE, 124, 20);
+    send(FENCE, 124, 0);
+    send(LOAD, 124, 100);
+    send(FENCE, 124, 0);
+    send(LOAD, 124, 30);
+    send(STORE, 124, 30);
+    last_store = last_address();
+    send_cycle = cycle;
+    while (!reference.completed_at.exists(last_store) || reference.open_requests[124] > 0) begin
+      if (cycle - send_cycle > 2000) begin
+        fail("requests of wavefront 124 still open after 2000 cycles");
+        break;
+      end
+      @(posedge clk);
+    end
     stop_traffic();
     round_robin = 1'b0;
     wait_idle(2000);
@@ -1221,6 +1354,17 @@ module moquegua_mct_tb;
     cfg_read_register(128, value);
     expect_equal("loads_outstanding after delivery", value, 0);
 
+    phase("registers: status counts read under traffic");
+    use_wavefronts(40, 24, 1);
+    set_mix(550, 350, 40, 30, 30);
+    latency_low = 5;
+    latency_high = 80;
+    generate_enable = 1'b1;
+    for (int index = 0; index < 150; index++)
+      cfg_read_register(128 + index % 3, value);
+    stop_traffic();
+    wait_idle(2000);
+
     phase("registers: error counters");
     for (int index = 0; index < 20; index++)
       send(LOAD, 30 + index % 4, 10, SLVERR);
@@ -1292,6 +1436,100 @@ module moquegua_mct_tb;
     stop_traffic();
   endtask
 
+  // slot given back while a completion waits for the release port
+  task automatic case_release_slot_reuse();
+    int slots = reference.wavefront_slots;
+    int first_releases = reference.releases_seen;
+    int earliest_drain = -1;
+    logic [47:0] third_fence[$];
+    logic [47:0] load_address;
+
+    phase($sformatf("murphi_cases: release_slot_reuse, wavefronts 0 to %0d hold every slot", slots - 1));
+    for (int w = 0; w < slots; w++) begin
+      send(STORE, w, HELD);
+      for (int index = 0; index < 3; index++)
+        send(FENCE, w, 0);
+      third_fence.push_back(last_address());
+    end
+    wait_sent();
+    send(LOAD, slots, 1);
+    load_address = last_address();
+    wait_sent();
+    wait_cycles(40);
+    checks++;
+    if (reference.issued_at.exists(load_address))
+      fail($sformatf("load of wavefront %0d sent while every slot is held", slots));
+
+    phase("murphi_cases: release_slot_reuse, B responses build a release backlog");
+    release_held();
+    wait_idle(3000);
+    foreach (third_fence[w])
+      if (reference.completed_at.exists(third_fence[w]))
+        if (earliest_drain < 0 || reference.completed_at[third_fence[w]] < earliest_drain)
+          earliest_drain = reference.completed_at[third_fence[w]];
+    expect_equal("fences reported", reference.releases_seen - first_releases, 3 * slots);
+    checks++;
+    if (!reference.issued_at.exists(load_address))
+      fail($sformatf("load of wavefront %0d never sent", slots));
+    else if (earliest_drain < 0 || reference.issued_at[load_address] <= earliest_drain)
+      fail($sformatf("load of wavefront %0d sent at cycle %0d, before any wavefront reported its third fence (cycle %0d)", slots,
+                     reference.issued_at[load_address], earliest_drain));
+    else
+      $display("load of wavefront %0d sent at cycle %0d, first slot drained at cycle %0d", slots, reference.issued_at[load_address],
+               earliest_drain);
+  endtask
+
+  // four completed boundaries waiting in one slot, oldest epoch equal to current
+  task automatic case_release_order_four_boundaries();
+    int slots = reference.wavefront_slots;
+    int first_releases;
+    int first_writes;
+    int waiting_slots;
+    logic [47:0] fence_address;
+
+    phase($sformatf("murphi_cases: release_order_four_boundaries, wavefronts 1 to %0d open three fences each", slots - 1));
+    for (int w = 1; w < slots; w++) begin
+      send(STORE, w, HELD);
+      for (int index = 0; index < 3; index++)
+        send(FENCE, w, 0);
+    end
+    wait_sent();
+    wait_cycles(20);
+    first_releases = reference.releases_seen;
+    first_writes = fabric.writes_answered;
+
+    phase("murphi_cases: release_order_four_boundaries, fence of wavefront 0 behind the backlog");
+    release_held();
+    while (fabric.writes_answered - first_writes < slots - 1)
+      @(posedge clk);
+    send(FENCE, 0, 0);
+    fence_address = last_address();
+    while (!reference.completed_at.exists(fence_address))
+      @(posedge clk);
+
+    // Send the next four while most slots still hold a completion, so that the round-robin pick comes back to this slot
+    // only after all four have retired.
+    waiting_slots = 0;
+    for (int w = 1; w < slots; w++)
+      if (reference.fences_open[w] > 0)
+        waiting_slots++;
+    $display("fence of wavefront 0 reported at cycle %0d with %0d other slots holding completions", cycle, waiting_slots);
+    checks++;
+    if (waiting_slots < 32)
+      fail($sformatf("only %0d slots hold completions, too few for the case", waiting_slots));
+    send(RELEASE, 0, 0);
+    for (int index = 0; index < 3; index++)
+      send(FENCE, 0, 0);
+    wait_idle(3000);
+    expect_equal("fences and releases reported", reference.releases_seen - first_releases, 3 * (slots - 1) + 5);
+  endtask
+
+  // counterexamples of the ordering models
+  task automatic test_murphi_cases();
+    case_release_slot_reuse();
+    case_release_order_four_boundaries();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1322,6 +1560,7 @@ module moquegua_mct_tb;
       "slots": test_slots();
       "registers": test_registers();
       "collision": test_collision();
+      "murphi_cases": test_murphi_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1330,6 +1569,18 @@ module moquegua_mct_tb;
     release_held();
     wait_idle(5000);
     reference.final_check();
+
+    phase("final drain: every ID and slot given back");
+    wait_cycles(100);
+    begin
+      logic [31:0] value;
+      cfg_read_register(128, value);
+      expect_equal("loads_outstanding when idle", value, 0);
+      cfg_read_register(129, value);
+      expect_equal("stores_outstanding when idle", value, 0);
+      cfg_read_register(130, value);
+      expect_equal("slots_in_use when idle", value, 0);
+    end
     verdict();
   end
 

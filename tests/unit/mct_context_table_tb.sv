@@ -20,6 +20,7 @@ module mct_context_table_tb;
   logic [WAVEFRONT_BITS-1:0] issue_wavefront_q = '0;
   logic [EPOCH_BITS-1:0]     issue_epoch_q = '0;
   logic [DEST_BITS-1:0]      issue_dest_q = '0;
+  logic [SLOT_FIELD_BITS-1:0] issue_slot_q = '0;
   logic                      context_read_valid = 1'b0;
   logic [LOAD_ID_BITS-1:0]   context_read_id = '0;
   context_entry_t            context_read_data;
@@ -94,6 +95,7 @@ module mct_context_table_tb;
         entry.epoch = 2'($urandom);
         entry.wavefront = 7'($urandom);
         entry.dest = 16'($urandom);
+        entry.slot = 6'($urandom);
         issue_valid_q <= 1'b1;
         issue_store_q <= 1'b0;
         issue_acquire_q <= entry.acquire;
@@ -101,6 +103,7 @@ module mct_context_table_tb;
         issue_wavefront_q <= entry.wavefront;
         issue_epoch_q <= entry.epoch;
         issue_dest_q <= entry.dest;
+        issue_slot_q <= entry.slot;
       end
 
       // read the other word of the row written, or any settled entry
@@ -127,7 +130,7 @@ module mct_context_table_tb;
   // update the model at the edge that applies the write
   always @(posedge clk) begin
     if (!reset_logic_q && issue_valid_q && !issue_store_q) begin
-      model[issue_id_q] <= '{acquire: issue_acquire_q, epoch: issue_epoch_q, wavefront: issue_wavefront_q, dest: issue_dest_q};
+      model[issue_id_q] <= '{slot: issue_slot_q, acquire: issue_acquire_q, epoch: issue_epoch_q, wavefront: issue_wavefront_q, dest: issue_dest_q};
       written_cycle[issue_id_q] <= cycle;
       row_busy_cycle[issue_id_q / 2] <= cycle;
     end

@@ -41,6 +41,7 @@ module mct_delivery_tb;
   logic [WAVEFRONT_BITS-1:0] issue_wavefront_q = '0;
   logic [EPOCH_BITS-1:0]     issue_epoch_q = '0;
   logic [DEST_BITS-1:0]      issue_dest_q = '0;
+  logic [SLOT_FIELD_BITS-1:0] issue_slot_q = '0;
 
   // AXI
   logic                    axi_awvalid;
@@ -91,11 +92,11 @@ module mct_delivery_tb;
   logic [LINE_BITS-1:0]       station_line_q;
   buffer_tag_t                station_tag;
   logic                       r_token_valid_q;
-  logic [WAVEFRONT_BITS-1:0]  r_token_wavefront;
+  logic [SLOT_FIELD_BITS-1:0] r_token_slot;
   logic [EPOCH_BITS-1:0]      r_token_epoch;
   logic                       r_token_acquire;
   logic                       b_token_valid_q;
-  logic [WAVEFRONT_BITS-1:0]  b_token_wavefront_q;
+  logic [SLOT_FIELD_BITS-1:0] b_token_slot_q;
   logic [EPOCH_BITS-1:0]      b_token_epoch_q;
   logic                       store_free_valid_q;
   logic [STORE_ID_BITS-1:0]   store_free_id_q;
@@ -135,9 +136,15 @@ module mct_delivery_tb;
   int                   requested_ids [$];
   int                   arrived_ids [$];
   int                   beat_history [2];
+  logic [SLOT_FIELD_BITS-1:0] expected_store_slot [STORE_IDS];
+  logic [EPOCH_BITS-1:0]      expected_store_epoch [STORE_IDS];
+  bit                   store_busy [STORE_IDS];
+  int                   written_ids [$];
 
   // test controls
   bit   issue_enable = 1'b0;
+  bit   store_enable = 1'b0;
+  int   stores_to_issue = 0;
   int   arready_percent = 100;
   int   beat_mode = 0;
   int   beats_allowed = 0;
@@ -148,6 +155,9 @@ module mct_delivery_tb;
 
   // measurements
   int   ar_credits = QUEUE_DEPTH;
+  int   aw_credits = QUEUE_DEPTH;
+  int   w_credits = QUEUE_DEPTH;
+  int   write_tokens = 0;
   int   block_credits = 0;
   int   deliveries = 0;
   int   worst_latency = 0;
@@ -181,10 +191,36 @@ module mct_delivery_tb;
     issue_valid_q <= 1'b0;
     if (reset_logic_q) begin
       ar_credits = QUEUE_DEPTH;
+      aw_credits = QUEUE_DEPTH;
+      w_credits = QUEUE_DEPTH;
     end
     else begin
       if (ar_credit_q) begin
         ar_credits++;
+      end
+      if (aw_credit_q) begin
+        aw_credits++;
+      end
+      if (w_credit_q) begin
+        w_credits++;
+      end
+      if (store_enable && !issue_enable && stores_to_issue > 0 && aw_credits > 0 && w_credits > 0) begin
+        int id;
+        id = $urandom_range(0, STORE_IDS - 1);
+        if (!store_busy[id]) begin
+          store_busy[id] = 1'b1;
+          expected_store_slot[id] = 6'($urandom);
+          expected_store_epoch[id] = 2'($urandom);
+          stores_to_issue--;
+          aw_credits--;
+          w_credits--;
+          issue_valid_q <= 1'b1;
+          issue_store_q <= 1'b1;
+          issue_id_q <= 9'(id);
+          issue_address_q <= 48'(id) << 6;
+          issue_epoch_q <= expected_store_epoch[id];
+          issue_slot_q <= expected_store_slot[id];
+        end
       end
       if (issue_enable && ar_credits > 0) begin
         int bank;
@@ -200,6 +236,7 @@ module mct_delivery_tb;
           entry.epoch = 2'($urandom);
           entry.wavefront = 7'($urandom);
           entry.dest = 16'($urandom);
+          entry.slot = 6'($urandom);
           expected_context[id] = entry;
           id_busy[id] = 1'b1;
           ar_credits--;
@@ -212,6 +249,7 @@ module mct_delivery_tb;
           issue_wavefront_q <= entry.wavefront;
           issue_epoch_q <= entry.epoch;
           issue_dest_q <= entry.dest;
+          issue_slot_q <= entry.slot;
         end
       end
     end
@@ -221,11 +259,27 @@ module mct_delivery_tb;
   always @(posedge clk) begin
     if (fabric_reset) begin
       requested_ids.delete();
+      written_ids.delete();
       axi_rvalid <= 1'b0;
+      axi_bvalid <= 1'b0;
     end
     else begin
       if (axi_arvalid && axi_arready) begin
         requested_ids.push_back(int'(axi_arid));
+      end
+      if (axi_awvalid && axi_awready) begin
+        written_ids.push_back(int'(axi_awid));
+      end
+      if (!axi_bvalid || axi_bready) begin
+        axi_bvalid <= 1'b0;
+        if (written_ids.size() > 0 && $urandom_range(0, 2) != 0) begin
+          int index;
+          index = $urandom_range(0, written_ids.size() - 1);
+          axi_bvalid <= 1'b1;
+          axi_bid <= 9'(written_ids[index]);
+          axi_bresp <= 2'($urandom_range(0, 3));
+          written_ids.delete(index);
+        end
       end
       axi_arready <= $urandom_range(1, 100) <= arready_percent;
 
@@ -284,7 +338,18 @@ module mct_delivery_tb;
     if (!reset_logic_q && r_token_valid_q) begin
       context_entry_t entry;
       entry = expected_context[beat_history[0]];
-      check(r_token_wavefront == entry.wavefront && r_token_epoch == entry.epoch && r_token_acquire == entry.acquire, $sformatf("R token of load %0d", beat_history[0]));
+      check(r_token_slot == entry.slot && r_token_epoch == entry.epoch && r_token_acquire == entry.acquire, $sformatf("R token of load %0d", beat_history[0]));
+    end
+  end
+
+  // check the B decrement token against the store context, loaded with the freed store ID
+  always @(posedge clk) begin
+    if (!reset_logic_q && b_token_valid_q) begin
+      write_tokens++;
+      check(store_busy[store_free_id_q], $sformatf("B token of store %0d, which is not outstanding", store_free_id_q));
+      check(b_token_slot_q == expected_store_slot[store_free_id_q] && b_token_epoch_q == expected_store_epoch[store_free_id_q],
+            $sformatf("B token of store %0d", store_free_id_q));
+      store_busy[store_free_id_q] = 1'b0;
     end
   end
 
@@ -484,6 +549,22 @@ module mct_delivery_tb;
     // every line and ID is back
     $display("return path test: drained state");
     check(u_delivery.free_count_q[0] == 9'd256 && u_delivery.free_count_q[1] == 9'd256, "return buffer lines lost");
+
+    // store contexts read back by B responses in random order
+    $display("return path test: store contexts and B tokens");
+    begin
+      int tokens_before;
+      tokens_before = write_tokens;
+      issue_enable = 1'b0;
+      stores_to_issue = 400;
+      store_enable = 1'b1;
+      wait_cycles(3000);
+      store_enable = 1'b0;
+      issue_enable = 1'b1;
+      $display("  %0d B tokens checked", write_tokens - tokens_before);
+      check(stores_to_issue == 0 && written_ids.size() == 0, "stores left unanswered");
+      check(write_tokens - tokens_before == 400, $sformatf("%0d B tokens for 400 stores", write_tokens - tokens_before));
+    end
 
     // reset in mid-traffic, then traffic again
     $display("return path test: reset in mid-traffic");

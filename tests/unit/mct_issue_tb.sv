@@ -43,11 +43,11 @@ module mct_issue_tb;
   logic         store_free_valid_q;
   logic [6:0]   store_free_id_q;
   logic         r_token_valid_q;
-  logic [6:0]   r_token_wavefront;
+  logic [SLOT_BITS-1:0] r_token_slot;
   logic [1:0]   r_token_epoch;
   logic         r_token_acquire;
   logic         b_token_valid_q;
-  logic [6:0]   b_token_wavefront_q;
+  logic [SLOT_BITS-1:0] b_token_slot_q;
   logic [1:0]   b_token_epoch_q;
 
   // between issue unit and scoreboard
@@ -57,8 +57,6 @@ module mct_issue_tb;
   logic [1:0]                           token_epoch_q;
   logic                                 token_allocate_q;
   logic [6:0]                           token_wavefront_q;
-  logic [WAVEFRONTS-1:0]                slot_map_valid_q;
-  logic [WAVEFRONTS-1:0][SLOT_BITS-1:0] slot_map_q;
   logic [SLOTS-1:0][9:0]                slot_total_q;
   logic [SLOTS-1:0]                     slot_epoch_full_q;
   logic [SLOTS-1:0]                     slot_idle_q;
@@ -99,6 +97,13 @@ module mct_issue_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // count the cycles in which an offered request is refused
+  always @(posedge clk) begin
+    if (!reset_port && req_valid && !req_ready) begin
+      stalls <= stalls + 1;
+    end
+  end
+
   task automatic fail(string text);
     if (errors < 20) begin
       $display("ERROR at cycle %0d: %s", cycle, text);
@@ -123,6 +128,7 @@ module mct_issue_tb;
     logic store;
     logic acquire;
     int   id;
+    int   slot;
     int   ready_cycle;
   } access_t;
 
@@ -152,6 +158,7 @@ module mct_issue_tb;
   int       last_load_bank = 0;
   int       bank_alternations = 0;
   bit       saw_ready_low_starving = 1'b0;
+  int       stalls = 0;
   int       default_latency_low = 20;
   int       default_latency_high = 40;
   int       queue_drain_percent = 100;
@@ -274,6 +281,7 @@ module mct_issue_tb;
           access.store = issue_store_q;
           access.acquire = issue_acquire_q;
           access.id = int'(issue_id_q);
+          access.slot = int'(token_slot_q);
           access.ready_cycle = cycle + request.latency;
           outstanding[wavefront]++;
           issued_accesses[wavefront]++;
@@ -342,7 +350,7 @@ module mct_issue_tb;
           access = fabric_loads[index];
           fabric_loads.delete(index);
           r_token_valid_q = 1'b1;
-          r_token_wavefront = 7'(access.wavefront);
+          r_token_slot = SLOT_BITS'(access.slot);
           r_token_epoch = 2'(access.epoch);
           r_token_acquire = access.acquire;
           answer(access);
@@ -356,7 +364,7 @@ module mct_issue_tb;
           access = fabric_stores[index];
           fabric_stores.delete(index);
           b_token_valid_q = 1'b1;
-          b_token_wavefront_q = 7'(access.wavefront);
+          b_token_slot_q = SLOT_BITS'(access.slot);
           b_token_epoch_q = 2'(access.epoch);
           answer(access);
           store_free_valid_q = 1'b1;
@@ -486,6 +494,39 @@ module mct_issue_tb;
       fail("store issue rate below one per cycle");
     end
     wait_drained(2000);
+  endtask
+
+  // parked requests cost no intake cycle
+  task automatic test_parked_throughput();
+    int start_cycle;
+    int start_accepted;
+    int start_stalls;
+    int wavefront;
+    $display("test: sustained issue with parked requests");
+    set_quota(39, 2);
+    wavefront = 0;
+    for (int count = 0; count < 3000; count++) begin
+      logic [2:0] opcode;
+      int         latency;
+      if (count % 16 != 1) begin
+        wavefront = count % 40;
+      end
+      opcode = (count % 16 == 0) ? OPCODE_ACQUIRE : ((count % 3 == 2) ? OPCODE_STORE : OPCODE_LOAD);
+      latency = (count % 16 == 0) ? 30 : ((wavefront == 39) ? 60 : random_latency());
+      stimulus.push_back(make(opcode, wavefront, latency));
+    end
+    repeat (200) @(negedge clk);
+    start_cycle = cycle;
+    start_accepted = accepted;
+    start_stalls = stalls;
+    repeat (2000) @(negedge clk);
+    $display("accepted %0d requests in %0d cycles, %0d refused", accepted - start_accepted, cycle - start_cycle,
+             stalls - start_stalls);
+    if (stalls != start_stalls) begin
+      fail("request refused while requests were parked");
+    end
+    wait_drained(3000);
+    set_quota(39, 0);
   endtask
 
   // acquire holds its own wavefront only
@@ -636,10 +677,10 @@ module mct_issue_tb;
     req_dest = '0;
     req_data = '0;
     req_strobe = '0;
-    r_token_wavefront = '0;
+    r_token_slot = '0;
     r_token_epoch = '0;
     r_token_acquire = 1'b0;
-    b_token_wavefront_q = '0;
+    b_token_slot_q = '0;
     b_token_epoch_q = '0;
     load_free_id_q = '0;
     store_free_id_q = '0;
@@ -651,6 +692,7 @@ module mct_issue_tb;
     reset_port = 1'b0;
 
     test_throughput();
+    test_parked_throughput();
     test_hold();
     test_quota();
     test_fifth_epoch();

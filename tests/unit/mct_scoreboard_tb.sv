@@ -17,14 +17,12 @@ module mct_scoreboard_tb;
   logic [1:0]                           token_epoch_q;
   logic                                 token_allocate_q;
   logic [6:0]                           token_wavefront_q;
-  logic [WAVEFRONTS-1:0]                slot_map_valid_q;
-  logic [WAVEFRONTS-1:0][SLOT_BITS-1:0] slot_map_q;
   logic                                 r_token_valid_q;
-  logic [6:0]                           r_token_wavefront;
+  logic [SLOT_BITS-1:0]                 r_token_slot;
   logic [1:0]                           r_token_epoch;
   logic                                 r_token_acquire;
   logic                                 b_token_valid_q;
-  logic [6:0]                           b_token_wavefront_q;
+  logic [SLOT_BITS-1:0]                 b_token_slot_q;
   logic [1:0]                           b_token_epoch_q;
   logic [SLOTS-1:0][9:0]                slot_total_q;
   logic [SLOTS-1:0]                     slot_epoch_full_q;
@@ -118,7 +116,7 @@ module mct_scoreboard_tb;
 
   task automatic read_response(int slot, int epoch, logic acquire);
     r_token_valid_q = 1'b1;
-    r_token_wavefront = 7'(slot + WAVEFRONT_OFFSET);
+    r_token_slot = SLOT_BITS'(slot);
     r_token_epoch = 2'(epoch);
     r_token_acquire = acquire;
     outstanding[slot][epoch]--;
@@ -126,7 +124,7 @@ module mct_scoreboard_tb;
 
   task automatic write_response(int slot, int epoch);
     b_token_valid_q = 1'b1;
-    b_token_wavefront_q = 7'(slot + WAVEFRONT_OFFSET);
+    b_token_slot_q = SLOT_BITS'(slot);
     b_token_epoch_q = 2'(epoch);
     outstanding[slot][epoch]--;
   endtask
@@ -214,8 +212,9 @@ module mct_scoreboard_tb;
     read_response(1, 0, 1'b0);
     step();
     step();
-    if (dut.oldest_q[1] != 2'd3 || dut.completed_q[1] != 4'b0111) begin
-      fail($sformatf("slot 1 oldest %0d completed %b after drain", dut.oldest_q[1], dut.completed_q[1]));
+    if (dut.oldest_q[1] != 2'd3 || dut.release_q[1] != 2'd0 || !dut.pending_q[1]) begin
+      fail($sformatf("slot 1 oldest %0d, first waiting boundary %0d, pending %0d after drain", dut.oldest_q[1],
+                     dut.release_q[1], dut.pending_q[1]));
     end
     wait_cycles(4);
     if (release_count - count_before != 3 || released[1] != 3) begin
@@ -367,10 +366,6 @@ module mct_scoreboard_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    for (int w = 0; w < WAVEFRONTS; w++) begin
-      slot_map_valid_q[w] = (w >= WAVEFRONT_OFFSET) && (w < WAVEFRONT_OFFSET + SLOTS);
-      slot_map_q[w] = SLOT_BITS'(w - WAVEFRONT_OFFSET);
-    end
     token_valid_q = 1'b0;
     token_slot_q = '0;
     token_kind_q = TOKEN_ACCESS;
@@ -378,11 +373,11 @@ module mct_scoreboard_tb;
     token_allocate_q = 1'b0;
     token_wavefront_q = '0;
     r_token_valid_q = 1'b0;
-    r_token_wavefront = '0;
+    r_token_slot = '0;
     r_token_epoch = '0;
     r_token_acquire = 1'b0;
     b_token_valid_q = 1'b0;
-    b_token_wavefront_q = '0;
+    b_token_slot_q = '0;
     b_token_epoch_q = '0;
     reset_logic_q = 1'b1;
     reset_port = 1'b1;

@@ -1,0 +1,13 @@
+Runs
+====
+
+Each row is one run of the flow. Slack figures are at the SS corner with 5% derates and the
+33 ps setup uncertainty. Before clock tree synthesis the clock is ideal, and hold is then only
+indicative. Area is the standard-cell area with scan, taps and repair buffers.
+
+=== ======================== ======== ============ ============== ============ ========== ========= =================
+Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    Overflow   DRC       Cell area (um2)
+=== ======================== ======== ============ ============== ============ ========== ========= =================
+1   64 and 48 slots          synth    not timed    not timed      not timed    n/a        n/a       15,838 and 14,146
+2   64 slots, 147 x 294 um   place    -395.4       -4,394         -9.4         5.7% tiles not run   18,057
+=== ======================== ======== ============ ============== ============ ========== ========= =================
