@@ -107,9 +107,9 @@ Port                  Dir   Width  Function
 Each fence and each release is reported exactly once, and those of one wavefront in the
 order in which they were accepted. Completions of different wavefronts are reported in
 round-robin order over the wavefront slots, so a completion waits behind at most
-``WAVEFRONT_SLOTS`` - 1 reports of other wavefronts. A fence or release completes when every access of its
-wavefront that was accepted before it has been answered by the fabric (R beat or B response
-accepted). It does not wait for the delivery of the loaded lines on ``rf_*``, so
+``WAVEFRONT_SLOTS`` - 1 reports of other wavefronts. A fence or release completes when every
+access of its wavefront that was accepted before it has been answered by the fabric (R beat
+or B response accepted). It does not wait for the delivery of the loaded lines on ``rf_*``, so
 ``release_valid`` can be seen before the lines of the drained epoch. Without contention,
 ``release_valid`` is sampled 5 cycles after the edge that accepts the last response of the
 drained epoch. Contention here means another completion waiting for the release port, or
@@ -193,22 +193,22 @@ is 0.
 Registers
 ---------
 
-========= ===================== ====== ============ =========================================
-Address   Name                  Access Reset        Contents
-========= ===================== ====== ============ =========================================
-0 to 127  ``quota[w]``          RW     0            ``[9:0]``: most accesses that wavefront
-                                                    ``w`` may have outstanding, 0 for no
-                                                    limit. Bits ``[31:10]`` read 0.
-128       ``loads_outstanding`` RO     0            ``[9:0]``: load IDs in use
-129       ``stores_outstanding`` RO    0            ``[7:0]``: store IDs in use
-130       ``slots_in_use``      RO     0            ``[6:0]``: wavefront slots held
-131       ``load_errors``       RW1C   0            ``[15:0]``: lines delivered with
-                                                    ``rf_error``, saturating. Writing any
-                                                    value clears it.
-132       ``store_errors``      RW1C   0            ``[15:0]``: B responses other than OKAY,
-                                                    saturating. Writing any value clears it.
-133       ``parameters``        RO     see text     ``[6:0]``: ``WAVEFRONT_SLOTS``
-========= ===================== ====== ============ =========================================
+========= ======================= ====== ============ =========================================
+Address   Name                    Access Reset        Contents
+========= ======================= ====== ============ =========================================
+0 to 127  ``quota[w]``            RW     0            ``[9:0]``: most accesses that wavefront
+                                                      ``w`` may have outstanding, 0 for no
+                                                      limit. Bits ``[31:10]`` read 0.
+128       ``loads_outstanding``   RO     0            ``[9:0]``: load IDs in use
+129       ``stores_outstanding``  RO     0            ``[7:0]``: store IDs in use
+130       ``slots_in_use``        RO     0            ``[6:0]``: wavefront slots held
+131       ``load_errors``         RW     0            ``[15:0]``: lines delivered with
+                                                      ``rf_error``, saturating. Writing any
+                                                      value clears it.
+132       ``store_errors``        RW     0            ``[15:0]``: B responses other than OKAY,
+                                                      saturating. Writing any value clears it.
+133       ``parameters``          RO     see text     ``[6:0]``: ``WAVEFRONT_SLOTS``
+========= ======================= ====== ============ =========================================
 
 Other addresses read 0 and ignore writes. A status register is read as it stood at the edge
 at which the block took the request. An error counted at the edge at which a clearing write

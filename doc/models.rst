@@ -81,7 +81,8 @@ A wavefront without a slot is not locked out  The oldest request that waits for 
                                               by at most four requests of other wavefronts
 ============================================= ===================================================
 
-The model leaves out the following. The skid buffer has one entry instead of two. The AXI
+The model leaves out the following. The intake has one entry, where the block's request pool
+has seven. The AXI
 queues and their credits are left out, and a store is one transaction with its AW and W
 together. A load ID is freed when its R beat is accepted rather than when its line is
 delivered, which allows earlier reuse than the block and so covers it. Delivery, credits and
@@ -167,6 +168,12 @@ block. The other slots are one busy input of the release port, which may take an
 the round-robin delay of 63 slots is covered. Load IDs are freed at the R beat. Reset, error
 responses and the delivery scheduler are left out. Epochs are renumbered after every edge as
 in the message model.
+
+The model was written against the scoreboard with one completed bit per boundary, and was not
+rerun after the RTL moved to a release pointer and a pending bit per slot, which report the
+same boundaries in the same order. It models a fence behind an in-flight fence of its slot as
+parked, as the specification states. The request pool that replaced the skid buffer and park
+queue enters this model only through the free choice of the next request to issue.
 
 Decisions
 ---------

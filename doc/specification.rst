@@ -99,8 +99,9 @@ Signals                                From, to                    Meaning
 ``issue_acquire_q``, ``issue_id_q``,   context table, response     bus. ``issue_id_q`` is the load ID, or the
 ``issue_address_q``, ``issue_data_q``, unit                        store ID in bits ``[6:0]``. The context and
 ``issue_strobe_q``,                                                store context are written from it.
-``issue_wavefront_q``,
-``issue_epoch_q``, ``issue_dest_q``
+``issue_wavefront_q``,                                             ``issue_slot_q`` is the token register's slot,
+``issue_epoch_q``, ``issue_dest_q``,                               loaded at the same edge.
+``issue_slot_q``
 ``ar_credit_q``, ``aw_credit_q``,      AXI master to issue         One pulse per queue entry that leaves its
 ``w_credit_q``                                                     queue
 ``token_*_q``                          issue to scoreboard         Issue token: valid, slot, kind (access,
@@ -110,8 +111,6 @@ Signals                                From, to                    Meaning
 ``slot_epoch_full_q``,                                             no boundary free for a fence, idle, and the
 ``slot_idle_q``,                                                   wavefront that holds the slot. The issue unit
 ``slot_wavefront_q``                                               adds the tokens still in flight to it.
-``slot_map_q``                         issue to scoreboard         Wavefront-to-slot map, valid and slot of each
-                                                                   wavefront
 ``hold_clear``                         scoreboard to issue         Slot whose acquire's R beat has been accepted
 ``read_valid_q``, ``read_id_q``,       AXI master to response,     R input register (cycle t). The error is
 ``read_data_q``, ``read_fault_q``,     context table, delivery     formed in the response unit from the fault
@@ -120,8 +119,8 @@ Signals                                From, to                    Meaning
 ``station_*_q``                        response to return buffer   Return station (t+1): line, load ID, error
 ``context_read_data``                  context table to response,  Context word of the beat in the station, from
                                        scoreboard, return buffer   the macro (t+1)
-``r_token_*``, ``b_token_*_q``         response to scoreboard      Decrement sources (t+1): valid, wavefront,
-                                                                   epoch, acquire
+``r_token_*``, ``b_token_*_q``         response to scoreboard      Decrement sources (t+1): valid, slot, epoch,
+                                                                   acquire
 ``buffer_read_*_q``,                   delivery to return buffer   Read and write lines for the next edge
 ``buffer_write_*_q``
 ``buffer_read_data``,                  return buffer to delivery   Line and tag word of the half read (t+4)
@@ -166,7 +165,7 @@ Edge      Stage                                                                 
 ========= ======================================================================= ===============
 t         R or B input register accepts the last response of the epoch            north band
 t+1       Context read (loads) or store context register (stores)                 north band
-t+2       Decrement token register, after the wavefront-to-slot lookup            south band
+t+2       Decrement token register, after the slot decode                         south band
 t+3       Counter register: update, drain detection, retirement                   south band
 t+4       ``release_*`` output register                                           south band
 ========= ======================================================================= ===============
@@ -196,9 +195,9 @@ Ordering scoreboard
 -------------------
 
 Each of the ``WAVEFRONT_SLOTS`` slots (48) holds four 10-bit epoch counters, a 10-bit total
-counter, the oldest and current epoch numbers, one completed-boundary bit and kind bit for
-each epoch, and the wavefront that holds the slot. A boundary is the point between two
-epochs where a fence or release stands.
+counter, the oldest and current epoch numbers, a kind bit for each epoch, a release pointer
+with a pending bit, and the wavefront that holds the slot. A boundary is the point between
+two epochs where a fence or release stands.
 
 In every cycle the scoreboard applies one issue token and two decrement tokens (one from R,
 one from B). An access token increments the counter of its epoch and the total. A fence or
@@ -209,17 +208,17 @@ change lies between -2 and +1.
 In the same cycle the scoreboard finds, from the oldest epoch forward, every epoch that has
 drained (counter zero after the update) and is not the current epoch, and retires them all
 at once. The oldest epoch moves past them, and the boundary after each retired epoch is
-marked complete. The release output register takes one completed boundary per cycle, from
-the slots in round-robin order, and clears its bit. Within a slot it takes the first
-completed boundary found from the oldest open epoch forward. Note that when the release
-port is busy a slot can hold four completed boundaries with its oldest and current epochs
-equal, and one of them then sits on the current epoch from the previous lap, so a search
-that starts after the current epoch would report a younger fence first. A fence that would
-open a fifth epoch, or reuse a boundary whose completion has not yet left the release port,
-waits.
+complete. The completed boundaries of a slot are those from its release pointer up to its
+oldest epoch, and the pending bit is set while there is one. The release output register
+takes one completed boundary per cycle, from the pending slots in round-robin order, and
+moves that slot's pointer on by one, so a slot's completions leave oldest first. Note that
+when the release port is busy a slot can hold four completed boundaries with its oldest and
+current epochs equal. A search that started after the current epoch would then report a
+younger fence first, which the pointer avoids. A fence that would open a fifth epoch, or
+reuse a boundary whose completion has not yet left the release port, waits.
 
-A slot is idle when its counters are zero, its oldest epoch is its current epoch and no
-completed boundary waits for the release port. The last condition matters because a slot
+A slot is idle when its counters are zero, its oldest epoch is its current epoch and its
+pending bit is clear. The last condition matters because a slot
 given back with a completion still waiting would have that completion reported with the
 wavefront of the slot's next owner.
 
@@ -277,7 +276,11 @@ Context table
 -------------
 
 Load ID ``L`` owns context entry ``L``: bank ``L[8]``, row ``L[7:1]``, word ``L[0]``. Each
-entry holds 26 bits: the destination tag (16), wavefront (7), epoch (2) and acquire flag (1).
+entry holds 32 bits: the slot (6), acquire flag (1), epoch (2), wavefront (7) and destination
+tag (16). The slot is carried so that the decrement token needs only a six-bit decode after
+crossing the macro field, where a wavefront-to-slot lookup and compare left no room in the
+release pipeline's cycle. This limits ``WAVEFRONT_SLOTS`` to 64. The store context holds the
+slot and epoch of each store ID.
 The two words of a row are written by bit mask. A read and a write of one row at the same
 edge give no valid read data in a two-port memory, so a write that meets the read of its
 row is held one cycle in a delay register of its bank and written at the next edge. The
@@ -327,7 +330,7 @@ Item                                      Value     Derivation
 ========================================= ========= ==================================================
 Load IDs                                  512       One per return buffer line
 Store IDs                                 128
-Wavefront slots                           48        Nearest to 50,000 cells of 48 to 96 (run 1)
+Wavefront slots                           48        Nearest to 50,000 cells of 48 to 64 (run 1)
 Epoch counter width                       10 bits   640 accesses at most outstanding
 Request pool                              7         Four parked and three intake, see above
 AXI queue depth                           4         Four-cycle credit loop

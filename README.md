@@ -1,0 +1,80 @@
+# Moquegua-MCT
+
+Moquegua-MCT is the load and store completion tracker at the memory port of one GPU shader
+cluster. It takes one request per cycle from the cluster's coalescer, gives each load and
+store an ID, sends it to the L2 fabric over a 512-bit AXI4 master, keeps every wavefront's
+accesses in four ordering epochs, reports completed fences and releases, and returns one
+64-byte line per cycle to the register-file write arbiter. It is one flat block in ASAP7 at
+900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
+table macros, and the GPU holds 48 copies of it.
+
+<img src="doc/images/placed.png" width="160" alt="Placed layout: the return buffer's nine macro pairs in three rows, the context table above them">
+
+The block is **not signed off**. The RTL, its testbench, the ordering models, the constraints
+and the flow through placement are in place. Clock tree, routing, GDS and the full sign-off
+run come next.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` |
+| Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` |
+| Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
+| Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
+| Cells at synthesis | about 50,000 | 113,733 at 48 slots | run 1 |
+| Starting utilization | 56% | 55.9% | run 1, outline 159.4 x 318.8 um |
+| Setup at SS, 900 MHz | WNS 0 | see the table of runs | run 3, placement |
+| Hold at FF | met | not run | |
+| SLVT share | at most 32% of cells | see the table of runs | run 3 |
+| Static IR drop | at most 3% per rail | not run | |
+| Mutants caught | 26 of 30, 14 of 20 | see the table of runs | CI |
+| Coverage | 90% of lines and branches | 99.76% and 99.33% | bench, before the last RTL changes |
+
+Figures from the bench come from commit 3256ff3. Runs are listed in
+[runs/runs.rst](runs/runs.rst), each with a short record.
+
+## Required tools
+
+These are installed on the build machine and are not fetched by the project.
+
+| Tool | Used for |
+|---|---|
+| `signoff` | The project's sign-off: every check of the design, from bench to DRC |
+| OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | Synthesis, floorplan, placement |
+| Yosys with `read_slang` | Synthesis of the SystemVerilog |
+| Verilator | The testbench and unit tests |
+| rumur | The Murphi models (`make model`), from the Debian package |
+| jq | Reading `design.json` in make |
+
+## Test command
+
+```
+make ci
+```
+
+It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants`, the flow
+through placement with its gate (unconstrained endpoints, unmatched constraint names, illegal
+macros, open supplies), the floorplan and scan target check, and `signoff run --early` on the
+placed database. It prints `N passed, M failed` and takes about an hour on 8 threads,
+most of it in synthesis and placement.
+
+## Other targets
+
+| Target | What it does |
+|---|---|
+| `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
+| `make model` | Both Murphi models, outside CI |
+| `make synth`, `make floorplan`, `make place` | The flow up to each stage, restarted where the inputs' content changed |
+| `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers and chains |
+| `make timing`, `make picture` | Placement timing report and layout picture |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | Units, pipelines, floorplan, clocking, reset, scan and sizes |
+| [doc/interface.rst](doc/interface.rst) | Every port and register, and the outcome where requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | The review findings, their fixes and the runs that cover them |
+| [doc/models.rst](doc/models.rst) | The Murphi models, what they leave out and what they found |
+| [doc/bus_plan.rst](doc/bus_plan.rst) | Stations, layers and corridors of the buses that cross the macro field |
