@@ -105,6 +105,8 @@ timing: $(RESULTS)/3_place.odb
 # Layout picture
 picture: $(RESULTS)/3_place.odb
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+	convert $(REPORTS)/placed.png -resize 320x640 -colors 32 doc/images/placed.png
+	@echo "Wrote doc/images/placed.png"
 
 clean_flow:
 	rm -rf $(WORK_HOME)

@@ -10,4 +10,5 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 === ======================== ======== ============ ============== ============ ========== ========= =================
 1   64 and 48 slots          synth    not timed    not timed      not timed    n/a        n/a       15,838 and 14,146
 2   64 slots, 147 x 294 um   place    -395.4       -4,394         -9.4         5.7% tiles not run   18,057
+3   48 slots, 159.4 x 318.8  place    -19.6        -19.6          -9.6         2.4% tiles not run   15,563
 === ======================== ======== ============ ============== ============ ========== ========= =================

@@ -22,11 +22,11 @@ run come next.
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` |
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
-| Cells at synthesis | about 50,000 | 113,733 at 48 slots | run 1 |
-| Starting utilization | 56% | 55.9% | run 1, outline 159.4 x 318.8 um |
-| Setup at SS, 900 MHz | WNS 0 | see the table of runs | run 3, placement |
+| Cells at synthesis | about 50,000 | 103,257 at 48 slots | run 3 |
+| Starting utilization | 56% | 55.3%, outline 159.4 x 318.8 um | run 3 |
+| Setup at SS, 900 MHz | no negative slack | WNS -19.6 ps at placement, ideal clock | run 3 |
 | Hold at FF | met | not run | |
-| SLVT share | at most 32% of cells | see the table of runs | run 3 |
+| SLVT share | at most 32% of cells | 0.0% (12 cells) | run 3 |
 | Static IR drop | at most 3% per rail | not run | |
 | Mutants caught | 26 of 30, 14 of 20 | see the table of runs | CI |
 | Coverage | 90% of lines and branches | 99.76% and 99.33% | bench, before the last RTL changes |
