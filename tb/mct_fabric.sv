@@ -42,7 +42,8 @@ module mct_fabric (
 );
 
   // The bench encodes each access's answer in its address: latency, response and a missing RLAST.
-  localparam int LATENCY_HELD = 1023;
+  // Latencies from 1020 up hold the answer until the bench releases it.
+  localparam int LATENCY_HELD = 1020;
 
   typedef struct {
     logic [8:0]  id;
@@ -185,6 +186,21 @@ module mct_fabric (
       end
   endfunction
 
+  // Answer one held group with the same due cycle on both channels, so that a load and a store issued in the same
+  // order leave R and B at the same edges.
+  function automatic void release_aligned(int latency, int delay);
+    foreach (reads[index])
+      if (reads[index].held && latency_of(reads[index].address) == latency) begin
+        reads[index].held = 1'b0;
+        reads[index].due = cycle + delay;
+      end
+    foreach (writes[index])
+      if (writes[index].held && latency_of(writes[index].address) == latency) begin
+        writes[index].held = 1'b0;
+        writes[index].due = cycle + delay;
+      end
+  endfunction
+
   function automatic int pick_read();
     int chosen = -1;
     int count = 0;
@@ -222,8 +238,8 @@ module mct_fabric (
       entry.address = head.address;
       entry.data = beat.data;
       entry.strobe = beat.strobe;
-      entry.held = hold_enable && latency_of(head.address) == LATENCY_HELD;
-      entry.due = cycle + (latency_of(head.address) == LATENCY_HELD ? 10 : latency_of(head.address));
+      entry.held = hold_enable && latency_of(head.address) >= LATENCY_HELD;
+      entry.due = cycle + (latency_of(head.address) >= LATENCY_HELD ? 10 : latency_of(head.address));
       writes.push_back(entry);
     end
   endfunction
@@ -268,8 +284,8 @@ module mct_fabric (
       read_busy[axi_arid] = 1'b1;
       entry.id = axi_arid;
       entry.address = axi_araddr;
-      entry.held = hold_enable && latency_of(axi_araddr) == LATENCY_HELD;
-      entry.due = cycle + (latency_of(axi_araddr) == LATENCY_HELD ? 10 : latency_of(axi_araddr));
+      entry.held = hold_enable && latency_of(axi_araddr) >= LATENCY_HELD;
+      entry.due = cycle + (latency_of(axi_araddr) >= LATENCY_HELD ? 10 : latency_of(axi_araddr));
       reads.push_back(entry);
     end
 

@@ -8,6 +8,7 @@ module moquegua_mct_tb;
   localparam logic [2:0] RELEASE = 3'd3;
   localparam logic [2:0] ACQUIRE = 3'd4;
   localparam int HELD = 1023;
+  localparam int HELD_GROUP = 1021;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam logic [1:0] DECERR = 2'd3;
@@ -140,6 +141,7 @@ module moquegua_mct_tb;
   int    stalled = 0;
   int    idle_offers = 0;
   int    last_accept_cycle = 0;
+  int    accepted_at[logic [47:0]];
   int    address_number = 1;
   int    dest_number = 0;
   bit    generate_enable = 1'b0;
@@ -245,7 +247,7 @@ module moquegua_mct_tb;
     address_number++;
     if (opcode == LOAD || opcode == ACQUIRE)
       dest_number++;
-    if (latency == HELD)
+    if (latency >= HELD_GROUP)
       fabric.hold_enable = 1'b1;
     return entry;
   endfunction
@@ -326,6 +328,7 @@ module moquegua_mct_tb;
       void'(request_queue.pop_front());
       accepted++;
       last_accept_cycle = cycle;
+      accepted_at[req_address] = cycle;
     end
     if (rst_n && req_valid && !req_ready)
       stalled++;
@@ -690,6 +693,28 @@ module moquegua_mct_tb;
         send(round % 2 == 0 ? FENCE : RELEASE, w, 0);
       end
     wait_idle(2000);
+
+    // Each wavefront keeps its slot with the accesses of the next group, and its last load and store of an epoch are
+    // answered at the same edge. Five groups close every epoch of every slot at least once.
+    phase($sformatf("latency: an R beat and a B response end every epoch of all %0d slots at one edge", reference.wavefront_slots));
+    for (int group = 0; group < 5; group++) begin
+      int first_releases = reference.releases_seen;
+      for (int w = 0; w < reference.wavefront_slots; w++) begin
+        send(LOAD, w, HELD_GROUP + group % 2);
+        send(STORE, w, HELD_GROUP + group % 2);
+        send(group % 2 == 0 ? FENCE : RELEASE, w, 0);
+      end
+      wait_sent();
+      wait_cycles(20);
+      if (group > 0) begin
+        fabric.release_aligned(HELD_GROUP + (group - 1) % 2, 2);
+        wait_cycles(reference.wavefront_slots + 20);
+        expect_equal($sformatf("epochs closed by group %0d", group - 1), reference.releases_seen - first_releases, reference.wavefront_slots);
+      end
+    end
+    fabric.release_aligned(HELD_GROUP, 2);
+    wait_idle(2000);
+    fabric.hold_enable = 1'b0;
 
     phase("latency: a lone fence with nothing outstanding");
     send(FENCE, 43, 0);
@@ -1257,13 +1282,18 @@ module moquegua_mct_tb;
         $display("store of wavefront %0d issued %0d cycles after it was offered", 120 + index,
                  reference.issued_at[store_address[index]] - send_cycle);
     end
+    // Allow the pipeline from acceptance to the park queue and the registered req_ready beyond the 256 cycles.
     checks++;
     if (first_stall < 0)
       fail("intake never stopped for the stores that waited for slots");
-    else if (first_stall - send_cycle < 256)
-      fail($sformatf("intake stopped %0d cycles after the stores were offered, before their 256-cycle slot wait", first_stall - send_cycle));
+    else if (first_stall - accepted_at[store_address[0]] < 256)
+      fail($sformatf("intake stopped %0d cycles after the first store was accepted, before its 256-cycle slot wait",
+                     first_stall - accepted_at[store_address[0]]));
+    else if (first_stall - accepted_at[store_address[0]] > 256 + 12)
+      fail($sformatf("intake stopped %0d cycles after the first store was accepted, more than 12 beyond its 256-cycle slot wait",
+                     first_stall - accepted_at[store_address[0]]));
     else
-      $display("intake stopped %0d cycles after the stores were offered", first_stall - send_cycle);
+      $display("intake stopped %0d cycles after the first store was accepted", first_stall - accepted_at[store_address[0]]);
 
     phase("slots: wavefront 124 waits for a slot with requests behind it");
     send(STORE, 124, 20);
