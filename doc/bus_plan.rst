@@ -10,7 +10,9 @@ the routed design is held to it.
 
 All figures below are for the first outline (147 x 294 um). When the outline is
 set at RTL freeze, the columns keep their arrangement and only their pitch and the
-band heights change, so you can rescale the lengths.
+band heights change, so you can rescale the lengths. The placement of run 3 already
+uses the outline derived from the synthesized area (159.4 x 318.8 um, pin channels of
+18.3 um), and the segment figures have not yet been measured again on it.
 
 Floorplan seen by the buses
 ---------------------------

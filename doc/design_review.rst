@@ -63,7 +63,7 @@ Second review
 -------------
 
 Every case held against the plan. Each was fixed in the design and is checked by the run in
-the last column, and all of those runs pass on commit 3256ff3.
+the last column, and all of those runs pass on commit 603204f.
 
 .. list-table::
    :header-rows: 1

@@ -28,10 +28,10 @@ run come next.
 | Hold at FF | met | not run | |
 | SLVT share | at most 32% of cells | 0.0% (12 cells) | run 3 |
 | Static IR drop | at most 3% per rail | not run | |
-| Mutants caught | 26 of 30, 14 of 20 | see the table of runs | CI |
-| Coverage | 90% of lines and branches | 99.76% and 99.33% | bench, before the last RTL changes |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 603204f |
+| Coverage | 90% of lines and branches | 99.76% and 99.33% | `signoff --only coverage` on commit 77c334a, not rerun since |
 
-Figures from the bench come from commit 3256ff3. Runs are listed in
+Figures from the bench come from commit 603204f. Runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a short record.
 
 ## Required tools
