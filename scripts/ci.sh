@@ -27,7 +27,7 @@ step() {
 
 # Start the function checks beside the flow
 mkdir -p build/ci
-signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants -j "$cores" \
+signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage -j "$cores" \
   --out build/signoff/ci_function > build/ci/function.log 2>&1 &
 function_job=$!
 

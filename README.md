@@ -29,7 +29,7 @@ run come next.
 | SLVT share | at most 32% of cells | 0.0% (12 cells) | run 3 |
 | Static IR drop | at most 3% per rail | not run | |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 603204f |
-| Coverage | 90% of lines and branches | 99.76% and 99.33% | `signoff --only coverage` on commit 77c334a, not rerun since |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | `signoff --only coverage`, commit bdc001f |
 
 Figures from the bench come from commit 603204f. Runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a short record.
@@ -53,7 +53,7 @@ These are installed on the build machine and are not fetched by the project.
 make ci
 ```
 
-It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants`, the flow
+It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage`, the flow
 through placement with its gate (unconstrained endpoints, unmatched constraint names, illegal
 macros, open supplies), the floorplan and scan target check, and `signoff run --early` on the
 placed database. It prints `N passed, M failed` and takes about an hour on 8 threads,
