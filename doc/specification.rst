@@ -313,6 +313,54 @@ can reach the fabric after it. The credit counter is cleared by the pin register
 that a credit in the first cycle after reset is counted. Every flop has a synchronous reset
 or none.
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side north-south, sized so that the synthesized
+cells and the macros fill 56% of the core, with a pin margin of 2 um outside the core. Run 1
+gave 27,348 um2 of cells and macros at 48 slots, so the core is 155.4 x 314.8 um (48,920
+um2) and the die 159.4 x 318.8 um. The outline is derived again at RTL freeze. Coordinates
+count from the south-west corner of the die.
+
+=============== ================ ===========================================================
+Region          y (um)           Contents
+=============== ================ ===========================================================
+North band      254 to 316.8     AXI queues and input registers under their pins, response
+                                 unit, context table banks above the centre column with
+                                 their pins facing each other
+Macro field     104 to 254       Three rows of three return buffer pairs, rows 42 um high
+                                 with corridors of 12 um
+South band      2 to 104         Request input register and pool under the ``req_*`` pins,
+                                 issue unit, scoreboard, delivery scheduler and ``rf_*``
+                                 register, register port in the west
+=============== ================ ===========================================================
+
+A pair holds one 64-bit slice in both halves. The half 0 macro (MY) faces the half 1 macro
+(R0) across a pin channel that takes the width the core leaves: the pair pitch is a third of
+the core width, 51.8 um, so each channel is 51.8 - 2 x 16.72 = 18.3 um. The backs of
+neighbouring pairs abut and the outer pairs are flush with the core edges. Column 0 holds
+slices 0 to 2, the centre column slices 3 and 4 and the tag pair on top, next to the context
+table, and column 2 slices 5 to 7. The channel holds the address multiplexers, write drivers,
+half multiplexer and the hold buffers of its pair.
+
+The coalescer, line return and release pins are on the south edge and the AXI4 pins on the
+north edge, on M5 and M7. The data and strobe pins of a slice sit over or under the column
+that carries it, and the AR, AW and B channels at the centre of the north edge. The register
+port, clock, reset and scan pins are on the west edge on M4 and M6, with the clock pin at the
+middle. Signals route on M2 to M7, and M8 and M9 carry the supply.
+
+Power grid
+~~~~~~~~~~
+
+The rails run on M1 and M2. A VDD and a VSS strap of 1.6 um on M9 run north-south over the
+middle of every macro and every pin channel, nine pairs across the core, and these straps are
+the block's supply pins. One narrow M8 pair (0.48 um) runs along the middle of each macro row
+and connects only to M9. Via stacks hang from the M9 straps alone, down to the rails and to
+the macros' M4 supply stripes. A stack hung from M8 would run along the rails and cut every
+M5 and M7 track under the strap, and an M9 stack cannot pass through an M8 strap, so no cell
+row is placed under an M8 strap. No strap runs on M5 to M7, which stay for the buses. The
+static drop has not been analysed yet.
+
 Clock, scan and clock gating
 ----------------------------
 
