@@ -56,8 +56,9 @@ make ci
 It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage`, the flow
 through placement with its gate (unconstrained endpoints, unmatched constraint names, illegal
 macros, open supplies), the floorplan and scan target check, and `signoff run --early` on the
-placed database. It prints `N passed, M failed` and takes about an hour on 8 threads,
-most of it in synthesis and placement.
+placed database. It prints `N passed, M failed`. On a clean checkout of commit f23214b the
+flow took 33 minutes on 8 threads, the floorplan check half a minute and the early sign-off
+4 minutes, with the function checks (16 minutes) running beside the flow.
 
 ## Other targets
 
