@@ -27,7 +27,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WAVEFRONT_SLOTS=$(WAVEFRONT_SLOTS) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place check check-floorplan early ci timing picture clean_flow FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff check check-floorplan early ci timing picture clean_flow FORCE
 all: place
 
 -include mk/model.mk
@@ -83,6 +83,56 @@ $(STAMPS)/place.passed: $(RESULTS)/3_place.odb flow/check.tcl $(wildcard constra
 	  ! sed -n '/^Reading constraints from/,$$p' $(LOGS)/check_$$mode.log | grep -E "^\[(WARNING|ERROR) STA-" || exit 1; \
 	done
 	@touch $@
+
+$(STAMPS)/cts.md5: FORCE
+	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl constraints/*.sdc; $(call config_section,Clock tree))
+
+$(STAMPS)/route.md5: FORCE
+	$(call update_digest, cat flow/final.tcl; $(call config_section,Routing))
+
+# Clock tree, with setup and hold repair against the constraints read again on the built tree
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/place.passed $(STAMPS)/cts.md5
+	@echo "Building the clock tree"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
+
+# Global routing, with repair on its parasitics
+grt: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
+	@echo "Routing globally"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_1_grt
+	@grep -E "Total overflow|GRT-0096|GRT-0018" $(LOGS)/5_1_grt.log | tail -3 || true
+
+# Detailed routing and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@echo "Routing in detail"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist and reports
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	@echo "Writing the final database"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish
+
+# GDS, merged with the cells' layouts
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@echo "Streaming GDS"
+	$(ORFS) do-gds
+
+# Full sign-off on the GDS
+# Every step runs even after an earlier one fails, and the target fails at the end if any did.
+OWN_CHECKS = scan-shift four-state report-utilization report-vt report-clock bus-report
+signoff: gds
+	@status=0; \
+	echo "Running signoff on the final database"; \
+	signoff run signoff/moquegua_mct.toml || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  echo "Running $$target"; \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Floorplan and scan targets
 check-floorplan: place

@@ -317,27 +317,29 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with its long side north-south, sized so that the synthesized
-cells and the macros fill 56% of the core, with a pin margin of 2 um outside the core. Run 1
-gave 27,348 um2 of cells and macros at 48 slots, so the core is 155.4 x 314.8 um (48,920
-um2) and the die 159.4 x 318.8 um. The outline is derived again at RTL freeze. Coordinates
-count from the south-west corner of the die.
+cells and the macros fill at most 56% of the core, with a pin margin of 2 um outside the core.
+It was set at RTL freeze from run 4, whose synthesized cells cover 13,811 um2 by their
+footprints, with 13,202 um2 of macros (27,013 um2 together). The die of 158.5 x 317.0 um is
+the smallest 2:1 die on a 0.1 um step whose core, cut to whole rows and sites, holds them at
+or under 56%: the core is 154.4 x 312.7 um (48,287 um2), filled to 55.9%. Coordinates count from the south-west
+corner of the die.
 
 =============== ================ ===========================================================
 Region          y (um)           Contents
 =============== ================ ===========================================================
-North band      254 to 316.8     AXI queues and input registers under their pins, response
+North band      253.2 to 314.8   AXI queues and input registers under their pins, response
                                  unit, context table banks above the centre column with
                                  their pins facing each other
-Macro field     104 to 254       Three rows of three return buffer pairs, rows 42 um high
+Macro field     103.2 to 253.2   Three rows of three return buffer pairs, rows 42 um high
                                  with corridors of 12 um
-South band      2 to 104         Request input register and pool under the ``req_*`` pins,
+South band      2 to 103.2       Request input register and pool under the ``req_*`` pins,
                                  issue unit, scoreboard, delivery scheduler and ``rf_*``
                                  register, register port in the west
 =============== ================ ===========================================================
 
 A pair holds one 64-bit slice in both halves. The half 0 macro (MY) faces the half 1 macro
 (R0) across a pin channel that takes the width the core leaves: the pair pitch is a third of
-the core width, 51.8 um, so each channel is 51.8 - 2 x 16.72 = 18.3 um. The backs of
+the core width, 51.5 um, so each channel is 51.5 - 2 x 16.72 = 18.0 um. The backs of
 neighbouring pairs abut and the outer pairs are flush with the core edges. Column 0 holds
 slices 0 to 2, the centre column slices 3 and 4 and the tag pair on top, next to the context
 table, and column 2 slices 5 to 7. The channel holds the address multiplexers, write drivers,

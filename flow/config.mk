@@ -26,9 +26,13 @@ export SYNTH_ARGS       = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan
-# The die is derived from the 48-slot synthesized area (27,348 um2 with macros, run 1) at 56% of the core, and again at RTL freeze.
-export DIE_WIDTH        = 159.4
-export DIE_HEIGHT       = 318.8
+# Timing repair from the floorplan on sees both the slow and the fast corner, the macros' single views in each.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The frozen outline puts the footprints of run 4's synthesized cells and of the macros (27,013 um2) at 56% of the core rows, on a 2:1 die with the pin margin outside the core.
+export DIE_WIDTH        = 158.5
+export DIE_HEIGHT       = 317.0
 export PIN_MARGIN       = 2.0
 export DIE_AREA         = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA        = $(PIN_MARGIN) $(PIN_MARGIN) \
@@ -36,7 +40,7 @@ export CORE_AREA        = $(PIN_MARGIN) $(PIN_MARGIN) \
                           $(shell echo "$(DIE_HEIGHT) $(PIN_MARGIN)" | awk '{print $$1 - $$2}')
 
 # Macros, pins and power grid
-export MACRO_FIELD_BOTTOM   = 104.0
+export MACRO_FIELD_BOTTOM   = 103.2
 export MACRO_ROW_CORRIDOR   = 12.0
 export CONTEXT_TABLE_GAP    = 4.0
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/io.tcl
@@ -63,6 +67,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export SCAN_CHAINS          = 16
 export TNS_END_PERCENT      = 100
+
+# Clock tree
+# The tree is built of BUFx12 alone, with the macro clock pins off it, and timing repair runs once the constraints are read again.
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)/clock.tcl
+export POST_CTS_TCL         = $(FLOW_SCRIPTS)/clock_repair.tcl
+export MCT_SDC              = $(PROJECT_ROOT)/constraints/moquegua_mct_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN    = 15
+
+# Routing
+# The platform has no metal fill rules, so the only fill is filler cells.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 
 # Skip the stock metrics reports
 # They take about five minutes a stage at this size, and make timing writes the placement report instead.

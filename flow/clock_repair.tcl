@@ -1,0 +1,80 @@
+# Moquegua-MCT clock tree completion and repair
+
+set block [ord::get_db_block]
+
+# Find the leaf nets of the ungated tree
+# A leaf net is driven by a tree buffer and reaches no further buffer. Clock gates are not followed, because the macros run on the free clock.
+proc clock_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set children {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend children [$out getNet]
+        }
+      }
+    }
+    if {[llength $children]} {
+      lappend pending {*}$children
+    } elseif {[$net getName] ne [$root getName]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each macro clock pin on the nearest leaf
+# The pin then sees the same buffer depth as the registers around it.
+set leaves {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set root [$block findNet $net_name]
+  if {![dict exists $leaves $net_name]} {
+    dict set leaves $net_name [clock_leaves $root]
+    puts "Clock net $net_name has [llength [dict get $leaves $net_name]] leaf nets"
+  }
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set best $root
+  set best_distance inf
+  foreach leaf [dict get $leaves $net_name] {
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  $iterm connect $best
+  puts [format "  %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+    [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# Read the constraints again
+# Port budgets count from the mean clock arrival, which exists only now that the tree is built.
+set ::clock_tree_built 1
+source $::env(MCT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold on the built tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_worst_slack -min

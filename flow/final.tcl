@@ -1,0 +1,6 @@
+# Moquegua-MCT final report preparation
+
+# Set M8 and M9 resistance
+# The platform leaves them at zero, which stops the flow's own drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
