@@ -158,6 +158,14 @@ order. Requests are sent in the order in which they issue, on each channel. An I
 transaction has ended, so the fabric may answer in any order. A load ID ends when its line
 has been read out for delivery, and a store ID when its B response is accepted.
 
+A load or acquire that meets no contention completes its AR handshake at most 5 cycles after
+the edge that accepts it on the coalescer port. A store completes both its AW and its W
+handshake within the same 5 cycles. Contention here means that, before the accepting edge, an
+earlier load, acquire or store has not been sent, an earlier fence or release has not been
+reported, or an acquire of the same wavefront has not been answered. It also means a quota
+other than 0 or another reason to wait under the issue rules, no free ID, or a ready that the
+fabric holds at 0 at the fifth edge.
+
 ``axi_rready`` and ``axi_bready`` are 1 outside reset. The block never has more loads
 outstanding than it has lines to hold them, so it never stalls the R channel. A response
 whose ID has no transaction outstanding is a protocol error of the fabric and its effect is

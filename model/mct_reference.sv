@@ -82,11 +82,13 @@ module mct_reference (
     logic [8:0]   id;
     logic [511:0] line;
     logic         error;
+    bit           alone;
   } request_t;
 
   typedef struct {
     logic [511:0] data;
     logic [63:0]  strobe;
+    int           sent_edge;
   } beat_t;
 
   // settings written by the testbench
@@ -98,6 +100,8 @@ module mct_reference (
   int checks = 0;
   int worst_line_latency = 0;
   int worst_release_latency = 0;
+  int worst_issue_latency = 0;
+  int alone_accesses = 0;
   int worst_delivery_wait = 0;
   int lines_delivered = 0;
   int loads_handshaken = 0;
@@ -132,6 +136,9 @@ module mct_reference (
   bit store_id_busy[128];
   int aw_waiting[$];
   beat_t w_waiting[$];
+  int last_sent_edge = -100;
+  int last_report_edge = -100;
+  int last_acquire_answer = -100;
 
   // per wavefront order
   int access_order[WAVEFRONTS][$];
@@ -283,6 +290,35 @@ module mct_reference (
     return 1'b0;
   endfunction
 
+  // Take an access as uncontended only when every earlier request was sent or reported before the edge that accepts it.
+  // Free slots and high readies are not checked here, because the latency run uses no more wavefronts than there are
+  // slots and keeps every AXI ready high.
+  function automatic bit uncontended(int w);
+    if (acquires_of[w] > 0 || last_acquire_answer >= cycle || quota[w] != 0)
+      return 1'b0;
+    if (loads_handshaken - deliveries >= 512 || stores_handshaken - stores_answered >= 128)
+      return 1'b0;
+    if (aw_waiting.size() > 0 || last_sent_edge >= cycle || last_report_edge >= cycle)
+      return 1'b0;
+    foreach (request[serial])
+      if (request[serial].issue_edge < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // time an uncontended access from its acceptance to one of its handshakes
+  function automatic void check_issue_latency(int serial, string channel, int sent_edge);
+    int latency;
+    if (!request[serial].alone)
+      return;
+    latency = sent_edge - request[serial].accept_edge;
+    checks++;
+    if (latency > worst_issue_latency)
+      worst_issue_latency = latency;
+    if (latency > 5)
+      fail($sformatf("%s of request %0d (wavefront %0d) sent %0d cycles after its acceptance", channel, serial, request[serial].wavefront, latency));
+  endfunction
+
   // check an access when its AR or AW is seen
   function automatic void check_issue(int serial, string channel);
     int w = request[serial].wavefront;
@@ -335,12 +371,15 @@ module mct_reference (
     request[serial].issue_edge = cycle;
     issued_at[request[serial].address] = cycle;
     handshaken[w]++;
+    last_sent_edge = cycle;
+    check_issue_latency(serial, channel, cycle);
   endfunction
 
   function automatic void check_write_beat(int serial, beat_t beat);
     checks++;
     if (beat.data != request[serial].data || beat.strobe != request[serial].strobe)
       fail($sformatf("W beat of store %0d (wavefront %0d) does not carry its data or strobes", serial, request[serial].wavefront));
+    check_issue_latency(serial, "W", beat.sent_edge);
   endfunction
 
   function automatic void take_read_address();
@@ -411,6 +450,8 @@ module mct_reference (
     beat_t beat;
     beat.data = axi_wdata;
     beat.strobe = axi_wstrb;
+    beat.sent_edge = cycle;
+    last_sent_edge = cycle;
     if (aw_waiting.size() > 0)
       check_write_beat(aw_waiting.pop_front(), beat);
     else
@@ -423,6 +464,7 @@ module mct_reference (
     int since;
     checks++;
     releases_seen++;
+    last_report_edge = cycle;
     if (fence_order[w].size() == 0) begin
       fail($sformatf("release port reports wavefront %0d, which has no fence or release open", w));
       return;
@@ -515,6 +557,7 @@ module mct_reference (
         acquire_order[w].delete(index);
         acquires_of[w]--;
         acquires_open--;
+        last_acquire_answer = cycle;
         break;
       end
     foreach (fence_order[w][index])
@@ -575,6 +618,9 @@ module mct_reference (
     entry.id = '0;
     entry.line = '0;
     entry.error = 1'b0;
+    entry.alone = enforce_latency && req_opcode inside {LOAD, STORE, ACQUIRE} && uncontended(w);
+    if (entry.alone)
+      alone_accesses++;
     checks++;
     case (req_opcode)
       LOAD, ACQUIRE: begin

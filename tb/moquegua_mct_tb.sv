@@ -658,12 +658,39 @@ module moquegua_mct_tb;
     $display("FIGURE delivery_gbps %0.3f", delivery_rate * 64.0 * 0.9);
   endtask
 
+  // send one access and give the block time to send it before the next is offered
+  task automatic send_alone(logic [2:0] opcode, int w, int latency);
+    send(opcode, w, latency);
+    wait_sent();
+    wait_cycles(8);
+  endtask
+
   // accesses without contention
   task automatic test_latency();
     logic [47:0] fence_address;
     int fence_accept;
+    int first_alone;
     reference.enforce_latency = 1'b1;
     fabric.reorder = 1'b0;
+
+    // Wavefronts 44 to 47 take new slots, then send again while they hold them with accesses outstanding.
+    phase("latency: lone loads, acquires and stores with every AXI ready high");
+    first_alone = reference.alone_accesses;
+    send_alone(LOAD, 44, 60);
+    send_alone(LOAD, 44, 60);
+    send_alone(STORE, 45, 60);
+    send_alone(STORE, 44, 60);
+    send_alone(LOAD, 45, 60);
+    send_alone(ACQUIRE, 46, 10);
+    wait_answered(400);
+    send_alone(LOAD, 46, 10);
+    send_alone(STORE, 46, 10);
+    send(FENCE, 47, 0);
+    wait_idle(400);
+    send_alone(LOAD, 47, 10);
+    send_alone(STORE, 47, 10);
+    wait_idle(400);
+    expect_equal("lone accesses timed from acceptance to the AXI handshake", reference.alone_accesses - first_alone, 10);
 
     phase("latency: beats in groups of 1 to 4 with gaps of 0 to 3 cycles");
     for (int beats = 1; beats <= 4; beats++)
@@ -732,8 +759,10 @@ module moquegua_mct_tb;
 
     $display("FIGURE line_latency_cycles %0d", reference.worst_line_latency);
     $display("FIGURE release_latency_cycles %0d", reference.worst_release_latency);
+    $display("issue latency timed on %0d accesses that met no contention", reference.alone_accesses);
+    $display("FIGURE issue_latency_cycles %0d", reference.worst_issue_latency);
     checks++;
-    if (reference.worst_line_latency == 0 || reference.worst_release_latency == 0)
+    if (reference.worst_line_latency == 0 || reference.worst_release_latency == 0 || reference.worst_issue_latency == 0)
       fail("latency run measured nothing");
   endtask
 
