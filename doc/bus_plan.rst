@@ -1,232 +1,505 @@
 Bus plan
 ========
 
-Moquegua-MCT moves one request north and one line south in every cycle. Four buses
-cross the macro field to do it: the northbound request, the southbound write and
-read buses of the return buffer, and the decrement tokens. This plan gives each of
-them its stations, layers, corridor, the tracks that the supply grid leaves, and
-the length and expected slack of every register-to-register segment. The report of
-the routed design is held to it.
+Two wide buses cross the block from one long edge to the other, over the return buffer's
+macro field. The store data bus carries the 512 data bits and 64 strobes of each store north,
+from the coalescer pins on the south edge to the AXI4 write channel on the north edge. The
+line bus carries each read beat south, 512 data bits and a 33-bit tag (load ID, error,
+wavefront and destination tag), from the AXI4 read channel through the return buffer to the
+register-file port on the south edge. Every bit of a 64-bit slice keeps to the pair column
+that holds its slice.
 
-All figures below are for the first outline (147 x 294 um). When the outline is
-set at RTL freeze, the columns keep their arrangement and only their pitch and the
-band heights change, so you can rescale the lengths. The placement of run 3 already
-uses the outline derived from the synthesized area (159.4 x 318.8 um, pin channels of
-18.3 um), and the segment figures have not yet been measured again on it.
+This plan gives each bus its stations, layers, corridor and segment lengths, with the budget
+of every register-to-register segment at the SS corner and the 1.111 ns period. The bus
+report holds the routed design to it (see Checking the routed design).
+
+The figures come from the flow run on the frozen outline, a die of 157.6 x 315.2 um. The
+floorplan, corridors and tracks were read from its floorplan database (``2_floorplan.odb``),
+and the station positions, lengths and slacks from its placed database (``3_place.odb``).
 
 Floorplan seen by the buses
 ---------------------------
 
-The macro field is three rows of three facing pairs. A pair holds one 64-bit slice
-in both halves, and its pin channel carries the address mux, the write drivers, the
-half mux and the hold buffers. Every macro blocks M1 to M4, so a bus crosses the
-field on M5 to M7 over the macros and keeps its repeaters in the pin channels and
-the row corridors.
+The macro field is three rows of three facing pairs. Every macro blocks M1 to M4, so a bus
+crosses it on M5 to M7. The pin channels between the two macros of a pair and the corridors
+between rows hold the pair logic, the repeaters and any station that strays into the field.
 
-======================  ================  ==============================================
-Region                  y (um)            Contents
-======================  ================  ==============================================
-North band              240 to 294        AXI queues, R and B input registers, return
-                                          station, context table (two banks at
-                                          y 244 to 278, facing each other across the
-                                          centre)
-Row 2                   198 to 240        Slices 2 and 7, tag pair in the centre column
-Corridor                186 to 198        Repeaters
-Row 1                   144 to 186        Slices 1, 4 and 6
-Corridor                132 to 144        Repeaters
-Row 0                   90 to 132         Slices 0, 3 and 5
-South band              0 to 90           Intake, issue unit, scoreboard at the centre,
-                                          delivery scheduler, ``rf_*`` output register
-======================  ================  ==============================================
+=============  ==================  ==========================================================
+Region         y (um)              Contents
+=============  ==================  ==========================================================
+North band     252.48 to 313.20    AXI queues, R input register, return station, context
+                                   table banks (y 256.46 to 290.06)
+Row 2          210.48 to 252.48    Slices 2 and 7, tag pair in the centre column
+Corridor       198.48 to 210.48
+Row 1          156.48 to 198.48    Slices 1, 4 and 6
+Corridor       144.48 to 156.48
+Row 0          102.48 to 144.48    Slices 0, 3 and 5
+South band     2.16 to 102.48      Request input register, request pool, issue output
+                                   register, ``rf_*`` register
+=============  ==================  ==========================================================
 
-========  ================  ====================  ==================
-Column    x (um)            Pin channel x (um)    Slices
-========  ================  ====================  ==================
-0         2.05 to 49.70     18.77 to 32.98        0, 1, 2
-1         49.70 to 97.34    66.42 to 80.62        3, 4, tag
-2         97.34 to 144.99   114.06 to 128.27      5, 6, 7
-========  ================  ====================  ==================
+The floorplan script splits the core width of 153.52 um into three pair columns of 51.17 um,
+and each pin channel takes the 17.73 um that the two 16.72 um macros leave.
 
-Each column is 47.65 um wide and each pin channel 14.21 um. The pins of a slice
-(``req_data``, ``rf_data``, ``axi_wdata``, ``axi_rdata`` and the strobes) sit over
-or under the column that carries it, so every data bit runs straight north or
-south inside one column. The AW, AR and B channels and the request and line
-control pins sit at the centre of their edges.
+========  ==================  ====================  ==========
+Column    x (um)              Pin channel x (um)    Slices
+========  ==================  ====================  ==========
+0         2.05 to 53.23       18.77 to 36.51        0, 1, 2
+1         53.23 to 104.40     69.95 to 87.68        3, 4, tag
+2         104.40 to 155.57    121.12 to 138.85      5, 6, 7
+========  ==================  ====================  ==========
+
+The data pins of a slice sit on both edges over one ninth of the core width (17.06 um),
+slice 0 over the first ninth, slice 3 over the fourth and slice 4 over the sixth. The fifth
+ninth, over the centre channel, holds the control pins. The north pin centres lie at y 315.0
+and the south ones at y 0.2, so the two pins of a bit are 314.8 um apart. Each macro's pins
+face its pin channel on M4. The write data pins lie 19.1 to 37.3 um above the macro's lower
+edge and the read data pins 0.1 to 18.2 um above it.
 
 Tracks left by the supply grid
 ------------------------------
 
-The supply mesh is M8 and M9 only. Via stacks hang from the M9 straps, where a
-strap crosses a rail or a macro's M4 supply stripe, and each stack takes the full
-width of its strap on every layer from M2 to M8. A column has three strap pairs
-(one over each macro, one down the pin channel), which is six straps of 1.6 um.
-The M8 straps lie along the middle of each macro row. They cross the buses at right
-angles and take no vertical track.
+The M9 straps run north-south, one pair over each macro and one down each pin channel, so a
+column has six straps. The via stacks under a strap leave pads 1.51 to 1.53 um wide on M5 and
+1.54 um wide on M7 along its length. The M8 straps cross at right angles and take no vertical
+track. These counts were taken along each column on the floorplan database.
 
-=====  =========  ==================  ===================  ====================
-Layer  Pitch      Tracks per column   Taken by stacks      Left per column
-=====  =========  ==================  ===================  ====================
-M5     48 nm      993                 198 (33 a strap)     795
-M6     64 nm      horizontal          none                 for jogs and corridors
-M7     64 nm      744                 162 (27 a strap)     582
-=====  =========  ==================  ===================  ====================
+=====  =======  ==================  ==================  ==================
+Layer  Pitch    Tracks per column   Under the stacks    Left per column
+=====  =======  ==================  ==================  ==================
+M5     48 nm    1,066               200                 866
+M7     64 nm    800                 153                 647
+=====  =======  ==================  ==================  ==================
 
-The stacks were counted on the floorplanned database: 18 straps each leave a
-1.51 um wide run of M5 pads and a 1.6 um wide run of M7 pads, with spacing on both
-sides.
+Stations
+--------
 
-Buses
------
+A station is a register or macro that a bus bit passes between its two pins. The cycle
+column counts edges as the specification's pipeline tables do. The store data bus passes
+these stations.
 
-==================  =====  ==============================  =====  ========  ===================
-Bus                 Bits   From, to                        Layer  Stations  Corridor
-==================  =====  ==============================  =====  ========  ===================
-Northbound request  650    Issue output register (south    M7     none      Straight up each
-                           band) to the AXI queues                          column over the
-                           (north band)                                     macros, repeaters
-                                                                            in both row
-                                                                            corridors
-Southbound write    576    Return station (north band)     M5     none      Down each column to
-                           to the pair channels                             the pin channel of
-                                                                            its slice
-Southbound read     576    Pair channels to the ``rf_*``   M5     none      Down each column from
-                           output register (south band)                     the pin channel,
-                                                                            repeaters in the row
-                                                                            corridors
-Decrement tokens    22     Context read (north band) to    M7     none      Down the centre
-                           the token register at the                        column's pin channel
-                           scoreboard (south band)
-==================  =====  ==============================  =====  ========  ===================
+.. list-table::
+   :header-rows: 1
 
-The line return takes 6 cycles and the release 5, and both pipelines already use
-every edge (see the specification, Pipelines and latency). The write, the read and
-the token paths therefore cross the field in one cycle each, with repeaters and no
-station. The request path has no latency limit, but it fits in one cycle without a
-station as well, and keeping it so leaves ``req_ready`` free of any path across
-the block.
+   * - Cycle
+     - Station
+     - RTL register
+     - Planned place
+     - Placed, y (um)
+   * - i
+     - Request input register
+     - ``u_issue.input_q`` (data and strobe bits)
+     - South band
+     - 2.3 to 22.5
+   * - i+1
+     - Request pool, seven entries
+     - ``u_issue.u_park_queue.g_entry[*].data`` and ``.strobe``
+     - South band
+     - 3.9 to 48.2
+   * - i+3
+     - Issue output register
+     - ``u_issue.issue_data_q``, ``issue_strobe_q``
+     - South band
+     - 6.6 to 49.8
+   * - i+4
+     - W queue, three tail entries and the head
+     - ``u_axi_master.g_queue[2].g_gated.g_tail[*].entry_q``, ``g_queue[2].head_q``
+     - North band
+     - 253.9 to 308.2 (tail), 259.1 to 312.5 (head)
 
-Load of each column
+The line bus passes these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Station
+     - RTL register
+     - Planned place
+     - Placed, y (um)
+   * - t
+     - R input register
+     - ``u_axi_master.read_data_q``, and ``read_id_q``, ``read_fault_q``, ``read_last_q`` for the tag
+     - North band
+     - 195.1 to 312.5, 112 of 512 in the field
+   * - t+1
+     - Return station and context read
+     - ``u_response.station_line_q``, and ``station_id_q``, ``station_error_q`` and the context table banks for the tag
+     - North band
+     - 188.1 to 311.2, 151 of 512 in the field
+   * - t+2 to t+4
+     - Return buffer pair, written at t+2 and read at t+4
+     - ``u_return_buffer.g_half[*].g_slice[*]`` and ``g_half[*].u_tag_sram``
+     - The slice's pair
+     - Fixed by the floorplan
+   * - t+5
+     - ``rf_*`` register
+     - ``u_delivery.rf_data``, and ``rf_wavefront``, ``rf_dest``, ``rf_error``, ``load_free_id_q`` for the tag
+     - South band
+     - 3.4 to 229.1, 239 of 512 in the field (tag 32 of 33)
+
+Layers and corridor
 -------------------
 
-The worst cross-section of a column is the corridor between rows 0 and 1, where
-the write data of row 0 passes down beside the read data of rows 1 and 2.
+Each bit runs north-south inside its slice's column. Over the macros it rides M5 or M7, and
+M6 carries the short jogs into the pin channels and corridors. The M2 to M4 tracks in the
+channels are left to the pair logic (address multiplexers, write drivers, half multiplexer
+and hold buffers). A bit drops to M2 to M4 only near its registers and pins. The plan does not
+bind either bus to M5 or M7, because each layer alone has room for both. The repeaters come
+from the flow's buffering. The two crossings examined in the placed database, of 209 um and
+307 um, carry three and two buffers.
 
-========  ====================  ======================  ==========  ==========
-Column    M7 (request, tokens)  M5 (write and read)     M7 share    M5 share
-========  ====================  ======================  ==========  ==========
-0         216                   192 + 192 + 20          37%         51%
-1         218 + 22              192 + 192 + 20          41%         51%
-2         216                   192 + 192 + 20          37%         51%
-========  ====================  ======================  ==========  ==========
+The worst cross-section of a column is the corridor between rows 0 and 1. There the whole
+store data bus of the column passes north beside the write data of row 0 and the read data of
+rows 1 and 2.
 
-A column's request bits are its three (or two) slices of ``axi_wdata`` and
-``axi_wstrb``. The centre column also carries the address, ID, opcode and the
-context write. The 20 M5 bits of each column are the address, chip enable and
-write enable of its pairs. Shares are of the tracks that the stacks leave, and
-they leave room for the column's other vertical wiring.
+========  ==========  ===========  ==========  =======  =================================
+Column    Store data  Line write   Line read   Total    Share of the 1,513 M5 and M7
+                                                        tracks left
+========  ==========  ===========  ==========  =======  =================================
+0         216         64           128         408      27%
+1         144         64           97          305      20%
+2         216         64           128         408      27%
+========  ==========  ===========  ==========  =======  =================================
+
+About 20 address and enable bits of the pairs climb each column as well. The centre column
+also carries about 110 bits that are not in this plan, the request's address, IDs and context
+write and the decrement tokens.
 
 Segments
 --------
 
-Each segment starts at a register's or macro's clock pin and ends at a register or
-macro input. Its length is the Manhattan distance between the two placed ends.
-Delays are at the slow corner with 5% derate (10% on the macros) and placement
-parasitics, and slack counts the 33 ps of uncertainty and the endpoint's setup time.
+A segment runs from a register's or macro's output pin, or an input port, to a register's
+data pin, a macro's input pin or an output port. A bit that reaches seven pool entries gives
+seven segments. The length of a segment is the Manhattan distance between its two pins.
 
-The delays are estimates. They come from a placed trial netlist on this floorplan
-and pin plan, with registers at both ends of each bus and the placer's repeaters,
-to which the logic that the RTL adds at each end is added: the queue-entry select
-at the AXI queues, the half mux and output enable at the ``rf_*`` register, and
-the wavefront-to-slot lookup before the token register. The SRAM figures rest on
-typical-only models.
+The planned lengths follow from the floorplan. A band register may lie anywhere in its band
+over its slice's ninth, so a segment inside a band is at most the band height plus a ninth,
+which is 80 um in the north band and 120 um in the south band. A crossing runs from its band
+to the pins of its pair, and its range is the nearest and farthest such distance over the
+bits of its row. The report accepts 10 um beyond either end, to allow for legalization after
+the clock tree and timing repair.
+
+The budget is the time from the launching edge to the required time, which is 1,111 ps less
+the 33 ps setup uncertainty, the receiver's setup time (34 to 45 ps for the scan flops in the
+placement, 50 ps for the macros) and any port delay. Delays include the 5% late derate, and
+the macros' 218 ps clock to output becomes 240 ps with their 10%. The expected slack is the
+placement's slack fitted against length and taken at the planned maximum, and never more
+than the placed worst slack. The store data bus has six segments.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
-     - Length (um)
-     - Layer
-     - Trial delay (ps)
-     - Expected delay (ps)
+     - Count
+     - Planned length (um)
+     - Main layers
+     - Budget (ps)
      - Expected slack (ps)
-   * - Issue output register to AXI W queue, columns 0 and 2
-     - 210 to 230
-     - M7
+     - Placed length (um)
+     - Placed slack (ps)
+   * - Pins to input register
+     - 576
+     - 0 to 120
+     - M2 to M7
+     - 590
+     - 490
+     - 2.4 to 25.4
+     - 562 to 579
+   * - Input register to pool
+     - 4,032
+     - 0 to 120
+     - M2 to M7
+     - 1,035
+     - 750
+     - 0.5 to 35.9
+     - 829 to 948
+   * - Pool to issue register
+     - 4,032
+     - 0 to 120
+     - M2 to M7
+     - 1,035
+     - 640
+     - 0.3 to 23.7
+     - 812 to 942
+   * - Issue register to W queue
+     - 2,304
+     - 150 to 330
+     - M5 to M7
+     - 1,035
+     - 610
+     - 217.6 to 313.4
+     - 627 to 769
+   * - W tail to head
+     - 1,728
+     - 0 to 80
+     - M2 to M7
+     - 1,035
+     - 830
+     - 0.3 to 58.1
+     - 842 to 914
+   * - Head to pins
+     - 576
+     - 0 to 80
+     - M2 to M7
+     - 520
+     - 280
+     - 3.0 to 58.9
+     - 287 to 418
+
+The data bits of the line bus have nine segments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Count
+     - Planned length (um)
+     - Main layers
+     - Budget (ps)
+     - Expected slack (ps)
+     - Placed length (um)
+     - Placed slack (ps)
+   * - Pins to R register
+     - 512
+     - 0 to 80
+     - M2 to M7
+     - 480
+     - 370
+     - 2.7 to 124.5
+     - 378 to 474
+   * - R register to station
+     - 512
+     - 0 to 80
+     - M2 to M7
+     - 1,035
+     - 870
+     - 0.3 to 80.3
+     - 880 to 978
+   * - Station to row 0 pairs
+     - 384
+     - 110 to 230
+     - M5 to M7
+     - 1,030
+     - 690
+     - 53.2 to 211.2
+     - 718 to 834
+   * - Station to row 1 pairs
+     - 384
+     - 55 to 175
+     - M5 to M7
+     - 1,030
+     - 750
+     - 4.5 to 140.2
+     - 776 to 895
+   * - Station to row 2 pairs
+     - 256
+     - 0 to 120
+     - M2 to M7
+     - 1,030
+     - 760
+     - 2.4 to 98.5
+     - 762 to 898
+   * - Row 0 pairs to ``rf_*`` register
+     - 384
+     - 0 to 155
+     - M2 to M7
+     - 1,035
+     - 650
+     - 32.9 to 130.4
+     - 654 to 741
+   * - Row 1 pairs to ``rf_*`` register
+     - 384
+     - 50 to 210
+     - M5 to M7
+     - 1,035
+     - 580
+     - 2.3 to 172.5
+     - 605 to 790
+   * - Row 2 pairs to ``rf_*`` register
+     - 256
+     - 105 to 265
+     - M5 to M7
+     - 1,035
+     - 430
+     - 2.3 to 95.1
+     - 660 to 789
+   * - ``rf_*`` register to pins
+     - 512
+     - 0 to 120
+     - M2 to M7
+     - 580
      - 200
-     - 350
-     - +690
-   * - Issue output register to AW and AR queues, centre
-     - 200 to 220
-     - M7
-     - 200
-     - 350
-     - +690
-   * - Return station to row 2 pair channel
-     - 30 to 60
-     - M5
-     - 200
-     - 200
-     - +830
-   * - Return station to row 0 pair channel
-     - 140 to 170
-     - M5
-     - 290
-     - 390
-     - +640
-   * - Row 0 pair channel to ``rf_*`` register
-     - 70 to 110
-     - M5
-     - 310
-     - 340
-     - +700
-   * - Row 2 pair channel and tag pair to ``rf_*`` register
-     - 180 to 220
-     - M5
-     - 310
-     - 440
-     - +600
-   * - Context read to token register
-     - 210 to 240
-     - M7
-     - none
-     - 600
-     - +440
+     - 5.1 to 247.1
+     - 208 to 472
 
-The row 0 write segment includes about 100 ps for the hold buffers that each SRAM
-input needs at the fast corner. The token segment is the tightest, because it
-carries a macro's clock-to-output, the full height of the field and a table
-lookup in one cycle.
+Its tag bits have seven.
 
-First placement
----------------
+.. list-table::
+   :header-rows: 1
 
-The first full-size netlist (``WAVEFRONT_SLOTS`` = 64) was placed on this
-floorplan with scan and clock gates, and timed at the slow corner with placement
-parasitics and ideal clocks. No timing repair had run yet.
+   * - Segment
+     - Count
+     - Planned length (um)
+     - Main layers
+     - Budget (ps)
+     - Expected slack (ps)
+     - Placed length (um)
+     - Placed slack (ps)
+   * - Pins to R register
+     - 11
+     - 0 to 80
+     - M2 to M7
+     - 480
+     - 430
+     - 2.9 to 41.6
+     - 452 to 474
+   * - R register to station
+     - 11
+     - 0 to 80
+     - M2 to M7
+     - 1,035
+     - 880
+     - 6.3 to 36.6
+     - 880 to 930
+   * - R register to context read address
+     - 14
+     - 0 to 80
+     - M2 to M7
+     - 1,030
+     - 850
+     - 10.4 to 24.7
+     - 869 to 881
+   * - Station to tag pair
+     - 20
+     - 10 to 105
+     - M2 to M7
+     - 1,030
+     - 800
+     - 2.3 to 62.0
+     - 839 to 887
+   * - Context banks to tag pair
+     - 184
+     - 25 to 60
+     - M2 to M7
+     - 1,030
+     - 640
+     - 27.8 to 53.3
+     - 641 to 692
+   * - Tag pair to ``rf_*`` register
+     - 66
+     - 105 to 235
+     - M5 to M7
+     - 1,035
+     - 560
+     - 2.7 to 227.1
+     - 569 to 790
+   * - ``rf_*`` register to pins
+     - 24
+     - 0 to 120
+     - M2 to M7
+     - 580
+     - 250
+     - 12.3 to 218.9
+     - 260 to 457
 
-===================  =====================================================  ============  ===========
-Bus                  Worst segment                                          Planned (ps)  Placed (ps)
-===================  =====================================================  ============  ===========
-Northbound request   ``u_issue.issue_store_q`` to an AXI queue head         +690          +423
-Southbound write     ``u_response.station_line_q`` to a data SRAM           +640          +701
-Southbound read      tag SRAM to ``u_delivery.load_error_q``                +600          +614
-Decrement tokens     context bank to ``u_scoreboard.read_hit_q``            +440          -55
-===================  =====================================================  ============  ===========
+Where the main layers are M5 to M7, they must carry at least half of each segment's routed
+length. Every wire of every segment must lie on M2 to M7.
 
-The token segment misses because the RTL compares the context entry's wavefront
-with all 64 slot wavefronts after the wire. The bank read takes 240 ps, the word
-select and the crossing 250 ps, and the 64-way compare and hit logic about 620 ps.
-To meet it, store the slot number in the context entry when the load issues (the
-issue unit knows it, a slot cannot change while it has loads outstanding, and the
-entry has six spare bits), so that the scoreboard only decodes six bits. A station
-is not an option, because the release pipeline has no spare edge.
+How the stations fit the latencies
+----------------------------------
+
+The specification allows 6 cycles from a read beat at the north pins to its line at the south
+pins, and every edge of the line return holds a stage. The R input register takes the beat at
+t, the return station holds it at t+1, and the pair is written at t+2. The line waits in the
+pair while the pick register is loaded at t+3, is read at t+4 and reaches the ``rf_*``
+register at t+5, which the receiver samples at t+6. The line crosses the field twice, once
+in the write from t+1 to t+2 and once in the read from t+4 to t+5. Neither crossing has an
+edge to spare for another station, so repeaters alone carry them. Their expected slack is
+430 ps or more at the longest planned length, and no station is needed.
+
+The release, at most 5 cycles from an epoch's last response to the south pins, uses no
+segment of either bus. Its crossing is the decrement token from the context bank at t+1 to
+the token register at the scoreboard at t+2, which sign-off times with the rest of the
+design.
+
+The store data bus has no latency limit. It crosses the field once, from the issue output
+register to the W queue, in one cycle with an expected slack of 610 ps. A station there
+would cost no latency target, but it would lengthen the queue credit loop from four cycles to
+five, and each AXI queue would then need a fifth entry to keep one request per cycle. None is
+planned.
+
+Placement against the plan
+--------------------------
+
+On the placed database the store data bus keeps to the plan in every segment. The line bus
+does not, because placement drew part of its band stations into the pin channels and
+corridors next to their pairs.
+
+==================================  ==================================
+Station                             In the field (y 102.48 to 252.48)
+==================================  ==================================
+R input register                    112 of 512
+Return station                      151 of 512
+``rf_*`` register, data             239 of 512
+``rf_*`` register, tag              32 of 33
+==================================  ==================================
+
+The return station drives both macros of its pair and the ``rf_*`` register is driven by
+both, so the wire-length term of placement most likely pulls them toward the pair, and the
+R register follows its station. Length moves from the crossings to the port segments, and eight rows
+fall outside the plan.
+
+=================================  ==============  ===============  ==================
+Segment                            Planned (um)    Placed (um)      Segments outside
+=================================  ==============  ===============  ==================
+Pins to R register                 0 to 80         2.7 to 124.5     103 of 512
+Station to row 0 pairs             110 to 230      53.2 to 211.2    109 of 384
+Station to row 1 pairs             55 to 175       4.5 to 140.2     121 of 384
+Row 1 pairs to ``rf_*`` register   50 to 210       2.3 to 172.5     218 of 384
+Row 2 pairs to ``rf_*`` register   105 to 265      2.3 to 95.1      255 of 256
+``rf_*`` register to pins          0 to 120        5.1 to 247.1     239 of 512
+Tag pair to ``rf_*`` register      105 to 235      2.7 to 227.1     64 of 66
+Tag ``rf_*`` register to pins      0 to 120        12.3 to 218.9    23 of 24
+=================================  ==============  ===============  ==================
+
+Every one of these segments still meets setup at placement, the port segments with 208 ps
+or more. To bring the placement to the plan, the flow must hold these registers in their
+bands. The other way is to widen this plan and the specification's pipeline places together,
+which gives up the short port segments that keep the port budgets independent of the field.
 
 Checking the routed design
 --------------------------
 
-The bus report lists, for every bit of each bus, the register-to-register
-segments with their routed length, the layers they use and their setup slack at
-the slow corner. A segment matches the plan when it runs on the planned layer
-for most of its length, stays inside its column, and its slack is positive. A
-bus that needs a station to close must come back to this plan first, because
-every station on the write, read and token paths breaks a latency limit.
+Run the bus report on the final database with::
+
+  make bus-report
+
+or on another database with ``make bus-report BUS_ODB=path/to/3_place.odb``. The report
+reads the segment tables above from ``scripts/bus_segments.csv``, so change both together.
+For each row it finds the drivers by name, follows each one through the logic to the
+receivers that the row names, and times every pair at the SS corner in the functional mode.
+On a routed database it reads the extracted parasitics in the ``.spef`` file of the same name
+and propagates the clock. On a placed database it estimates parasitics from placement.
+
+A row fails when any of these holds:
+
+- its count of driver and receiver pairs differs from the plan, which shows a missing or
+  extra station,
+- a segment lies more than 10 um outside its planned length,
+- a segment misses setup,
+- a segment has a wire off M2 to M7, or less than half of its routed length on M5 to M7 where
+  those are its main layers,
+- a segment is not routed, so its layers cannot be read.
+
+A missing database, a routed database without parasitics or a table line that cannot be read
+stops the report with an error. The report writes ``build/bus/bus_report.txt``, one line per
+row, and ``build/bus/bus_segments.csv`` with every segment of every bit, giving its length,
+routed length, layers, share on the main layers and slack. The routed length sums the nets of
+the timed path, so a net that branches to other receivers counts whole. The report checks
+neither hold, which sign-off times at the FF corner, nor the column that a bit keeps to,
+except through its length.
+
+On the placed database the report fails, as it must before routing. No segment is routed,
+and the eight line rows above lie outside the plan. The routed design has not been
+reported yet.

@@ -186,11 +186,12 @@ i+4       AR, AW and W queues written, context and store context written        
 i+5       Earliest AXI handshake                                                  north band
 ========= ======================================================================= ===============
 
-The requirements set no limit on the issue path. Without contention a request reaches its AXI
-handshake at edge i+5, and the interface states that bound so that the testbench holds it. ``req_ready`` is registered and falls when the pool
-has no free entry. The queues return a credit one edge after an entry leaves, and the
-credit reaches the issue unit one edge later, so the credit loop is four cycles and each
-queue holds four entries, head register included.
+The requirements set no limit on the issue path. Without contention a request reaches its
+AXI handshake at edge i+5, and the interface states that bound so that the testbench holds
+it. ``req_ready`` is registered and falls when the pool has no free entry. The queues return
+a credit one edge after an entry leaves, and the credit reaches the issue unit one edge
+later, so the credit loop is four cycles and each queue holds four entries, head register
+included.
 
 Ordering scoreboard
 -------------------
