@@ -69,6 +69,10 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 source $::env(MCT_SDC)
 set_propagated_clock [all_clocks]
+
+# Leave the scan enable's setup to the shift mode
+# The functional mode holds scan_enable at 0 and the shift mode times it at 10 ns, so only its hold and the shift paths matter here.
+set_false_path -setup -from [get_ports scan_enable]
 estimate_parasitics -placement
 
 # Repair setup and hold on the built tree
