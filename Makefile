@@ -32,6 +32,8 @@ all: place
 
 -include mk/model.mk
 -include mk/bench.mk
+-include mk/reports.mk
+-include mk/bus.mk
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
