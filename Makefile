@@ -41,8 +41,8 @@ config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|
 
 define update_digest
 	@mkdir -p $(STAMPS)
-	@{ $(1); } | md5sum > $@.$$$$PPID.new
-	@if cmp -s $@.$$$$PPID.new $@; then rm $@.$$$$PPID.new; else mv $@.$$$$PPID.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@{ $(1); } | md5sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 $(STAMPS)/synth.md5: FORCE
