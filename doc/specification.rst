@@ -374,6 +374,38 @@ W queue entries, return station, ``rf_*`` register and the R input register's da
 gate is an integrated cell behind ``mct_clock_gate``, with its test enable on
 ``scan_enable``. Every flop becomes a scan flop on one of 16 chains, stitched by place.
 
+One clock tree of BUFx12 cells serves the registers and the macros. The tree builder would
+put the macros on a tree of their own, clocked well ahead of the registers, so their clock
+pins are taken off before the tree is built and each is hung on the leaf of the register
+tree nearest to it. The constraints are read again once the tree exists, so that the port
+budgets count from the registers' mean clock arrival, and setup and hold are then repaired
+at the slow and the fast corner. Hold repair may use the HB delay cells, which the platform
+otherwise bars.
+
+Sign-off
+--------
+
+The block is signed off by the ``signoff`` command with its two modes (functional and scan
+shift) at the SS, TT and FF corners. The block is flat, with no hardened partition, so the
+flat timing across a hierarchy that the requirements name has nothing to join and is not
+run. The checks that the command does not make are the project's own scripts, which
+``make signoff`` runs after it:
+
+============================ ===========================================================
+Target                       What it checks
+============================ ===========================================================
+``make scan-shift``          A pattern shifted through each of the 16 chains on the final
+                             netlist comes out of its ``scan_out`` with the chain's polarity
+``make four-state``          No control output is unknown after reset in a four-state
+                             simulation of the final netlist
+``make report-utilization``  Die, core and utilization of the final database
+``make report-vt``           SLVT at most 32% of the cells
+``make report-clock``        Insertion delay and skew, and the port registers of each edge
+                             against the mean clock arrival
+``make bus-report``          Length, layer and slack of each register-to-register segment
+                             of both buses, against the bus plan
+============================ ===========================================================
+
 Sizes
 -----
 

@@ -75,10 +75,46 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_enable]
 estimate_parasitics -placement
 
+# Free the delay cells for hold repair
+# The platform bars every xp cell, the HB delay cells too, and BUFx2 alone gives about 10 ps a cell at FF, so the misses of the gated branches against the free tree took over 15,000 buffers and still stalled.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+
 # Repair setup and hold on the built tree
 repair_timing_helper
+
+# Mend the hold misses that repair leaves
+# repair_timing stops on some endpoints (RSZ-0064), scan inputs from the ports among them, so each gets delay cells on its own pin, as many as its slack needs and its setup slack allows.
+set margin $::env(HOLD_SLACK_MARGIN)
+set cell_delay 25.0
+set mended 0
+set skipped 0
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+puts "[llength $misses] endpoints are within the hold margin after repair"
+foreach miss $misses {
+  lassign $miss pin_name slack
+  set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
+  set setup [find_timing_paths -path_delay max -to [get_pins $pin_name]]
+  if {[llength $setup] && [get_property [lindex $setup 0] slack] < 4 * $count * $cell_delay} {
+    incr skipped
+    continue
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    incr mended
+  }
+}
+puts "Inserted $mended delay cells, left $skipped endpoints for want of setup slack"
+set_dont_use $delay_cells
+
 detailed_placement
 check_placement -verbose
 global_connect
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_tns -min
