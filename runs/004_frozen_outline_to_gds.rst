@@ -1,0 +1,73 @@
+Run 4: the frozen outline through the clock tree and routing
+=============================================================
+
+The RTL of commit 3256ff3, unchanged since, was synthesized at 48 slots and taken through
+every stage of the flow on 8 threads. Its synthesis gave the same netlist as run 3 (103,257
+cells, 26,744 um2 with the macros' Liberty area). By footprint the cells take 13,811 um2 and
+the macros 13,202 um2, so a core of 48,287 um2 holds them at 55.9%, and the outline was frozen
+at a die of 158.5 x 317.0 um. A first floorplan at 157.6 x 315.2 um had been sized from the
+Liberty area and read 56.6% at the floorplan check, so it was stopped and replaced.
+
+Placement
+---------
+
+Placement took 27 minutes and passed its gate and the floorplan and scan target check
+(55.9% at the start, 59.5% placed, 16 chains of 1,249 or 1,250 flops). In the functional
+constraints the placed design meets setup by 22.3 ps at SS on an ideal clock. The flow's own
+constraints read -49.2 ps, all of it on ``scan_enable``, which the flow leaves free so that
+the chains get hold repair and which it therefore times at the functional period. From the
+tree on, its setup is left to the shift mode.
+
+A global route of a placement on the first outline, before the tree, had no overflow (29.8%
+of the M2 to M7 resources used, M6 at 4%).
+
+Clock tree
+----------
+
+The first tree stage repaired hold with BUFx2 alone and stalled::
+
+  [INFO RSZ-0046] Found 12605 endpoints with hold violations.
+      final |       0 |   15033 |            0 |    +3.7% | -44.451 | -32075.186 | u_issue.slot_map_q[735]$_DFFE_PP_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The misses came from the gated branches. The request input register's branch arrives 11 ps
+after the mean of all flops at FF, and with 5% derates, late capture against early
+launch and no common path to credit, an input or a scan path into it needs about 60 ps.
+BUFx2 gives about 10 ps a cell at FF. From iteration 6,000 on, 6,300 more buffers gained
+0.4 ns of TNS. The second tree stage freed the HB delay cells (about 30 ps at FF for HB4),
+which the platform bars with every xp cell, and gave each endpoint that repair left within
+the margin HB4 cells on its own pin:
+
+=================================== ==================== ====================
+Figure                              BUFx2 only           HB cells free
+=================================== ==================== ====================
+Hold buffers from repair            15,033               12,406
+Delay cells on left endpoints       none                 541
+Worst hold slack against 15 ps      -44.5 ps             -0.6 ps
+Worst setup slack                   +0.3 ps              +0.6 ps
+Cells after the tree                121,107              119,021
+=================================== ==================== ====================
+
+Tree figures on ``4_cts.odb`` from ``make report-clock`` (placement parasitics, M5 clock wire
+estimate) are the same for both tree stages, since repair does not touch the tree:
+
+====== ========================= ========= ========= ========= =========
+Corner Sinks                     Min (ps)  Mean (ps) Max (ps)  Skew (ps)
+====== ========================= ========= ========= ========= =========
+SS     19,991 flops              330.7     381.3     422.4     91.7
+SS     18 ``fakeram_256x64``     388.3     402.6     423.7     35.4
+SS     4 ``fakeregfile_128x64``  412.0     414.7     417.4     5.4
+FF     19,991 flops              198.9     230.3     262.3     63.4
+FF     18 ``fakeram_256x64``     232.7     244.9     262.6     29.8
+====== ========================= ========= ========= ========= =========
+
+The port registers of the south and west edges lie within 30 ps of the mean at both corners.
+The north edge does not: the R input register (``u_axi_master.read_data_q``), behind its own
+clock gate, arrives up to 50.6 ps early at SS and 31.4 ps at FF. That is inside 5% of the
+period (55.5 ps) and outside 30 ps, the two bounds of sign-off's ASAP7 window.
+
+Global route
+------------
+
+Global routing found no overflow (31.2% of the resources used, M6 at 3.5%), and repair on
+its parasitics took setup from -18.4 ps to +1.4 ps.

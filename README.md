@@ -10,9 +10,12 @@ table macros, and the GPU holds 48 copies of it.
 
 <img src="doc/images/placed.png" width="160" alt="Placed layout: the return buffer's nine macro pairs in three rows, the context table above them">
 
-The block is **not signed off**. The RTL, its testbench, the ordering models, the constraints
-and the flow through placement are in place. Clock tree, routing, GDS and the full sign-off
-run come next.
+The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3,
+unchanged since, and the outline of 158.5 x 317.0 um was derived from its synthesis in run 4
+(see the Floorplan section of the specification). After the freeze an RTL change needs a
+reason from a report, a review or a failing test. Run 4 takes the frozen design through the
+clock tree, routing and GDS, and its sign-off results and misses are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -41,9 +44,11 @@ These are installed on the build machine and are not fetched by the project.
 | Tool | Used for |
 |---|---|
 | `signoff` | The project's sign-off: every check of the design, from bench to DRC |
-| OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | Synthesis, floorplan, placement |
+| OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`) | Synthesis, floorplan, placement, clock tree, routing, GDS |
 | Yosys with `read_slang` | Synthesis of the SystemVerilog |
-| Verilator | The testbench and unit tests |
+| KLayout | GDS merge |
+| Verilator | The testbench, unit tests and the scan shift simulation |
+| Icarus Verilog | The four-state simulation of the final netlist |
 | rumur | The Murphi models (`make model`), from the Debian package |
 | jq | Reading `design.json` in make |
 
@@ -66,7 +71,10 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 |---|---|
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
 | `make model` | Both Murphi models, outside CI |
-| `make synth`, `make floorplan`, `make place` | The flow up to each stage, restarted where the inputs' content changed |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed |
+| `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml` and the project's own checks; hours |
+| `make scan-shift`, `four-state` | Scan shift through every chain and the four-state reset check, on the final netlist |
+| `make report-clock`, `report-utilization`, `report-vt`, `bus-report` | Clock tree, utilization, Vt mix and bus segment reports on the final database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers and chains |
 | `make timing`, `make picture` | Placement timing report and layout picture |
 
