@@ -34,6 +34,7 @@ all: place
 -include mk/bench.mk
 -include mk/reports.mk
 -include mk/bus.mk
+-include mk/gatesim.mk
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
