@@ -156,10 +156,10 @@ timing: $(RESULTS)/3_place.odb
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/report_timing.tcl
 
 # Layout picture
-picture: $(RESULTS)/3_place.odb
-	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
-	convert $(REPORTS)/placed.png -resize 320x640 -colors 32 doc/images/placed.png
-	@echo "Wrote doc/images/placed.png"
+picture: $(RESULTS)/6_final.odb
+	PICTURE_ODB=$< REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+	convert $(REPORTS)/layout.png -resize 320x640 -colors 32 doc/images/layout.png
+	@echo "Wrote doc/images/layout.png"
 
 clean_flow:
 	rm -rf $(WORK_HOME)

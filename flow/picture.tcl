@@ -1,6 +1,6 @@
 # Moquegua-MCT layout picture
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
@@ -10,7 +10,7 @@ set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
-set picture $::env(REPORTS_DIR)/placed.png
+set picture $::env(REPORTS_DIR)/layout.png
 save_image -area $area -resolution 0.25 $picture
 puts "Wrote $picture"
 
