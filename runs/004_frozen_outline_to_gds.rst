@@ -71,3 +71,27 @@ Global route
 
 Global routing found no overflow (31.2% of the resources used, M6 at 3.5%), and repair on
 its parasitics took setup from -18.4 ps to +1.4 ps.
+
+Detailed route
+--------------
+
+Detailed routing on 8 threads did not converge in the time it had. Iteration 0 took 50
+minutes and 39 GB and left 68,214 violations, iteration 1 took 64 minutes and left 21,227,
+and iteration 2 had brought them only to about 20,400 at 70% after 26 minutes, when the run
+was stopped. Most of what is left are shorts on M3, the busiest layer at global route (53%
+of its resources, against 3.5% on M6 and 18% on M7)::
+
+  [INFO DRT-0199]   Number of violations = 21227.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6     M7
+  Metal Spacing      135    109      0   1514      0     19      0     15      0      0      0
+  Short                0    272      8  14493      1     11      0      1      0      0      1
+  eolKeepOut           0   2451      0    304      0    134      0     18      0      0      0
+
+The cause is the vertical demand in the pin channels and the bands, which global routing
+placed on M3 while M6 and M7 stayed nearly empty under the platform's flat 0.25 layer
+adjustment. The next route needs less of M3 and more of the upper layers, set in global
+routing and judged there before detailed routing starts.
+
+So that every sign-off check runs once on a routed design, the same global route was then
+routed with one iteration (``make route ROUTE_ITERATIONS=1``), which leaves iteration 0's
+violations in the layout.
