@@ -87,10 +87,11 @@ of its resources, against 3.5% on M6 and 18% on M7)::
   Short                0    272      8  14493      1     11      0      1      0      0      1
   eolKeepOut           0   2451      0    304      0    134      0     18      0      0      0
 
-The cause is the vertical demand in the pin channels and the bands, which global routing
-placed on M3 while M6 and M7 stayed nearly empty under the platform's flat 0.25 layer
-adjustment. The next route needs less of M3 and more of the upper layers, set in global
-routing and judged there before detailed routing starts.
+The stopped run wrote no marker file, so where the shorts lie was not read from it. Global
+routing put 53% of M3's resources to use while M6 and M7 stayed nearly empty under the
+platform's flat 0.25 layer adjustment, which points at vertical demand that belongs on the
+upper layers. The next route should take less of M3, set in global routing and judged there
+before detailed routing starts.
 
 So that every sign-off check runs once on a routed design, the same global route was then
 routed with one iteration (``make route ROUTE_ITERATIONS=1``), which leaves iteration 0's
