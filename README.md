@@ -13,9 +13,10 @@ table macros, and the GPU holds 48 copies of it.
 The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3,
 unchanged since, and the outline of 158.5 x 317.0 um was derived from its synthesis in run 4
 (see the Floorplan section of the specification). After the freeze an RTL change needs a
-reason from a report, a review or a failing test. Run 4 takes the frozen design through the
-clock tree, routing and GDS, and its sign-off results and misses are listed below and in
-`signoff/pending`.
+reason from a report, a review or a failing test. Run 4 took the frozen design through
+placement, the clock tree and global routing with no overflow, but its detailed routing did
+not converge (M3 shorts), so no clean GDS exists yet. A one-iteration trial route of the same
+database is the layout that the first whole sign-off run reads.
 
 ## Targets and results
 
@@ -25,17 +26,20 @@ clock tree, routing and GDS, and its sign-off results and misses are listed belo
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` |
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
-| Cells at synthesis | about 50,000 | 103,257 at 48 slots | run 3 |
-| Starting utilization | 56% | 55.3%, outline 159.4 x 318.8 um | run 3 |
-| Setup at SS, 900 MHz | no negative slack | WNS -19.6 ps at placement, ideal clock | run 3 |
-| Hold at FF | met | not run | |
-| SLVT share | at most 32% of cells | 0.0% (12 cells) | run 3 |
+| Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` |
+| Cells at synthesis | about 50,000 | 103,257 at 48 slots | run 4 |
+| Starting utilization | 56% | 55.9%, outline 158.5 x 317.0 um | run 4 |
+| Setup at SS, 900 MHz | no negative slack | +1.4 ps at global route, propagated clock | run 4 |
+| Hold at FF | met | +14.4 ps against a 15 ps margin after the tree, placement parasitics | run 4 |
+| Port registers against the mean clock arrival | within sign-off's window | north edge 50.6 ps early at SS after the tree | run 4 |
+| Detailed routing | no violation | did not converge: 21,227 after two iterations | run 4 |
+| SLVT share | at most 32% of cells | 0.6% (716 of 119,021) after the tree | run 4 |
 | Static IR drop | at most 3% per rail | not run | |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 603204f |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | `signoff --only coverage`, commit bdc001f |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 09df2be |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | `signoff --only coverage`, commit efb736e |
 
-Figures from the bench come from commit 603204f. Runs are listed in
-[runs/runs.rst](runs/runs.rst), each with a short record.
+Bench figures come from `signoff run --only lock,design,bench,coverage` on commit efb736e.
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
 
 ## Required tools
 
