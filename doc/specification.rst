@@ -13,6 +13,11 @@ What you see at the ports and registers is specified in the interface document. 
 document describes how the block is built: its units, pipelines, floorplan, clocking, reset,
 scan and the sizes that follow from them.
 
+The RTL is frozen. The frozen RTL is that of commit 3256ff3, and the outline was derived
+from its synthesis (see Floorplan). From here on an RTL change needs a reason from a report,
+a review or a failing test, and the outline is derived again only if such a change moves the
+synthesized area.
+
 Throughput and latency
 ----------------------
 
