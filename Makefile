@@ -107,11 +107,11 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	@grep -E "Total overflow|GRT-0096|GRT-0018" $(LOGS)/5_1_grt.log | tail -3 || true
 
 # Detailed routing and filler cells
-# ROUTE_ITERATIONS stops the router early, for a trial pass that leaves its violations in place.
+# ROUTE_END_ITERATION stops the router after that iteration, counting from 0, for a trial pass that leaves its violations in place.
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	@echo "Routing in detail"
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)) \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist and reports

@@ -93,6 +93,14 @@ platform's flat 0.25 layer adjustment, which points at vertical demand that belo
 upper layers. The next route should take less of M3, set in global routing and judged there
 before detailed routing starts.
 
-So that every sign-off check runs once on a routed design, the same global route was then
-routed with one iteration (``make route ROUTE_ITERATIONS=1``), which leaves iteration 0's
-violations in the layout.
+The guides of the global route (``route.guide``) show where the demand lies. Summed over
+10 um tiles as a share of each layer's tracks, M3 carries 45% to 78% across both logic bands
+and up to 74% in the pin channels, and M2 reaches 60% to 89% in the south band and 99% in the
+north band over the AXI queues, while M7 stays under 10% in both bands and M6 under 5%.
+The crowding is local wiring in the dense bands rather than the bus corridors. The next
+route needs the bands spread out further at placement and a global-route layer adjustment
+that moves demand off M2 and M3, judged at global route before detailed routing starts.
+
+So that the sign-off checks can run once on a routed design, the same global route was then
+routed again with the router stopped early (``make route ROUTE_END_ITERATION=1``, which runs
+iterations 0 and 1), leaving its violations in the layout.
