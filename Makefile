@@ -158,8 +158,9 @@ timing: $(RESULTS)/3_place.odb
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(OPENROAD) flow/report_timing.tcl
 
 # Layout picture
-picture: $(RESULTS)/6_final.odb
-	PICTURE_ODB=$< REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+picture: $(PICTURE_ODB)
+	PICTURE_ODB=$(PICTURE_ODB) REPORTS_DIR=$(REPORTS) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
 	convert $(REPORTS)/layout.png -resize 320x640 -colors 32 doc/images/layout.png
 	@echo "Wrote doc/images/layout.png"
 

@@ -15,8 +15,9 @@ unchanged since, and the outline of 158.5 x 317.0 um was derived from its synthe
 (see the Floorplan section of the specification). After the freeze an RTL change needs a
 reason from a report, a review or a failing test. Run 4 took the frozen design through
 placement, the clock tree and global routing with no overflow, but its detailed routing did
-not converge (M3 shorts), so no clean GDS exists yet. A one-iteration trial route of the same
-database is the layout that the first whole sign-off run reads.
+not converge (M3 shorts in the logic bands), so no clean GDS exists yet and the whole
+`signoff run` has not been run on a routed design. The known misses stand in
+`signoff/pending`, and the route's congestion and the planned fix are in the record of run 4.
 
 ## Targets and results
 
@@ -75,12 +76,12 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 |---|---|
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
 | `make model` | Both Murphi models, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout |
 | `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml` and the project's own checks; hours |
 | `make scan-shift`, `four-state` | Scan shift through every chain and the four-state reset check, on the final netlist |
 | `make report-clock`, `report-utilization`, `report-vt`, `bus-report` | Clock tree, utilization, Vt mix and bus segment reports on the final database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers and chains |
-| `make timing`, `make picture` | Placement timing report and layout picture |
+| `make timing`, `make picture` | Placement timing report, and the layout picture of `PICTURE_ODB` (the final database by default) |
 
 ## Documents
 
