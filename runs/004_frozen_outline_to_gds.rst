@@ -104,3 +104,9 @@ that moves demand off M2 and M3, judged at global route before detailed routing 
 So that the sign-off checks can run once on a routed design, the same global route was then
 routed again with the router stopped early (``make route ROUTE_END_ITERATION=1``, which runs
 iterations 0 and 1), leaving its violations in the layout.
+
+The trial route ended with the same 21,227 violations as the full route's iteration 1, as
+the fixed thread count makes it repeat. Filler cells, the final database and the GDS were
+then written, and ``doc/images/layout.png`` was drawn from that database by ``make
+picture``. A whole ``signoff run`` was started on it and had not finished when this record
+was written, so none of its results are given here.

@@ -8,7 +8,7 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/placed.png" width="160" alt="Placed layout: the return buffer's nine macro pairs in three rows, the context table above them">
+<img src="doc/images/layout.png" width="160" alt="Run 4 after a two-iteration trial route: the macro field in three rows of pairs between the logic bands, with M5 to M7 wiring over it">
 
 The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3,
 unchanged since, and the outline of 158.5 x 317.0 um was derived from its synthesis in run 4
