@@ -109,6 +109,7 @@ The trial route ended with the same 21,227 violations as the full route's iterat
 the fixed thread count makes it repeat. Filler cells, the final database and the GDS were
 then written, and ``doc/images/layout.png`` was drawn from that database by ``make
 picture``. A whole ``signoff run`` was started on it and had not finished when this record
-was written. Of the checks it had finished, lock, size, placement, design, grid and bench
-passed, and structure failed on 18 constant outputs and 25 unread inputs that are not yet
-listed with a reason (in ``signoff/pending``).
+was written. Of the checks it had finished, lock, size, placement, design, grid, bench,
+crossings, coverage, equiv and macros passed. Structure failed on 18 constant outputs and 25
+unread inputs that are not yet listed with a reason, and lvs on 141 shorts (VDD to VSS among
+them) that the unconverged route left. Both stand in ``signoff/pending``.
