@@ -110,6 +110,10 @@ the fixed thread count makes it repeat. Filler cells, the final database and the
 then written, and ``doc/images/layout.png`` was drawn from that database by ``make
 picture``. A whole ``signoff run`` was started on it and had not finished when this record
 was written. Of the checks it had finished, lock, size, placement, design, grid, bench,
-crossings, coverage, equiv and macros passed. Structure failed on 18 constant outputs and 25
+crossings, coverage, equiv, macros, parasitics, corners and power passed. Structure failed on 18 constant outputs and 25
 unread inputs that are not yet listed with a reason, and lvs on 141 shorts (VDD to VSS among
-them) that the unconverged route left. Both stand in ``signoff/pending``.
+them) that the unconverged route left. Slack failed by -20.1 ps of setup at SS on the
+release pick and -5.2 ps of hold at FF into a return-buffer macro, electrical on 35 slew
+misses and 14 unbuffered ``scan_out`` ports, and gatesim on three bench runs that fail from
+random and all-ones starts, which points at ordering state that reset does not set. All of
+these stand in ``signoff/pending``.
