@@ -13,7 +13,8 @@ BENCH_RUNS := $(shell jq -r '.bench.plusargs[] | $(BENCH_NAME)' design.json)
 # the clock gate cell, whose model sign-off takes from the kit's Liberty
 BENCH_CELLS := $(wildcard tests/unit/ICGx1_ASAP7_75t_L.sv)
 
-BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+BENCH_EXTRA_FLAGS ?=
+BENCH_FLAGS := $(BENCH_EXTRA_FLAGS) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	--x-initial unique --x-assign unique --top-module moquegua_mct_tb -o bench \
 	-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE="
@@ -60,4 +61,35 @@ bench: $(BENCH_PROGRAM)
 		$(BENCH_RUN); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every run from all ones and from three random starts of the registers, memories and the
+# bench's own variables, as the gate-level runs of sign-off start. The RTL assertions are
+# compiled out in this build only, since at the first edges they would judge registers that
+# the reset has not yet reached; the normal bench keeps them.
+STARTS_DIR := build/bench_starts
+
+.PHONY: bench-starts
+bench-starts:
+	@$(MAKE) -s bench-build BENCH_DIR=$(STARTS_DIR) BENCH_EXTRA_FLAGS=--no-assert
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		entry=$$(jq -r --arg name "$$run" '.bench.plusargs[] | select(($(BENCH_NAME)) == $$name)' design.json); \
+		for start in ones seed1 seed2 seed3; do \
+			case $$start in ones) flags="+verilator+seed+1 +verilator+rand+reset+1";; \
+				*) flags="+verilator+seed+$${start#seed} +verilator+rand+reset+2";; esac; \
+			log=$(STARTS_DIR)/$$run.$$start.log; \
+			$(STARTS_DIR)/obj/bench $$flags $$entry +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+			code=$$?; \
+			last=$$(grep -v -E '^- |^FIGURE |^ *$$' $$log | tail -1); \
+			if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+				passed=$$((passed + 1)); \
+			else \
+				grep -m3 -E '^ERROR|BENCH FAIL|%Error' $$log; \
+				printf 'FAIL %s from %s, see %s\n' "$$run" $$start $$log; \
+				failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	echo "bench-starts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

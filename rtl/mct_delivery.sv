@@ -191,7 +191,7 @@ module mct_delivery
       assign ready_above[group] = above_first(ready_lines);
 
       // the summary bit matches the bitmap
-      assert property (@(posedge clk) ready_group_q[group] == |ready_lines);
+      assert property (@(posedge clk) disable iff (reset_logic_q) ready_group_q[group] == |ready_lines);
       assign free_first_index[group] = index_of(free_first[group]);
     end
 
@@ -409,7 +409,7 @@ module mct_delivery
   assert property (@(posedge clk) disable iff (reset_logic_q) !(write_due && free_none[write_half]));
 
   // never read and write one half at one edge
-  assert property (@(posedge clk) (buffer_read_enable_q & buffer_write_enable_q) == 2'b00);
+  assert property (@(posedge clk) disable iff (reset_logic_q) (buffer_read_enable_q & buffer_write_enable_q) == 2'b00);
 
   // never take more credits than were granted
   assert property (@(posedge clk) disable iff (reset_pin_q) !(credit_count_q == '1 && credit_in_q && !read_now));

@@ -117,7 +117,8 @@ module mct_park_queue #(
         if (write_entry[entry]) begin
           behind_q[entry][other] <= valid_q[other] && !leave[other] && (other != entry)
                                     && (wavefront_q[other] == write_wavefront);
-        end else if (leave[other]) begin
+        end else if (leave[other] || write_entry[other]) begin
+          // an entry written later is never ahead of this one, whatever the bit held before
           behind_q[entry][other] <= 1'b0;
         end
       end
