@@ -88,10 +88,10 @@ $(STAMPS)/place.passed: $(RESULTS)/3_place.odb flow/check.tcl $(wildcard constra
 	@touch $@
 
 $(STAMPS)/cts.md5: FORCE
-	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl constraints/*.sdc; $(call config_section,Clock tree))
+	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl flow/scan_restitch.tcl constraints/*.sdc; $(call config_section,Clock tree))
 
 $(STAMPS)/route.md5: FORCE
-	$(call update_digest, cat flow/final.tcl; $(call config_section,Routing))
+	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
 
 # Clock tree, with setup and hold repair against the constraints read again on the built tree
 cts: $(RESULTS)/4_cts.odb

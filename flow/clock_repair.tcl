@@ -64,6 +64,10 @@ foreach entry $::macro_clock_pins {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
+# Restitch the scan chains leaf by leaf
+# See scan_restitch.tcl: neighbours on a chain then share a leaf, so shift paths need few hold cells.
+source $::env(SCAN_RESTITCH_TCL)
+
 # Read the constraints again
 # Port budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1

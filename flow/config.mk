@@ -60,7 +60,13 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
 # Placement
-export PLACE_DENSITY        = 0.60
+# Run 4 placed at 0.60, which packed the logic bands so that global routing filled M2 and M3
+# there and the detailed router did not converge; 0.50 spreads the bands' logic over more of
+# their rows.
+export PLACE_DENSITY        = 0.50
+# Repair slews to 80% of the Liberty limit, which equals sign-off's 0.32 ns: run 4's final
+# netlist had 35 pins over it.
+export SLEW_MARGIN          = 20
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
@@ -76,9 +82,13 @@ export MCT_SDC              = $(PROJECT_ROOT)/constraints/moquegua_mct_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN    = 15
+# Run 4 closed setup at +1.4 ps at global routing and read -20.1 ps at sign-off.
+export SETUP_SLACK_MARGIN   = 20
+export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
 
 # Routing
 # The platform has no metal fill rules, so the only fill is filler cells.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 
 # Skip the stock metrics reports

@@ -1,0 +1,12 @@
+# Moquegua-MCT global routing capacities
+#
+# In run 4 the platform's flat adjustment of 0.25 let global routing load M2 to 89-99% of its
+# tracks over the logic bands and M3 to 45-78%, while M6 and M7 stayed nearly empty, and the
+# detailed router left 14,493 M3 shorts after two iterations. Less capacity on M2 and M3 here
+# sends the longer connections up to M4-M7, so that the guides leave the lower layers the room
+# that pin access needs. Set before global routing only, since the placer reads the platform's
+# setting from the floorplan and would inflate cells by these figures.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
