@@ -173,7 +173,10 @@ undefined.
 
 ``axi_bresp`` other than OKAY completes the store as usual and counts it in the
 ``store_errors`` status register. ``axi_rresp`` other than OKAY completes the load as usual
-and delivers its line with ``rf_error`` set.
+and delivers its line with ``rf_error`` set. The block reads only ``axi_rresp[1]``, which is
+set for SLVERR and DECERR: it makes no exclusive access, so a fabric that follows AXI4 never
+answers it with EXOKAY, the only other response. ``axi_bid[8:7]`` is not read either:
+store IDs are ``{2'b00, id[6:0]}``, so the B response of a store carries zeros there.
 
 Register port (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -36,6 +36,9 @@ step flow make place NUM_CORES=8
 step floorplan_targets make check-floorplan
 step early make early
 
+# Every bench run from all ones and from random starts
+step bench_starts make bench-starts
+
 # Collect the function checks
 wait $function_job
 function_status=$?

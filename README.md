@@ -63,7 +63,8 @@ These are installed on the build machine and are not fetched by the project.
 make ci
 ```
 
-It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage`, the flow
+It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage`,
+`make bench-starts` (every bench run from all ones and three random starts), the flow
 through placement with its gate (unconstrained endpoints, unmatched constraint names, illegal
 macros, open supplies), the floorplan and scan target check, and `signoff run --early` on the
 placed database. It prints `N passed, M failed`. On a clean checkout of commit f23214b the
@@ -75,6 +76,7 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 | Target | What it does |
 |---|---|
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
+| `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables, RTL assertions compiled out (2 minutes) |
 | `make model` | Both Murphi models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout |
 | `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml` and the project's own checks; hours |
