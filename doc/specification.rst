@@ -18,6 +18,16 @@ from its synthesis (see Floorplan). From here on an RTL change needs a reason fr
 a review or a failing test, and the outline is derived again only if such a change moves the
 synthesized area.
 
+Changes after the freeze:
+
+* Commit 5bae3c2, park queue: a wait-behind bit is cleared when a later entry is written.
+  Reason: the gate-level runs of the trial sign-off of run 4 failed from all-ones and random
+  starts (a load issued past an unanswered acquire, a fence never reported), and so did the
+  RTL bench from the same starts. A bit left from before reset made an older entry wait behind
+  a newer one and take its slot. ``make bench-starts`` now runs every bench run from such
+  starts. Run 5 synthesized 26,780 um2 of cells (Liberty area) against run 4's 26,744, so
+  the outline stands.
+
 Throughput and latency
 ----------------------
 

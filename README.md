@@ -10,8 +10,8 @@ table macros, and the GPU holds 48 copies of it.
 
 <img src="doc/images/layout.png" width="160" alt="Run 4 after a two-iteration trial route: the macro field in three rows of pairs between the logic bands, with M5 to M7 wiring over it">
 
-The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3,
-unchanged since, and the outline of 158.5 x 317.0 um was derived from its synthesis in run 4
+The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3, with
+one change after the freeze for a failing gate-level test (listed in the specification), and the outline of 158.5 x 317.0 um was derived from its synthesis in run 4
 (see the Floorplan section of the specification). After the freeze an RTL change needs a
 reason from a report, a review or a failing test. Run 4 took the frozen design through
 placement, the clock tree and global routing with no overflow, but its detailed routing did
