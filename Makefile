@@ -38,7 +38,7 @@ all: place
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
-config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
+config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
 
 define update_digest
 	@mkdir -p $(STAMPS)
@@ -90,6 +90,9 @@ $(STAMPS)/place.passed: $(RESULTS)/3_place.odb flow/check.tcl $(wildcard constra
 $(STAMPS)/cts.md5: FORCE
 	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl flow/scan_restitch.tcl constraints/*.sdc; $(call config_section,Clock tree))
 
+$(STAMPS)/eco.md5: FORCE
+	$(call update_digest, cat flow/eco.tcl; $(call config_section,ECO))
+
 $(STAMPS)/route.md5: FORCE
 	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
 
@@ -106,13 +109,25 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_1_grt
 	@grep -E "Total overflow|GRT-0096|GRT-0018" $(LOGS)/5_1_grt.log | tail -3 || true
 
-# Detailed routing and filler cells
+# Detailed routing, timing ECO and filler cells
 # ROUTE_END_ITERATION stops the router after that iteration, counting from 0, for a trial pass that leaves its violations in place.
+# The ECO (flow/eco.tcl) mends what misses timing on the routed database's extracted parasitics and routes the change; it restarts alone when its script or margins change.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb
 	@echo "Routing in detail"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/eco.md5
+	@echo "Mending timing on the routed database"
+	@rm -f $@
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@test -f $@ || { echo "The ECO wrote no database, see $(LOGS)/5_2_eco.log"; exit 1; }
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	@echo "Placing filler cells"
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist and reports
 final: $(RESULTS)/6_final.odb

@@ -94,3 +94,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 # Skip the stock metrics reports
 # They take about five minutes a stage at this size, and make timing writes the placement report instead.
 export SKIP_REPORT_METRICS ?= 1
+
+# ECO
+# The timing ECO after detailed routing mends endpoints within these margins, in ps, on the
+# extracted parasitics of each corner.
+export ECO_HOLD_MARGIN      = 8
+export ECO_SETUP_MARGIN     = 8

@@ -1,0 +1,157 @@
+# Moquegua-MCT timing ECO on the routed database
+#
+# Reads the detailed route (5_2_route_drt.odb), extracts its parasitics and reads them for each
+# corner, and mends the endpoints that miss hold or setup by less than the ECO margins: delay
+# cells on the pin of each hold miss, and resizing alone (no new buffers) on setup misses. Only
+# new and resized cells may move in legalization. The wires of every net whose pins changed or
+# moved are destroyed and routed again, incrementally in global routing and then in detail.
+# Writes 5_2_route.odb, which the filler stage reads; with nothing to mend it writes the routed
+# database unchanged. Run by make route through the flow's environment.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set delay_cell HB4xp67_ASAP7_75t_L
+# about what one HB4 adds at FF, as the tree stage's mending counts it
+set cell_delay 25.0
+
+# Parasitics of the routed wires, read for each corner
+# One set of extraction rules serves both corners; reading it once leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc eco_report {label} {
+  puts "$label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+eco_report "Routed database"
+
+# Endpoints inside the margins
+set hold_misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend hold_misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
+puts "[llength $hold_misses] endpoints within the hold margin of $hold_margin ps, $setup_misses within the setup margin of $setup_margin ps"
+
+if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
+  puts "ECO_DRY_RUN is set: stopping before any change"
+  exit
+}
+
+if {![llength $hold_misses] && !$setup_misses} {
+  puts "Nothing to mend: writing the routed database unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# Record every cell's master and place, to find what the edits touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Hold: delay cells on each missing pin, as many as the miss needs and the pin's setup slack allows
+set mended 0
+set skipped 0
+foreach miss $hold_misses {
+  lassign $miss pin_name slack
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    # an output port; its miss stands
+    incr skipped
+    continue
+  }
+  set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
+  set setup [find_timing_paths -path_delay max -to $pin]
+  if {[llength $setup] && [get_property [lindex $setup 0] slack] < $setup_margin + $count * $cell_delay} {
+    incr skipped
+    continue
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    incr mended
+  }
+}
+puts "Hold: $mended delay cells, $skipped endpoints left for want of setup slack or a pin"
+
+# Setup: resize on the failing paths, without new buffers
+if {$setup_misses} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+}
+
+# Legalize with only new and resized cells free to move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose cells are new, resized or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "$changed cells new, resized or moved; [dict size $touched] nets to route again"
+global_connect
+global_route -end_incremental
+
+# Route the change
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "The ECO left unrouted nets"
+}
+
+# Timing after the change, on parasitics of its own routing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+eco_report "After the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
