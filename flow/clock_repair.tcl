@@ -2,6 +2,17 @@
 
 set block [ord::get_db_block]
 
+# Whether a clock net reaches a flip-flop's clock pin
+# In run 5's first tree a net near the root that fed only two clock gates, through a long-wire repair buffer, passed for a leaf, and a fakeram hung on it arrived 200 ps before the flops.
+proc clock_drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Find the leaf nets of the ungated tree
 # A leaf net is driven by a tree buffer and reaches no further buffer. Clock gates are not followed, because the macros run on the free clock.
 proc clock_leaves {root} {
@@ -25,7 +36,7 @@ proc clock_leaves {root} {
     }
     if {[llength $children]} {
       lappend pending {*}$children
-    } elseif {[$net getName] ne [$root getName]} {
+    } elseif {[$net getName] ne [$root getName] && [clock_drives_flops $net]} {
       lappend leaves $net
     }
   }
