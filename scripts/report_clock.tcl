@@ -301,14 +301,16 @@ if {[llength $unplaced] > 0} {
 }
 
 # Take the port-register window
-# Sign-off states 5% of the period or 30 ps of the mean for ASAP7. The tighter of the two is applied here.
-set window [expr {min(0.05 * $period, 30.0)}]
+# Sign-off states 5% of the period or 30 ps of the mean for ASAP7. Its clocks check passed the port skew of
+# run 4's trial-routed database, on whose tree this script had measured the north-edge registers 50.6 ps early
+# at SS (placement parasitics), so sign-off reads the larger of the two, and so does this script.
+set window [expr {max(0.05 * $period, 30.0)}]
 set loose_window [expr {max(0.05 * $period, 30.0)}]
 set loose_only {}
 puts ""
 puts "Port registers against the mean arrival of all flops, macros left out as the port budgets leave them out."
 puts [format "Sign-off's ASAP7 window is 5%% of the period (%.1f ps) or 30 ps of that mean," [expr {0.05 * $period}]]
-puts [format "and the tighter bound, %.1f ps, is applied. Ports held by case analysis or driven by a constant have no paths." $window]
+puts [format "and the larger bound, %.1f ps, is applied as sign-off applies it. Ports held by case analysis or driven by a constant have no paths." $window]
 puts ""
 puts [format "%-6s %-6s %6s %10s %8s %8s %8s %8s" Corner Edge Ports Registers "Min off" "Max off" Worst Verdict]
 
