@@ -100,3 +100,5 @@ export SKIP_REPORT_METRICS ?= 1
 # extracted parasitics of each corner.
 export ECO_HOLD_MARGIN      = 8
 export ECO_SETUP_MARGIN     = 8
+# Flip-flop clock-pin slew bound at SS, in ps, for sign-off's 60 ps at TT (run 4: 66.2 ps at TT read 79.8 ps at SS)
+export ECO_CLOCK_SLEW       = 70

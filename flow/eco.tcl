@@ -77,12 +77,36 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
 puts "[llength $hold_misses] endpoints within the hold margin of $hold_margin ps, $setup_misses within the setup margin of $setup_margin ps"
 
+# Flip-flop clock pins over the slew bound at SS
+# Sign-off holds clock-pin slew to 60 ps at TT. In run 4's trial route 7 flops broke it (66.2 ps at
+# TT), and the same pins read 79.8 to 86.7 ps at SS here, so the bound at SS is ECO_CLOCK_SLEW, below
+# that ratio. The tree buffer that drives each such pin is upsized once.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set slow_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match *DF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq ""} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_slew_limit} {
+    lappend slow_clock_pins [list [$inst getName] $slew]
+  }
+}
+puts "[llength $slow_clock_pins] flip-flop clock pins over $clock_slew_limit ps of slew at SS"
+foreach entry [lrange [lsort -real -decreasing -index 1 $slow_clock_pins] 0 9] {
+  puts [format "  %s/CLK %.1f ps" {*}$entry]
+}
+
 if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
   puts "ECO_DRY_RUN is set: stopping before any change"
   exit
 }
 
-if {![llength $hold_misses] && !$setup_misses} {
+if {![llength $hold_misses] && !$setup_misses && ![llength $slow_clock_pins]} {
   puts "Nothing to mend: writing the routed database with its via stacks narrowed"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -95,6 +119,29 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock slew: upsize the tree buffer that drives each slow clock pin
+set upsized {}
+foreach entry $slow_clock_pins {
+  set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[lsearch -exact $upsized [$driver getName]] >= 0} {
+      continue
+    }
+    if {$master eq "BUFx12_ASAP7_75t_L"} {
+      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
+      lappend upsized [$driver getName]
+    } else {
+      puts "  [$net getName]: driver [$driver getName] is $master, left as it is"
+    }
+  }
+}
+puts "Clock slew: [llength $upsized] tree buffers upsized to BUFx16f"
 
 # Hold: delay cells on each missing pin, as many as the miss needs and the pin's setup slack allows
 set mended 0
