@@ -5,8 +5,10 @@
 # detailed router left 14,493 M3 shorts after two iterations. Less capacity on M2 and M3 here
 # sends the longer connections up to M4-M7, so that the guides leave the lower layers the room
 # that pin access needs. Set before global routing only, since the placer reads the platform's
-# setting from the floorplan and would inflate cells by these figures.
+# setting from the floorplan and would inflate cells by these figures. With 0.45 on M3, run 5 left an
+# overflow of 5 in three GCells on the south band's edge after 30 extra iterations (M2 54%, M3 60%,
+# M5 55%, M6 11% of their reduced capacity), so M3 gives back a little.
 set_global_routing_layer_adjustment M2 0.60
-set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
