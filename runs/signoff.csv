@@ -1,0 +1,18 @@
+name,figure,value
+moquegua_mct,bench_delivery_gbps,57.6
+moquegua_mct,bench_issue_gbps,57.6
+moquegua_mct,bench_issue_latency_cycles,5
+moquegua_mct,bench_line_latency_cycles,6
+moquegua_mct,bench_release_latency_cycles,5
+moquegua_mct,cell_area_um2,17439.9
+moquegua_mct,core_area_um2,48287.2
+moquegua_mct,die_area_um2,50244.5
+moquegua_mct,excepted_endpoints,0
+moquegua_mct,exceptions,2
+moquegua_mct,hold_slack_ns,-0.005205
+moquegua_mct,period_ns,1.111
+moquegua_mct,power_mw,123.409
+moquegua_mct,setup_slack_ns,-0.020108
+moquegua_mct,synth_cells,103237
+moquegua_mct,timed_endpoints,85660
+moquegua_mct,wire_length_um,1.01839e+06
