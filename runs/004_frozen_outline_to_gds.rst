@@ -108,8 +108,8 @@ iterations 0 and 1), leaving its violations in the layout.
 The trial route ended with the same 21,227 violations as the full route's iteration 1, as
 the fixed thread count makes it repeat. Filler cells, the final database and the GDS were
 then written, and ``doc/images/layout.png`` was drawn from that database by ``make
-picture``. A whole ``signoff run`` was started on it and had not finished when this record
-was written. Of the checks it had finished, lock, size, placement, design, grid, bench,
+picture``. A whole ``signoff run`` was started on it from the project's checkout and cut
+short when the session ended; the part it had finished is below. Of the checks it had finished, lock, size, placement, design, grid, bench,
 crossings, coverage, equiv, macros, parasitics, corners and power passed. Structure failed on 18 constant outputs and 25
 unread inputs that are not yet listed with a reason, and lvs on 141 shorts (VDD to VSS among
 them) that the unconverged route left. Slack failed by -20.1 ps of setup at SS on the
@@ -117,3 +117,40 @@ release pick and -5.2 ps of hold at FF into a return-buffer macro, electrical on
 misses and 14 unbuffered ``scan_out`` ports, and gatesim on three bench runs that fail from
 random and all-ones starts, which points at ordering state that reset does not set. All of
 these stand in ``signoff/pending``.
+
+Full sign-off run
+-----------------
+
+The whole ``signoff run -j 6 --record`` was then run again on the same trial-routed database
+and GDS, from a second checkout of commit 4bb0514 (the RTL and scripts that made run 4), and
+finished in 90 minutes. Every check ran. That checkout had no locked limits beside it, so
+lock was not compared there; it passes from the project's own checkout. The check lines and
+their fail lines are in ``runs/004_signoff_excerpt.txt``, and the figures in
+``runs/signoff.csv``. The run ended ``SIGNOFF FAIL``: 19 checks passed, drc and clocks failed,
+and routing, lvs, slack, electrical, gatesim and structure stood open on their pending rows.
+
+* rtl (6 items, both modes against the RTL), equiv, sdc, constrained, exceptions, crossings,
+  corners, parasitics, grid, macros, placement, size, design, bench, coverage, mutants and
+  goals passed.
+* ir passed: static drop at SS on the workload's activity, fed from the 27 M9 pin shapes of
+  each rail, 2.69% on VDD and 1.70% on VSS against 3%; power 123.4 mW.
+* drc failed on M7.W.2, the 0.64 um maximum horizontal width of M7, with 2,255 markers in the
+  103 windows it sampled: pdngen gave the stacks from the M2 rails and the macro pins up to the
+  M9 straps 14 cut columns, so their M7 pads are 1.51 um wide. M4.S.2 (28), V4.S.1-2-3 (9)
+  and M5.S.2 (2) lie where the trial route left violations.
+* clocks failed on clock-pin slew at TT: 7 flop clock pins over 60 ps, worst 66.2 ps, on
+  leaves of the AXI read queue's tail. Port skew passed, with the north-edge registers
+  50.6 ps early after the tree, so sign-off reads its ASAP7 window as the larger bound
+  (5% of the period, 55.5 ps); ``report-clock`` now applies that bound.
+* routing failed 26 of its 30 items and lvs found 141 shorts, both from the unconverged route.
+* slack: -20.1 ps setup at SS, -5.2 ps hold at FF (2 endpoints); electrical: 35 slew misses
+  up to 0.348 ns and 14 ``scan_out`` ports without a buffer; gatesim: workload, collision and
+  murphi_cases fail from all-ones and random starts on both netlists; structure: 18 constant
+  outputs and 25 unread inputs not yet listed.
+
+What followed from it: the park-queue reset fix (the gatesim failures, also seen in the RTL
+bench from the same starts), ``[[allow]]`` entries with reasons for the structure items,
+port buffers on ``scan_out``, a slew margin, and an ECO stage after detailed routing that
+narrows the supply stacks' M7 pads, upsizes the tree buffers of slow clock pins and mends the
+last hold and setup misses. Run 5 carries them.
+
