@@ -377,8 +377,16 @@ the block's supply pins. One narrow M8 pair (0.48 um) runs along the middle of e
 and connects only to M9. Via stacks hang from the M9 straps alone, down to the rails and to
 the macros' M4 supply stripes. A stack hung from M8 would run along the rails and cut every
 M5 and M7 track under the strap, and an M9 stack cannot pass through an M8 strap, so no cell
-row is placed under an M8 strap. No strap runs on M5 to M7, which stay for the buses. The
-static drop has not been analysed yet.
+row is placed under an M8 strap. No strap runs on M5 to M7, which stay for the buses.
+
+pdngen gives each stack 14 cut columns, which makes its M7 pads 1.51 um wide, over the
+0.64 um maximum horizontal width of M7 (M7.W.2, failed in the full sign-off run of run 4).
+The ECO stage after detailed routing sets the via definitions that land on M7 to five
+columns, 0.49 um pads. The grid itself is left as it is in this run, since a change there
+restarts the flow at the floorplan; five columns in the grid's own connect statements
+(``-max_columns``) would also free M3 and M5 tracks under the straps, and are the next
+change to the grid. The static drop at SS on the workload's activity, fed from the M9
+straps, was 2.69% on VDD and 1.70% on VSS in that run, against 3%.
 
 Clock, scan and clock gating
 ----------------------------
@@ -387,15 +395,29 @@ There is one clock, ``clk``, and no crossing. Clock gates sit on every wide regi
 that has a valid: the request pool entries, issue output register,
 W queue entries, return station, ``rf_*`` register and the R input register's data. Each
 gate is an integrated cell behind ``mct_clock_gate``, with its test enable on
-``scan_enable``. Every flop becomes a scan flop on one of 16 chains, stitched by place.
+``scan_enable``. Every flop becomes a scan flop on one of 16 chains. The chains are cut by
+place after global placement, each a horizontal strip with both ends on the west edge. Once
+the tree is built, each chain is stitched again leaf by leaf: it keeps its flops, ports and
+length, and the flops of one leaf net follow one another, in the order of the leaf groups'
+mean position on the first stitch. Neighbours on different leaves can differ by tens of ps
+of clock arrival, and in run 4 the shift paths between them took 10,254 of the 12,947 hold
+cells; restitched, run 5's chains change leaf 3,308 times instead of 14,813. Each
+``scan_out`` leaves through a port buffer.
 
 One clock tree of BUFx12 cells serves the registers and the macros. The tree builder would
 put the macros on a tree of their own, clocked well ahead of the registers, so their clock
 pins are taken off before the tree is built and each is hung on the leaf of the register
-tree nearest to it. The constraints are read again once the tree exists, so that the port
-budgets count from the registers' mean clock arrival, and setup and hold are then repaired
-at the slow and the fast corner. Hold repair may use the HB delay cells, which the platform
-otherwise bars.
+tree nearest to it that clocks flip-flops. The constraints are read again once the tree
+exists, so that the port budgets count from the registers' mean clock arrival, and setup and
+hold are then repaired at the slow and the fast corner. Hold repair may use the HB delay
+cells, which the platform otherwise bars.
+
+After detailed routing an ECO stage (``flow/eco.tcl``) extracts the routed wires, reads them
+for each corner, and mends what is left: delay cells on each hold miss within 8 ps, one at a
+time and only as setup allows; resizing on setup misses within 8 ps; and a larger tree
+buffer (BUFx16f) on each leaf whose flop clock pins exceed 70 ps of slew at SS, for
+sign-off's 60 ps at TT. Only new and resized cells move, and the nets they touch are routed
+again.
 
 Sign-off
 --------

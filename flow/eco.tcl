@@ -47,9 +47,6 @@ if {[env_var_exists_and_non_empty ECO_PATCH_ONLY]} {
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set delay_cell HB4xp67_ASAP7_75t_L
-# about what one HB4 adds at FF, as the tree stage's mending counts it
-set cell_delay 25.0
 
 # Parasitics of the routed wires, read for each corner
 # One set of extraction rules serves both corners; reading it once leaves the fast corner's hold a few ps off.
@@ -143,9 +140,31 @@ foreach entry $slow_clock_pins {
 }
 puts "Clock slew: [llength $upsized] tree buffers upsized to BUFx16f"
 
-# Hold: delay cells on each missing pin, as many as the miss needs and the pin's setup slack allows
+# Hold: delay cells on each missing pin, checked one at a time
+# A cell goes on the pin, and the pin's hold and setup slack are read again. A cell that takes setup
+# below its margin is swapped for the next smaller delay cell, and taken out if even HB1 does; cells
+# are added while hold is short and setup allows, at most six a pin. In run 5's tree stage the fixed
+# rule (HB4 cells where setup had four times their FF delay) left 244 endpoints alone.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use [get_lib_cells $delay_cells]
+
+proc eco_undo_buffer {block name} {
+  set buffer [$block findInst $name]
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+}
+
 set mended 0
 set skipped 0
+set short 0
 foreach miss $hold_misses {
   lassign $miss pin_name slack
   set pin [get_pins -quiet $pin_name]
@@ -154,23 +173,36 @@ foreach miss $hold_misses {
     incr skipped
     continue
   }
-  set count [expr {int(ceil(($hold_margin - $slack) / $cell_delay))}]
-  set setup [find_timing_paths -path_delay max -to $pin]
-  if {[llength $setup] && [get_property [lindex $setup 0] slack] < $setup_margin + $count * $cell_delay} {
-    incr skipped
-    continue
-  }
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-      -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  set placed 0
+  while {$placed < 6 && [get_property $pin slack_min] < $hold_margin} {
+    set name eco_hold_$mended
+    insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins $pin \
+      -buffer_name $name -net_name eco_hold_net_$mended
     incr mended
+    set size [expr {[llength $delay_cells] - 1}]
+    while {[get_property $pin slack_max] < $setup_margin && $size > 0} {
+      incr size -1
+      replace_cell $name [lindex $delay_cells $size]
+    }
+    if {[get_property $pin slack_max] < $setup_margin} {
+      eco_undo_buffer $block $name
+      incr mended -1
+      break
+    }
+    incr placed
+  }
+  if {$placed == 0} {
+    incr skipped
+  } elseif {[get_property $pin slack_min] < $hold_margin} {
+    incr short
   }
 }
-puts "Hold: $mended delay cells, $skipped endpoints left for want of setup slack or a pin"
+set_dont_use [get_lib_cells $delay_cells]
+puts "Hold: $mended delay cells; $skipped endpoints left without one for want of setup slack or a pin, $short still inside the margin"
 
 # Setup: resize on the failing paths, without new buffers
 if {$setup_misses} {
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 }
 
 # Legalize with only new and resized cells free to move
@@ -212,6 +244,11 @@ dict for {name net} $touched {
   }
 }
 puts "$changed cells new, resized or moved; [dict size $touched] nets to route again"
+if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
+  eco_report "After the edits, before routing them (parasitics of the old wires)"
+  puts "ECO_STOP_BEFORE_ROUTE is set: stopping before routing"
+  exit
+}
 global_connect
 global_route -end_incremental
 
