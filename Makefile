@@ -144,10 +144,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Full sign-off on the GDS
 # Every step runs even after an earlier one fails, and the target fails at the end if any did.
 OWN_CHECKS = scan-shift four-state report-utilization report-vt report-clock bus-report
+# SIGNOFF_ARGS passes options to signoff run, such as -j 8 --record.
+SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
 	echo "Running signoff on the final database"; \
-	signoff run signoff/moquegua_mct.toml || status=1; \
+	signoff run signoff/moquegua_mct.toml $(SIGNOFF_ARGS) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  echo "Running $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
