@@ -67,9 +67,21 @@ proc eco_report {label} {
 eco_report "Routed database"
 
 # Endpoints inside the margins
+# Each hold miss keeps the input pins of its worst path, from the endpoint back to the launching
+# register, where a delay cell may go instead of on the endpoint.
 set hold_misses {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  lappend hold_misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  set inputs {}
+  foreach pin [[$path path] pins] {
+    set name [get_full_name $pin]
+    if {[regexp {/(CLK|clk)$} $name]} {
+      break
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $name
+    }
+  }
+  lappend hold_misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $inputs]
 }
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
 puts "[llength $hold_misses] endpoints within the hold margin of $hold_margin ps, $setup_misses within the setup margin of $setup_margin ps"
@@ -141,10 +153,12 @@ foreach entry $slow_clock_pins {
 puts "Clock slew: [llength $upsized] tree buffers upsized to BUFx16f"
 
 # Hold: delay cells on each missing pin, checked one at a time
-# A cell goes on the pin, and the pin's hold and setup slack are read again. A cell that takes setup
-# below its margin is swapped for the next smaller delay cell, and taken out if even HB1 does; cells
-# are added while hold is short and setup allows, at most six a pin. In run 5's tree stage the fixed
-# rule (HB4 cells where setup had four times their FF delay) left 244 endpoints alone.
+# A cell goes on the endpoint, and the hold slack there and the setup slack of the cell's pin are read
+# again. A cell that takes setup below its margin is swapped for the next smaller delay cell, and taken
+# out if even HB1 does; the next pin back along the worst hold path is then tried, where the short path
+# no longer shares the setup-critical one (a mux's data input rather than its output). Cells are added
+# while hold is short and setup allows, at most six an endpoint. In run 5's tree stage the fixed rule
+# (HB4 cells on the endpoint where setup had four times their FF delay) left 244 endpoints alone.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use [get_lib_cells $delay_cells]
 
@@ -165,40 +179,54 @@ proc eco_undo_buffer {block name} {
 set mended 0
 set skipped 0
 set short 0
+set upstream 0
 foreach miss $hold_misses {
-  lassign $miss pin_name slack
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
+  lassign $miss pin_name slack inputs
+  set endpoint [get_pins -quiet $pin_name]
+  if {$endpoint eq ""} {
     # an output port; its miss stands
     incr skipped
     continue
   }
   set placed 0
-  while {$placed < 6 && [get_property $pin slack_min] < $hold_margin} {
-    set name eco_hold_$mended
-    insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins $pin \
-      -buffer_name $name -net_name eco_hold_net_$mended
-    incr mended
-    set size [expr {[llength $delay_cells] - 1}]
-    while {[get_property $pin slack_max] < $setup_margin && $size > 0} {
-      incr size -1
-      replace_cell $name [lindex $delay_cells $size]
-    }
-    if {[get_property $pin slack_max] < $setup_margin} {
-      eco_undo_buffer $block $name
-      incr mended -1
+  # from the endpoint back along the path, as far as setup allows
+  foreach candidate $inputs {
+    if {[get_property $endpoint slack_min] >= $hold_margin || $placed >= 6} {
       break
     }
-    incr placed
+    set pin [get_pins -quiet $candidate]
+    if {$pin eq ""} {
+      continue
+    }
+    while {$placed < 6 && [get_property $endpoint slack_min] < $hold_margin} {
+      # insert_buffer appends a number to the names it is given
+      set name [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins $pin \
+        -buffer_name eco_hold_ -net_name eco_hold_net_]]
+      incr mended
+      set size [expr {[llength $delay_cells] - 1}]
+      while {[get_property $pin slack_max] < $setup_margin && $size > 0} {
+        incr size -1
+        replace_cell $name [lindex $delay_cells $size]
+      }
+      if {[get_property $pin slack_max] < $setup_margin} {
+        eco_undo_buffer $block $name
+        incr mended -1
+        break
+      }
+      incr placed
+      if {$candidate ne $pin_name} {
+        incr upstream
+      }
+    }
   }
   if {$placed == 0} {
     incr skipped
-  } elseif {[get_property $pin slack_min] < $hold_margin} {
+  } elseif {[get_property $endpoint slack_min] < $hold_margin} {
     incr short
   }
 }
 set_dont_use [get_lib_cells $delay_cells]
-puts "Hold: $mended delay cells; $skipped endpoints left without one for want of setup slack or a pin, $short still inside the margin"
+puts "Hold: $mended delay cells, $upstream of them ahead of the endpoint on its path; $skipped endpoints left without one for want of setup slack or a pin, $short still inside the margin"
 
 # Setup: resize on the failing paths, without new buffers
 if {$setup_misses} {
