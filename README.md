@@ -78,8 +78,8 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
 | `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables, RTL assertions compiled out (2 minutes) |
 | `make model` | Both Murphi models, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout |
-| `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml` and the project's own checks; hours |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing, the timing ECO on the routed database (`flow/eco.tcl`, restarted alone when it or its margins change) and fill; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout |
+| `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml $(SIGNOFF_ARGS)` and the project's own checks; hours |
 | `make scan-shift`, `four-state` | Scan shift through every chain and the four-state reset check, on the final netlist |
 | `make report-clock`, `report-utilization`, `report-vt`, `bus-report` | Clock tree, utilization, Vt mix and bus segment reports on the final database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides, macro orientation, layers and chains |
