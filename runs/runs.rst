@@ -15,8 +15,22 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 4                            cts      +0.6         0              -0.6 (2)     n/a        n/a       17,515
 4                            grt      +1.4         0              0 (2)        none       n/a       not read
 4                            route    not read     not read       not read     none       21,227    not read
+4                            sign-off -20.1        -45.6          -5.2         n/a        fail (3)  17,440
+5   48 slots, 158.5 x 317.0  place    -8.6         not read       not read     n/a        not run   15,580 (4)
+5                            cts      +17.7        0              -26.5 (2)    n/a        n/a       not read
+5                            grt      +21.4        0              0 (2)        none (5)   n/a       not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
 on ``scan_enable``). (1) Global route of the placement before the tree. (2) Against the 15 ps
 hold margin of the flow. The route row is the full route, stopped during its third iteration.
+(3) The full sign-off run on the trial route: drc and clocks failed, routing, lvs, slack,
+electrical and gatesim open; cell area is sign-off's figure. Record:
+``004_frozen_outline_to_gds.rst`` and ``004_signoff_excerpt.txt``.
+
+Run 5: the RTL with the park-queue fix and the flow changes that run 4's sign-off called for;
+record ``005_restitch_and_eco.rst``. (4) Placed design area 28,782 um2 less the macros'
+13,202 um2. (5) With M3 at 0.40; at 0.45 an overflow of 5 stopped global routing. Setup
+figures from the tree on are against the flow's 20 ps setup margin: the slack is the
+figure itself, not the slack less the margin.
+
