@@ -38,7 +38,7 @@ all: place
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
-config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
+config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Detailed route)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
 
 define update_digest
 	@mkdir -p $(STAMPS)
@@ -90,8 +90,11 @@ $(STAMPS)/place.passed: $(RESULTS)/3_place.odb flow/check.tcl $(wildcard constra
 $(STAMPS)/cts.md5: FORCE
 	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl flow/scan_restitch.tcl constraints/*.sdc; $(call config_section,Clock tree))
 
+$(STAMPS)/drt.md5: FORCE
+	$(call update_digest, cat flow/supply_vias.tcl; $(call config_section,Detailed route))
+
 $(STAMPS)/eco.md5: FORCE
-	$(call update_digest, cat flow/eco.tcl; $(call config_section,ECO))
+	$(call update_digest, cat flow/eco.tcl flow/supply_vias.tcl; $(call config_section,ECO))
 
 $(STAMPS)/route.md5: FORCE
 	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
@@ -113,7 +116,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 # ROUTE_END_ITERATION stops the router after that iteration, counting from 0, for a trial pass that leaves its violations in place.
 # The ECO (flow/eco.tcl) mends what misses timing on the routed database's extracted parasitics and routes the change; it restarts alone when its script or margins change.
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	@echo "Routing in detail"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 	  do-5_2_route

@@ -102,3 +102,8 @@ export ECO_HOLD_MARGIN      = 8
 export ECO_SETUP_MARGIN     = 8
 # Flip-flop clock-pin slew bound at SS, in ps, for sign-off's 60 ps at TT (run 4: 66.2 ps at TT read 79.8 ps at SS)
 export ECO_CLOCK_SLEW       = 70
+
+# Detailed route
+# The supply via stacks are narrowed to five cut columns before the router starts.
+export SUPPLY_VIAS_TCL      = $(FLOW_SCRIPTS)/supply_vias.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SUPPLY_VIAS_TCL)

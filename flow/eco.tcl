@@ -1,6 +1,6 @@
 # Moquegua-MCT timing ECO on the routed database
 #
-# Reads the detailed route (5_2_route_drt.odb), narrows the supply via stacks' pads on M7, extracts
+# Reads the detailed route (5_2_route_drt.odb), narrows the supply via stacks if they are not yet, extracts
 # its parasitics and reads them for each corner, and mends the endpoints that miss hold or setup by less than the ECO margins: delay
 # cells on the pin of each hold miss, and resizing alone (no new buffers) on setup misses. Only
 # new and resized cells may move in legalization. The wires of every net whose pins changed or
@@ -13,37 +13,8 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Narrow the supply via stacks on M7
-# pdngen gave each stack from the M2 rails and from the macro pins up to the M9 straps 14 cut columns, so
-# its M7 pads are 1.51 um wide, against the 0.64 um maximum horizontal width of M7 (M7.W.2: 2,255 markers
-# in the trial sign-off run of run 4). Five columns of the same pitch make them 0.49 um wide. Every via
-# definition that lands on M7 is narrowed, so all of its copies change at once and stay connected; the
-# signal wires routed around the wider pads keep at least their spacing.
-set narrowed {}
-foreach via [$block getVias] {
-  if {![$via hasParams]} {
-    continue
-  }
-  if {[[$via getBottomLayer] getName] ne "M7" && [[$via getTopLayer] getName] ne "M7"} {
-    continue
-  }
-  set params [$via getViaParams]
-  if {[$params getNumCutCols] <= 5} {
-    continue
-  }
-  $params setNumCutCols 5
-  $via setViaParams $params
-  lappend narrowed [$via getName]
-}
-puts "Narrowed [llength $narrowed] supply via definitions on M7 to 5 cut columns: [join $narrowed {, }]"
-if {[env_var_exists_and_non_empty ECO_PATCH_ONLY]} {
-  foreach name $narrowed {
-    foreach box [[$block findVia $name] getBoxes] {
-      puts [format "  %s %s %.3f x %.3f" $name [[$box getTechLayer] getName] [expr {[$box getDX] / 1000.0}] [expr {[$box getDY] / 1000.0}]]
-    }
-  }
-  exit
-}
+# Narrow the supply via stacks (a database routed before the stacks were narrowed ahead of routing)
+source $::env(SUPPLY_VIAS_TCL)
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
