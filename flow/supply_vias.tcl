@@ -7,11 +7,12 @@
 # In run 4 the detailed router's M3 shorts lay almost all under the straps (9,820 of 9,841 in the
 # marker file of the trial route), and the M7 pads broke M7.W.2 (0.64 um maximum width) at sign-off.
 # Five columns of the same pitch make the pads about 0.49 um wide. Every via definition that lands
-# on a routing layer is narrowed, so all of its copies change at once and the stacks stay whole.
+# on M3 to M7 is narrowed, so all of its copies change at once and the stacks stay whole.
 # Sourced before detailed routing, and again by the ECO, where it then finds nothing to narrow.
 
 set supply_via_block [ord::get_db_block]
-set supply_via_layers {M2 M3 M4 M5 M6 M7}
+# M3 to M7 only: the M1-M2 rail vias run the length of each rail and stay as they are
+set supply_via_layers {M3 M4 M5 M6 M7}
 set narrowed {}
 foreach via [$supply_via_block getVias] {
   if {![$via hasParams]} {
