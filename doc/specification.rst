@@ -379,14 +379,18 @@ the macros' M4 supply stripes. A stack hung from M8 would run along the rails an
 M5 and M7 track under the strap, and an M9 stack cannot pass through an M8 strap, so no cell
 row is placed under an M8 strap. No strap runs on M5 to M7, which stay for the buses.
 
-pdngen gives each stack 14 cut columns, which makes its M7 pads 1.51 um wide, over the
-0.64 um maximum horizontal width of M7 (M7.W.2, failed in the full sign-off run of run 4).
-The ECO stage after detailed routing sets the via definitions that land on M7 to five
-columns, 0.49 um pads. The grid itself is left as it is in this run, since a change there
-restarts the flow at the floorplan; five columns in the grid's own connect statements
-(``-max_columns``) would also free M3 and M5 tracks under the straps, and are the next
-change to the grid. The static drop at SS on the workload's activity, fed from the M9
-straps, was 2.69% on VDD and 1.70% on VSS in that run, against 3%.
+pdngen gives each stack 14 cut columns, which makes its pad on every layer from M3 to M7
+1.5 um wide, at every rail, 0.54 um apart: under each strap no wire of the pad's direction
+passes, which on M3 takes about 40 tracks a strap over the whole height of the core. In the
+trial route of run 4, 9,827 of the router's 9,841 M3 shorts lay in bands under the strap
+pairs (binned at 0.5 um against their 17.16 um pitch), and the full sign-off run failed drc on the M7 pads (M7.W.2, 0.64 um maximum
+width). Before detailed routing the flow therefore sets every supply via definition that
+lands on M3 to M7 to five columns, 0.49 um pads (``flow/supply_vias.tcl``); the M1-M2 rail
+vias stay as they are. The grid script is left as it is in this run, since a change there
+restarts the flow at the floorplan; the same five columns in its connect statements
+(``-max_columns``) are the next change to the grid. The static drop at SS on the
+workload's activity, fed from the M9 straps, was 2.69% on VDD and 1.70% on VSS in the full
+sign-off run of run 4 with 14-column stacks, against 3%.
 
 Clock, scan and clock gating
 ----------------------------
