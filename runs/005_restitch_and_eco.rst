@@ -65,3 +65,24 @@ each layer's adjusted capacity: M2 58.6%, M3 58.9%, M4 38.4%, M5 52.5%, M6 10.5%
 M7 18.1%; 1,377,505 um of wire. Repair on the global-route parasitics fixed 222 slew
 misses with 536 buffers, resized 7 cells for setup (+21.4 ps against the 20 ps margin) and
 placed 931 hold buffers, which took the hold slack to the 15 ps margin.
+
+Detailed route
+--------------
+
+The first detailed route ran on the stacks as pdngen drew them and left 55,548 violations
+after iteration 0 (52 minutes, 39 GB), against run 4's 68,214; 13,314 of them were M3
+shorts, as many as before::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0   1915     64  13314     39    215     55    222      7     21      9     34
+  eolKeepOut           0   9567      0    665      0    651      0    133      0    101      0      1
+  Recheck             34  12182      0   6998      0   1674      0    250      0     22      0      2
+
+Binned at 0.5 um against the strap pairs' 17.16 um pitch, 9,827 of the 9,841 M3 shorts in
+run 4's marker file lay in bands under the strap pairs: pdngen's 14-column stacks put a
+1.5 um pad on every layer from M3 to M7 at every rail, 0.54 um apart, which no M3 wire
+passes. Spreading the logic and moving global routes up did not touch that. The route was
+stopped in its iteration 1, and the stacks' via definitions that land on M3 to M7 are now
+set to five columns (0.49 um pads) just before the router starts, in a stage of their own,
+so that the global route stands. A first try also narrowed the M1-M2 rail vias, which run
+the length of each rail; it was stopped within a minute and the rail vias left out.
