@@ -11,13 +11,19 @@ table macros, and the GPU holds 48 copies of it.
 <img src="doc/images/layout.png" width="160" alt="Run 4 after a two-iteration trial route: the macro field in three rows of pairs between the logic bands, with M5 to M7 wiring over it">
 
 The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3, with
-one change after the freeze for a failing gate-level test (listed in the specification), and the outline of 158.5 x 317.0 um was derived from its synthesis in run 4
-(see the Floorplan section of the specification). After the freeze an RTL change needs a
-reason from a report, a review or a failing test. Run 4 took the frozen design through
-placement, the clock tree and global routing with no overflow, but its detailed routing did
-not converge (M3 shorts in the logic bands), so no clean GDS exists yet and the whole
-`signoff run` has not been run on a routed design. The known misses stand in
-`signoff/pending`, and the route's congestion and the planned fix are in the record of run 4.
+one change after the freeze for a failing gate-level test (listed in the specification), and
+the outline of 158.5 x 317.0 um was derived from its synthesis in run 4 (see the Floorplan
+section of the specification). After the freeze an RTL change needs a reason from a report,
+a review or a failing test.
+
+Run 4's detailed route did not converge, and a trial route of two iterations went through
+the whole `signoff run` once, every check run: 19 checks passed (rtl, equiv, sdc, ir at
+2.69%, mutants, coverage, goals among them), drc and clocks failed, and routing, lvs, slack,
+electrical, gatesim and structure stood open (record of run 4 and
+`runs/004_signoff_excerpt.txt`). Run 5 carries the fixes those results called for, and the
+router's M3 shorts were traced to the supply via stacks under the M9 straps, which are now
+narrowed before detailed routing. Its state is in the record of run 5. The known misses
+stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,14 +34,14 @@ not converge (M3 shorts in the logic bands), so no clean GDS exists yet and the 
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` |
-| Cells at synthesis | about 50,000 | 103,257 at 48 slots | run 4 |
+| Cells at synthesis | about 50,000 | 103,383 at 48 slots (sign-off's size check: within its ceiling) | run 5 |
 | Starting utilization | 56% | 55.9%, outline 158.5 x 317.0 um | run 4 |
-| Setup at SS, 900 MHz | no negative slack | +1.4 ps at global route, propagated clock | run 4 |
-| Hold at FF | met | +14.4 ps against a 15 ps margin after the tree, placement parasitics | run 4 |
-| Port registers against the mean clock arrival | within sign-off's window | north edge 50.6 ps early at SS after the tree | run 4 |
-| Detailed routing | no violation | did not converge: 21,227 after two iterations | run 4 |
+| Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
+| Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
+| Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; run 5's tree within 39.5 ps (`make report-clock`) | run 4 sign-off, run 5 |
+| Detailed routing | no violation | did not converge: 21,227 after two iterations (run 4); run 5 in progress | run 4 |
 | SLVT share | at most 32% of cells | 0.6% (716 of 119,021) after the tree | run 4 |
-| Static IR drop | at most 3% per rail | not run | |
+| Static IR drop | at most 3% per rail | 2.69% VDD, 1.70% VSS at SS, workload activity | run 4 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 09df2be |
 | Coverage | 90% of lines and branches | 99.76% and 99.62% | `signoff --only coverage`, commit efb736e |
 
