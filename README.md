@@ -34,7 +34,7 @@ stand in `signoff/pending`.
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` |
-| Cells at synthesis | about 50,000 | 103,383 at 48 slots (sign-off's size check: within its ceiling) | run 5 |
+| Cells at synthesis | about 50,000 | 103,383 at 48 slots (run 4's 103,257 passed sign-off's size check) | run 5 |
 | Starting utilization | 56% | 55.9%, outline 158.5 x 317.0 um | run 4 |
 | Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
 | Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
