@@ -86,3 +86,14 @@ stopped in its iteration 1, and the stacks' via definitions that land on M3 to M
 set to five columns (0.49 um pads) just before the router starts, in a stage of their own,
 so that the global route stands. A first try also narrowed the M1-M2 rail vias, which run
 the length of each rail; it was stopped within a minute and the rail vias left out.
+
+With the narrowed stacks the same global route gave 40,184 violations after iteration 0
+(45 minutes) and 3,557 after iteration 1 (54 minutes, 40.3 GB peak), against 55,548 and
+run 4's 21,227; M3 shorts fell from 13,314 to 1,611 after iteration 0 and to 962 after
+iteration 1::
+
+  [INFO DRT-0199]   Number of violations = 3557.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short                0     53      1    962      0      1      1      3      0      0      0      1
+  eolKeepOut           0   1005      0     71      0     79      0      6      0      0      0      0
+  Metal Spacing      111     40      0    175      0     12      0     19      0      3      0      2
