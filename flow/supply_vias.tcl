@@ -4,8 +4,8 @@
 # columns, so on each routing layer from M3 to M7 the stack is a pad 1.5 um wide, repeated at every
 # rail, 0.54 um apart, under each of the 18 straps. No wire of the pad's own direction passes such
 # a column of pads: on M3 it takes about 40 of each strap's tracks, the whole height of the core.
-# In run 4 the detailed router's M3 shorts lay almost all under the straps (9,820 of 9,841 in the
-# marker file of the trial route), and the M7 pads broke M7.W.2 (0.64 um maximum width) at sign-off.
+# In run 4's trial route 9,827 of the detailed router's 9,841 M3 shorts lay in bands under the
+# strap pairs (binned at 0.5 um against their 17.16 um pitch), and the M7 pads broke M7.W.2 (0.64 um maximum width) at sign-off.
 # Five columns of the same pitch make the pads about 0.49 um wide. Every via definition that lands
 # on M3 to M7 is narrowed, so all of its copies change at once and the stacks stay whole.
 # Sourced before detailed routing, and again by the ECO, where it then finds nothing to narrow.

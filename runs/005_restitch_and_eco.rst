@@ -97,3 +97,17 @@ iteration 1::
   Short                0     53      1    962      0      1      1      3      0      0      0      1
   eolKeepOut           0   1005      0     71      0     79      0      6      0      0      0      0
   Metal Spacing      111     40      0    175      0     12      0     19      0      3      0      2
+
+Iteration 2 left 2,425 violations (28 minutes), iteration 3 left 84, and the two guide-tile
+iterations 4 and 5 left 50 each, in under a minute each. Forty percent into iteration 6,
+the first of the stubborn-tile iterations, the router's memory rose from 39 GB to over
+45 GB within two minutes, and the kernel killed it at 49.0 GB resident (47 GB on the
+machine), after 2 hours 45 minutes; a one-thread ``signoff --only mutants`` run of about
+1 GB was beside it. The router writes no database before it ends, so run 5 has no detailed
+route, and its ECO, fill, final database and GDS were not reached.
+
+Next: the same global route (``5_1_grt.odb``, kept) routed with nothing beside the router
+on fewer threads (``ROUTE_CORES``, now 6 by default). Should the stubborn-tile iterations
+still outgrow the memory, ``ROUTE_END_ITERATION=5`` stops after the guide-tile iterations
+(50 violations here) and the ECO stage's incremental route takes the rest.
+

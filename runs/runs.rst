@@ -19,7 +19,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 5   48 slots, 158.5 x 317.0  place    -8.6         not read       not read     n/a        not run   15,580 (4)
 5                            cts      +17.7        0              -26.5 (2)    n/a        n/a       not read
 5                            grt      +21.4        0              0 (2)        none (5)   n/a       not read
-5                            route    not read     not read       not read     none       3,557 (6) not read
+5                            route    not read     not read       not read     none       50 (6)    not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -34,5 +34,6 @@ record ``005_restitch_and_eco.rst``. (4) Placed design area 28,782 um2 less the 
 13,202 um2. (5) With M3 at 0.40; at 0.45 an overflow of 5 stopped global routing. Setup
 figures from the tree on are against the flow's 20 ps setup margin: the slack is the
 figure itself, not the slack less the margin.
-(6) After iteration 1 of the route with the supply stacks narrowed; 40,184 after iteration 0.
+(6) After iteration 5 of the route with the supply stacks narrowed (40,184, 3,557, 2,425 and 84
+after iterations 0 to 3); the router was killed for memory in iteration 6 and wrote no database.
 

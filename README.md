@@ -22,7 +22,9 @@ the whole `signoff run` once, every check run: 19 checks passed (rtl, equiv, sdc
 electrical, gatesim and structure stood open (record of run 4 and
 `runs/004_signoff_excerpt.txt`). Run 5 carries the fixes those results called for, and the
 router's M3 shorts were traced to the supply via stacks under the M9 straps, which are now
-narrowed before detailed routing. Its state is in the record of run 5. The known misses
+narrowed before detailed routing: its route fell to 50 violations after iteration 5, but the
+router outgrew the machine's memory in iteration 6 and was killed before it wrote a
+database, so run 5 has no GDS yet (record of run 5). The known misses
 stand in `signoff/pending`.
 
 ## Targets and results
@@ -39,7 +41,7 @@ stand in `signoff/pending`.
 | Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
 | Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
 | Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; run 5's tree within 39.5 ps (`make report-clock`) | run 4 sign-off, run 5 |
-| Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 3,557 after iteration 1, still routing | runs 4 and 5 |
+| Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 50 after iteration 5, then killed for memory in iteration 6, no database | runs 4 and 5 |
 | SLVT share | at most 32% of cells | 0.6% (716 of 119,021) after the tree | run 4 |
 | Static IR drop | at most 3% per rail | 2.69% VDD, 1.70% VSS at SS, workload activity | run 4 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 09df2be |
