@@ -154,3 +154,27 @@ port buffers on ``scan_out``, a slew margin, and an ECO stage after detailed rou
 narrows the supply stacks' M7 pads, upsizes the tree buffers of slow clock pins and mends the
 last hold and setup misses. Run 5 carries them.
 
+
+The project's own checks on the same trial-routed database (``make report-utilization
+report-vt report-clock bus-report four-state scan-shift``, OpenRCX parasitics for the
+reports):
+
+=========================== ======== ==============================================================
+Check                       Result   Figures
+=========================== ======== ==============================================================
+``report-utilization``      pass     63.9% of the core with the macros, 50.2% of the core less the
+                                     macros, 120,567 cells
+``report-vt``               pass     SLVT 0.59% of the cells
+``report-clock``            pass     flops 321.1 to 416.0 ps at SS (skew 94.9), 195.5 to 261.1 ps
+                                     at FF; fakerams within 49.8 ps; port registers within 47.1 ps
+                                     of the mean (north edge, SS), inside 55.5 ps
+``bus-report``              fail     every segment meets setup (worst 151.6 ps, line ``rf`` to
+                                     pins); 15 misses against the plan: 9 segment rows with lengths
+                                     outside its ranges, 6 with a segment that has no M5-M7 wire
+``four-state``              pass     9 control outputs known from the second reset edge on
+``scan-shift``              pass     16 chains, 19,991 flops
+=========================== ======== ==============================================================
+
+The bus report's table is in ``runs/004_bus_report_excerpt.txt``. The scan shift read the
+chain table that the flow had written last, run 5's, whose chain lengths and polarities equal
+run 4's (the same 19,991 flops cut into the same counts).
