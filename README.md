@@ -40,9 +40,9 @@ stand in `signoff/pending`.
 | Starting utilization | 56% | 55.9%, outline 158.5 x 317.0 um | run 4 |
 | Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
 | Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
-| Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; run 5's tree within 39.5 ps (`make report-clock`) | run 4 sign-off, run 5 |
+| Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; 47.1 ps on its trial route and 39.5 ps on run 5's tree (`make report-clock`) | runs 4 and 5 |
 | Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 50 after iteration 5, then killed for memory in iteration 6, no database | runs 4 and 5 |
-| SLVT share | at most 32% of cells | 0.6% (716 of 119,021) after the tree | run 4 |
+| SLVT share | at most 32% of cells | 0.59% of 120,567 cells on the trial route (`make report-vt`) | run 4 |
 | Static IR drop | at most 3% per rail | 2.69% VDD, 1.70% VSS at SS, workload activity | run 4 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 09df2be |
 | Coverage | 90% of lines and branches | 99.76% and 99.62% | `signoff --only coverage`, commit efb736e |
