@@ -44,8 +44,8 @@ stand in `signoff/pending`.
 | Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 50 after iteration 5, then killed for memory in iteration 6, no database | runs 4 and 5 |
 | SLVT share | at most 32% of cells | 0.59% of 120,567 cells on the trial route (`make report-vt`) | run 4 |
 | Static IR drop | at most 3% per rail | 2.69% VDD, 1.70% VSS at SS, workload activity | run 4 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants`, commit 09df2be |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | `signoff --only coverage`, commit efb736e |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 at commit 09df2be; the check passed again on the park-queue fix (CI run on a clean clone of ab72ae3) | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 99.76% and 99.62%, the same on the park-queue fix | `signoff --only coverage`, commit efb736e, and on the RTL of 5bae3c2 (unchanged since) |
 
 Bench figures come from `signoff run --only lock,design,bench,coverage` on commit efb736e.
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
