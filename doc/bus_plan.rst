@@ -13,7 +13,9 @@ This plan gives each bus its stations, layers, corridor and segment lengths, wit
 of every register-to-register segment at the SS corner and the 1.111 ns period. The bus
 report holds the routed design to it (see Checking the routed design).
 
-The figures come from run 4, on the frozen outline, a die of 158.5 x 317.0 um. The
+The figures come from run 4, on its outline, a die of 158.5 x 317.0 um; the outline derived
+again after the park-queue fix (158.6 x 317.2 um) is 0.1 um wider and 0.2 um taller, which
+moves no station or corridor by more than that. The
 floorplan, corridors and tracks were read from its floorplan database (``2_floorplan.odb``),
 and the station positions, lengths and slacks from its placed database (``3_place.odb``).
 

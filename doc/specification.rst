@@ -25,8 +25,9 @@ Changes after the freeze:
   starts (a load issued past an unanswered acquire, a fence never reported), and so did the
   RTL bench from the same starts. A bit left from before reset made an older entry wait behind
   a newer one and take its slot. ``make bench-starts`` now runs every bench run from such
-  starts. Run 5 synthesized 26,780 um2 of cells (Liberty area) against run 4's 26,744, so
-  the outline stands.
+  starts. Run 5 synthesized 26,780 um2 of cells (Liberty area) against run 4's 26,744; by
+  footprint the cells grew from 13,811 to 13,846 um2, which put run 4's outline at 56.02%,
+  so the outline was derived again (see Floorplan).
 
 Throughput and latency
 ----------------------
@@ -335,10 +336,13 @@ Floorplan
 
 The outline is a 2:1 rectangle with its long side north-south, sized so that the synthesized
 cells and the macros fill at most 56% of the core, with a pin margin of 2 um outside the core.
-It was set at RTL freeze from run 4, whose synthesized cells cover 13,811 um2 by their
-footprints, with 13,202 um2 of macros (27,013 um2 together). The die of 158.5 x 317.0 um is
-the smallest 2:1 die on a 0.1 um step whose core, cut to whole rows and sites, holds them at
-or under 56%: the core is 154.4 x 312.7 um (48,287 um2), filled to 55.9%. Coordinates count from the south-west
+It was set at RTL freeze from run 4's synthesis (27,013 um2 of footprints, die 158.5 x
+317.0 um) and derived again after the park-queue fix, whose synthesis in run 5 covers
+13,846 um2 by its cells' footprints, with 13,202 um2 of macros (27,048 um2 together): on
+run 4's die that read 56.0% (56.02), over the target, in the floorplan check of a clean
+checkout. The die of 158.6 x 317.2 um is the smallest 2:1 die on a 0.1 um step whose core,
+cut to whole rows and sites, holds them at or under 56%: the core is 154.5 x 312.9 um
+(48,363 um2), filled to 55.9% (55.93). Coordinates count from the south-west
 corner of the die.
 
 =============== ================ ===========================================================

@@ -30,9 +30,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# The frozen outline puts the footprints of run 4's synthesized cells and of the macros (27,013 um2) at 56% of the core rows, on a 2:1 die with the pin margin outside the core.
-export DIE_WIDTH        = 158.5
-export DIE_HEIGHT       = 317.0
+# The frozen outline puts the footprints of run 5's synthesized cells and of the macros (27,048 um2) at 56% of the core rows, on a 2:1 die with the pin margin outside the core. Run 4's outline (158.5 x 317.0 um, from 27,013 um2) read 56.0% once the park-queue fix had added 35 um2 of cells.
+export DIE_WIDTH        = 158.6
+export DIE_HEIGHT       = 317.2
 export PIN_MARGIN       = 2.0
 export DIE_AREA         = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA        = $(PIN_MARGIN) $(PIN_MARGIN) \

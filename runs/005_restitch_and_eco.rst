@@ -12,7 +12,10 @@ Synthesis
 ---------
 
 103,383 cells and 26,780 um2 of Liberty area with the macros, against run 4's 103,257 and
-26,744 um2 (+0.13%), so the frozen outline stands.
+26,744 um2 (+0.13%). Run 5 kept run 4's outline (158.5 x 317.0 um). By footprint its cells
+take 13,846 um2 (run 4: 13,811), which on that outline is a starting utilization of 56.02%;
+the floorplan check of a clean checkout's CI run failed on it after run 5 had been placed,
+so the outline was derived again, to 158.6 x 317.2 um (55.93%), for the next run.
 
 Placement
 ---------

@@ -12,8 +12,8 @@ table macros, and the GPU holds 48 copies of it.
 
 The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3, with
 one change after the freeze for a failing gate-level test (listed in the specification), and
-the outline of 158.5 x 317.0 um was derived from its synthesis in run 4 (see the Floorplan
-section of the specification). After the freeze an RTL change needs a reason from a report,
+the outline of 158.6 x 317.2 um was derived from the synthesis of run 5, the fixed RTL (run 4's
+158.5 x 317.0 um read 56.02% on it; see the Floorplan section of the specification). After the freeze an RTL change needs a reason from a report,
 a review or a failing test.
 
 Run 4's detailed route did not converge, and a trial route of two iterations went through
@@ -37,7 +37,7 @@ stand in `signoff/pending`.
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` |
 | Cells at synthesis | about 50,000 | 103,383 at 48 slots (run 4's 103,257 passed sign-off's size check) | run 5 |
-| Starting utilization | 56% | 55.9%, outline 158.5 x 317.0 um | run 4 |
+| Starting utilization | 56% | 55.93% on run 5's synthesis, outline 158.6 x 317.2 um (run 4's outline read 56.02% on it) | run 5 synthesis, floorplan of this commit |
 | Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
 | Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
 | Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; 47.1 ps on its trial route and 39.5 ps on run 5's tree (`make report-clock`) | runs 4 and 5 |
