@@ -113,14 +113,16 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	@grep -E "Total overflow|GRT-0096|GRT-0018" $(LOGS)/5_1_grt.log | tail -3 || true
 
 # Detailed routing, timing ECO and filler cells
-# ROUTE_END_ITERATION stops the router after that iteration, counting from 0, for a trial pass that leaves its violations in place.
+# ROUTE_END_ITERATION stops the router after that iteration, counting from 0, in place of the configured 5, for a trial pass.
 # The ECO (flow/eco.tcl) mends what misses timing on the routed database's extracted parasitics and routes the change; it restarts alone when its script or margins change.
 route: $(RESULTS)/5_route.odb
-# ROUTE_CORES sets the router's threads alone: in run 5 its stubborn-tiles iteration on 8 threads grew
-# past the machine's 47 GB and was killed, so it runs on fewer, with nothing else beside it.
-ROUTE_CORES ?= 6
+# ROUTE_CORES sets the router's threads alone. Its iterations 0 to 5 peaked at 40.3 GB on 8 threads
+# in run 5, so it runs with nothing else beside it; the stubborn-tile iterations that grew past the
+# machine's 47 GB are left out (DETAILED_ROUTE_END_ITERATION in flow/config.mk).
+ROUTE_CORES ?= 8
 $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	@echo "Routing in detail on $(ROUTE_CORES) threads"
+	rm -f $(REPORTS)/5_route_drc.rpt
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 	  do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@

@@ -102,8 +102,16 @@ export ECO_HOLD_MARGIN      = 8
 export ECO_SETUP_MARGIN     = 8
 # Flip-flop clock-pin slew bound at SS, in ps, for sign-off's 60 ps at TT (run 4: 66.2 ps at TT read 79.8 ps at SS)
 export ECO_CLOCK_SLEW       = 70
+# Threads of the ECO's detailed router, which repairs the detailed router's last violations on the
+# whole routed database: fewer than the router's 8, whose stubborn-tile iteration outgrew memory.
+export ECO_ROUTE_THREADS    = 4
 
 # Detailed route
 # The supply via stacks are narrowed to five cut columns before the router starts.
 export SUPPLY_VIAS_TCL      = $(FLOW_SCRIPTS)/supply_vias.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SUPPLY_VIAS_TCL)
+# The router stops after iteration 5, its last guide-tile iteration. In run 5 (8 threads)
+# iterations 0 to 5 peaked at 40.3 GB and left 50 violations, all on M3 beside the stacks' pads;
+# its stubborn-tile iteration 6 then grew past the machine's 47 GB and was killed. The ECO stage
+# routes the nets of the remaining violations again.
+export DETAILED_ROUTE_END_ITERATION = 5

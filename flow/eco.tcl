@@ -4,7 +4,8 @@
 # its parasitics and reads them for each corner, and mends the endpoints that miss hold or setup by less than the ECO margins: delay
 # cells on the pin of each hold miss, and resizing alone (no new buffers) on setup misses. Only
 # new and resized cells may move in legalization. The wires of every net whose pins changed or
-# moved are destroyed and routed again, incrementally in global routing and then in detail.
+# moved are destroyed and routed again, incrementally in global routing and then in detail, with
+# the nets of the violations that the detailed router left.
 # Writes 5_2_route.odb, which the filler stage reads; with nothing to mend it writes the routed
 # database with only the via stacks narrowed. Run by make route through the flow's environment.
 
@@ -36,6 +37,47 @@ proc eco_report {label} {
   report_tns -digits 1
 }
 eco_report "Routed database"
+
+# Nets in the router's remaining violations
+# The router stops after its guide-tile iterations (DETAILED_ROUTE_END_ITERATION): in run 5 its
+# stubborn-tile iteration outgrew the machine's memory with 50 violations left, all on M3 beside the
+# supply stacks' pads. The nets named in its last report lose their wires here and are routed again
+# within their guides, together with the ECO's own edits. make route deletes the report before the
+# router starts, so a report here is the router's own; with none, its log must read no violations.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set drc_nets [dict create]
+set drc_markers 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr drc_markers
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "Net $name of the router's report is not in the database"
+          }
+          if {![$net isSpecial]} {
+            dict set drc_nets $name $net
+          }
+        }
+      }
+    }
+  }
+  close $stream
+} else {
+  set route_log $::env(LOG_DIR)/5_2_route.log
+  set stream [open $route_log]
+  set counts [regexp -all -inline {Number of violations = (\d+)} [read $stream]]
+  close $stream
+  if {![llength $counts] || [lindex $counts end] != 0} {
+    error "No violation report from the router, and its log ($route_log) does not end with none"
+  }
+}
+puts "$drc_markers violations left by the router; [dict size $drc_nets] signal nets in them to route again"
 
 # Endpoints inside the margins
 # Each hold miss keeps the input pins of its worst path, from the endpoint back to the launching
@@ -86,7 +128,7 @@ if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
   exit
 }
 
-if {![llength $hold_misses] && !$setup_misses && ![llength $slow_clock_pins]} {
+if {![llength $hold_misses] && !$setup_misses && ![llength $slow_clock_pins] && ![dict size $drc_nets]} {
   puts "Nothing to mend: writing the routed database with its via stacks narrowed"
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   exit
@@ -236,13 +278,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set edited [dict size $touched]
+dict for {name net} $drc_nets {
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "$changed cells new, resized or moved; [dict size $touched] nets to route again"
+puts "$changed cells new, resized or moved; $edited nets of theirs and [dict size $touched] in all to route again"
 if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
   eco_report "After the edits, before routing them (parasitics of the old wires)"
   puts "ECO_STOP_BEFORE_ROUTE is set: stopping before routing"
@@ -256,10 +302,52 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# The router runs on ECO_ROUTE_THREADS: its repair iterations on a whole routed database grew past
+# the machine's memory on 8 threads in run 5.
+# A routed block's ECO route can stop with DRT-1231 (a pin without an access point) on a net it did
+# not touch: that net's wires are destroyed too and the router runs again, at most three times.
+set_thread_count $::env(ECO_ROUTE_THREADS)
+file delete -force $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+set route_log $::env(LOG_DIR)/5_2_eco_drt.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
+    break
+  }
+  if {$route_error ne "DRT-1231" || $attempt >= 3} {
+    error "Detailed routing of the ECO stopped ($route_error) on attempt $attempt"
+  }
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set freed 0
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  if {!$freed} {
+    error "DRT-1231 on attempt $attempt, and no routed net found at the pins it names"
+  }
+  puts "DRT-1231 on attempt $attempt: wires of $freed nets destroyed, routing again"
+}
 if {![design_is_routed]} {
   error "The ECO left unrouted nets"
 }
+set left 0
+if {[file exists $::env(REPORTS_DIR)/5_2_eco_drc.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+  set left [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+puts "$left violations left by the ECO's router (report 5_2_eco_drc.rpt)"
 
 # Timing after the change, on parasitics of its own routing
 extract_parasitics -ext_model_file $::env(RCX_RULES)
