@@ -94,7 +94,7 @@ $(STAMPS)/drt.md5: FORCE
 	$(call update_digest, cat flow/supply_vias.tcl; $(call config_section,Detailed route))
 
 $(STAMPS)/eco.md5: FORCE
-	$(call update_digest, cat flow/eco.tcl flow/supply_vias.tcl; $(call config_section,ECO))
+	$(call update_digest, cat flow/eco.tcl flow/eco_route.tcl flow/supply_vias.tcl; $(call config_section,ECO))
 
 $(STAMPS)/route.md5: FORCE
 	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
@@ -129,9 +129,14 @@ $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/eco.md5
 	@echo "Mending timing on the routed database"
-	@rm -f $@
+	@rm -f $@ $(RESULTS)/5_2_eco_edit.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	@test -f $@ || { echo "The ECO wrote no database, see $(LOGS)/5_2_eco.log"; exit 1; }
+	@if [ ! -f $@ ]; then \
+	  test -f $(RESULTS)/5_2_eco_edit.odb || { echo "The ECO wrote no database, see $(LOGS)/5_2_eco.log"; exit 1; }; \
+	  echo "Routing the ECO's change"; \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
+	fi
+	@test -f $@ || { echo "The ECO's routing wrote no database, see $(LOGS)/5_2_eco_route.log"; exit 1; }
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	@echo "Placing filler cells"

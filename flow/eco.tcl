@@ -6,8 +6,8 @@
 # new and resized cells may move in legalization. The wires of every net whose pins changed or
 # moved are destroyed and routed again, incrementally in global routing and then in detail, with
 # the nets of the violations that the detailed router left.
-# Writes 5_2_route.odb, which the filler stage reads; with nothing to mend it writes the routed
-# database with only the via stacks narrowed. Run by make route through the flow's environment.
+# Writes 5_2_eco_edit.odb for the routing session (flow/eco_route.tcl); with nothing to mend it writes
+# the routed database, with only the via stacks narrowed, as 5_2_route.odb. Run by make route through the flow's environment.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -297,64 +297,6 @@ if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
 global_connect
 global_route -end_incremental
 
-# Route the change
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-# The router runs on ECO_ROUTE_THREADS: its repair iterations on a whole routed database grew past
-# the machine's memory on 8 threads in run 5.
-# A routed block's ECO route can stop with DRT-1231 (a pin without an access point) on a net it did
-# not touch: that net's wires are destroyed too and the router runs again, at most three times.
-set_thread_count $::env(ECO_ROUTE_THREADS)
-file delete -force $::env(REPORTS_DIR)/5_2_eco_drc.rpt
-set route_log $::env(LOG_DIR)/5_2_eco_drt.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
-    break
-  }
-  if {$route_error ne "DRT-1231" || $attempt >= 3} {
-    error "Detailed routing of the ECO stopped ($route_error) on attempt $attempt"
-  }
-  set stream [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  set freed 0
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "DRT-1231 names $pin, whose instance is not in the database"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  if {!$freed} {
-    error "DRT-1231 on attempt $attempt, and no routed net found at the pins it names"
-  }
-  puts "DRT-1231 on attempt $attempt: wires of $freed nets destroyed, routing again"
-}
-if {![design_is_routed]} {
-  error "The ECO left unrouted nets"
-}
-set left 0
-if {[file exists $::env(REPORTS_DIR)/5_2_eco_drc.rpt]} {
-  set stream [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
-  set left [regexp -all {violation type:} [read $stream]]
-  close $stream
-}
-puts "$left violations left by the ECO's router (report 5_2_eco_drc.rpt)"
-
-# Timing after the change, on parasitics of its own routing
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-eco_report "After the ECO"
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# Hand the edited database to the routing session (flow/eco_route.tcl)
+# The detailed router runs in a session of its own, without this one's parasitics and timing graph.
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_edit.odb
