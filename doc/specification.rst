@@ -427,6 +427,12 @@ buffer (BUFx16f) on each leaf whose flop clock pins exceed 70 ps of slew at SS, 
 sign-off's 60 ps at TT. Only new and resized cells move, and the nets they touch are routed
 again.
 
+The detailed router stops after iteration 5, its last guide-tile iteration: in run 5 its
+stubborn-tile iteration 6 grew past the machine's memory with 50 violations left, all on M3
+beside the supply stacks' pads. The ECO also destroys the wires of every net that the
+router's last report names, and routes them with its own edits, within their global routes,
+in a session of its own (``flow/eco_route.tcl``) on 4 threads.
+
 Sign-off
 --------
 
