@@ -94,7 +94,7 @@ $(STAMPS)/drt.md5: FORCE
 	$(call update_digest, cat flow/supply_vias.tcl; $(call config_section,Detailed route))
 
 $(STAMPS)/eco.md5: FORCE
-	$(call update_digest, cat flow/eco.tcl flow/eco_route.tcl flow/supply_vias.tcl; $(call config_section,ECO))
+	$(call update_digest, cat flow/eco.tcl flow/eco_route.tcl flow/supply_vias.tcl; $(call config_section,ECO); echo "ECO=$(ECO)")
 
 $(STAMPS)/route.md5: FORCE
 	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
@@ -127,10 +127,15 @@ $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	  do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
+# ECO=0 leaves the ECO out and passes the detailed router's database on unchanged, with its timing
+# misses and router violations, for a sign-off run of the routed design when the ECO cannot finish.
+ECO ?= 1
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/eco.md5
-	@echo "Mending timing on the routed database"
 	@rm -f $@ $(RESULTS)/5_2_eco_edit.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@if [ "$(ECO)" = 0 ]; then echo "ECO=0: the routed database goes on without the timing ECO"; cp $< $@; fi
+	@test -f $@ || echo "Mending timing on the routed database"
+	test -f $@ || \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@if [ ! -f $@ ]; then \
 	  test -f $(RESULTS)/5_2_eco_edit.odb || { echo "The ECO wrote no database, see $(LOGS)/5_2_eco.log"; exit 1; }; \
 	  echo "Routing the ECO's change"; \
