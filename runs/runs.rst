@@ -20,6 +20,10 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 5                            cts      +17.7        0              -26.5 (2)    n/a        n/a       not read
 5                            grt      +21.4        0              0 (2)        none (5)   n/a       not read
 5                            route    not read     not read       not read     none       50 (6)    not read
+6   48 slots, 158.6 x 317.2  place    +5.9         not read     -9.7         n/a        not run   15,619 (7)
+6                            cts      +17.6        not read     -34.7 (8)    n/a        n/a       not read
+6                            grt      +21.2        not read     0 (2)        none       n/a       not read
+6                            route    +21.2 (9)    not read     -4.8 (9)     none       50        not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -37,3 +41,8 @@ figure itself, not the slack less the margin.
 (6) After iteration 5 of the route with the supply stacks narrowed (40,184, 3,557, 2,425 and 84
 after iterations 0 to 3); the router was killed for memory in iteration 6 and wrote no database.
 
+Run 6: run 5's synthesis on the outline derived again from it; record ``006_new_outline_to_gds.rst``.
+(7) Placed design area 28,821 um2 less the macros' 13,202 um2. (8) Before the margin: 409
+endpoints were left inside the 15 ps hold margin for want of setup slack. (9) Read by the
+timing ECO's edit session on the routed database's extracted parasitics; the ECO's routing
+session crashed, so the design went on to fill and GDS without it (``ECO=0``).

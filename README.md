@@ -24,8 +24,11 @@ electrical, gatesim and structure stood open (record of run 4 and
 router's M3 shorts were traced to the supply via stacks under the M9 straps, which are now
 narrowed before detailed routing: its route fell to 50 violations after iteration 5, but the
 router outgrew the machine's memory in iteration 6 and was killed before it wrote a
-database, so run 5 has no GDS yet (record of run 5). The known misses
-stand in `signoff/pending`.
+database, so run 5 has no GDS yet (record of run 5). Run 6, on the outline derived again,
+stops the router after iteration 5 (50 violations, 57 minutes on 8 threads). Its timing ECO's
+routing session rerouted the whole design and crashed, so run 6 goes to GDS and sign-off
+without the ECO (`make signoff ECO=0`), with the router's 50 violations and the hold misses
+the ECO would mend (record of run 6). The known misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +44,7 @@ stand in `signoff/pending`.
 | Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
 | Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
 | Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; 47.1 ps on its trial route and 39.5 ps on run 5's tree (`make report-clock`) | runs 4 and 5 |
-| Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 50 after iteration 5, then killed for memory in iteration 6, no database | runs 4 and 5 |
+| Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 50 after iteration 5, then killed for memory in iteration 6, no database; run 6: stopped after iteration 5 with 50, the ECO's routing session crashed | runs 4, 5 and 6 |
 | SLVT share | at most 32% of cells | 0.59% of 120,567 cells on the trial route (`make report-vt`) | run 4 |
 | Static IR drop | at most 3% per rail | 2.69% VDD, 1.70% VSS at SS, workload activity | run 4 sign-off |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 at commit 09df2be; the check passed again on the park-queue fix (CI run on a clean clone of ab72ae3) | `signoff --only mutants` |
@@ -86,7 +89,7 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
 | `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables, RTL assertions compiled out (2 minutes) |
 | `make model` | Both Murphi models, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing, the timing ECO on the routed database (`flow/eco.tcl`, restarted alone when it or its margins change) and fill; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing, the timing ECO on the routed database (`flow/eco.tcl` and `flow/eco_route.tcl`, restarted alone when they or their margins change) and fill; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout; `ECO=0` leaves the ECO out (run 6, whose ECO routing crashed) |
 | `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml $(SIGNOFF_ARGS)` and the project's own checks; hours |
 | `make scan-shift`, `four-state` | Scan shift through every chain and the four-state reset check, on the final netlist |
 | `make report-clock`, `report-utilization`, `report-vt`, `bus-report` | Clock tree, utilization, Vt mix and bus segment reports on the final database |
