@@ -197,6 +197,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
+  # A net that fed scan_out and still has functional loads keeps the port's name once the port
+  # leaves it, and the written Verilog then joins it to the port (run 6: scan_out[9] driven by
+  # two cells, one register's next state differing in equiv and rtl). Give it a name of its own.
+  set stale [$block findNet "scan_out\[$chain\]"]
+  if {$stale ne "NULL" && [llength [$stale getBTerms]] == 0} {
+    $stale rename "scan_tail_net_$chain"
+  }
+
   # scan_out through a port buffer beside the port
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   set port_net [odb::dbNet_create $block "scan_out_port_net_$chain"]
