@@ -79,9 +79,54 @@ routed the whole design again, reaching 3,680,808 violations and 44 GB in 30 min
 threads, then stopped with ``checkConnectivity break, net req_data[55]`` and a segmentation
 fault. It failed the same way a second time (the ECO stage ran again under ``make signoff``).
 The cause is not found: the edit session's database is 257 MB against the router's 190 MB,
-and whether the edit session's incremental global route or the new router session dropped
-the existing routing was not traced.
+and a count of the edit session's database afterwards found wires on 116,907 of its 117,537
+signal nets (630 without, the ECO's own), against 117,250 of 117,250 in the router's: the
+wires were in the database, and the router of the new session did not keep them. Why was not
+traced.
 
 The rest of run 6 therefore goes on with ``ECO=0``: the detailed router's database, with its
 50 violations and the hold misses that the ECO would have mended, passes to fill, the final
 database and GDS unchanged.
+
+Fill, final database and GDS
+----------------------------
+
+``make gds ECO=0`` from the routed database: fill, final database and GDS in 24 minutes. The
+final report read 2.58% of drop.
+
+Sign-off
+--------
+
+``make signoff ECO=0 SIGNOFF_ARGS="-j 12 --record"`` on commit 1954494 took 30 minutes for
+``signoff run`` and ended ``SIGNOFF FAIL``: 18 checks passed (lock, ir, power, sdc,
+constrained, corners, parasitics, macros, grid, placement, size, design, bench, coverage,
+mutants, crossings, exceptions, goals); equiv, rtl, structure and drc failed; gatesim,
+routing, lvs, slack, clocks and electrical stood open. Excerpt: ``006_signoff_excerpt.txt``;
+figures in ``signoff.csv``.
+
+* Setup at SS met, +21.2 ps; hold at FF -4.8 ps on 43 of 41,556 endpoints (69.2 ps in all),
+  worst ``u_issue.u_park_queue.g_entry[3].strobe[62]`` to ``u_issue.issue_strobe_q[62]``: the
+  misses the ECO would have mended.
+* drc: no rule fails in the 103 windows it ran on (M7.W.2 gone with the narrowed stacks); it
+  fails only because the pending drc row now matches nothing, and that row is removed.
+* routing: 22 M3 spacing and 28 M2/M3 shorts, most of them signal wires against the VDD or
+  VSS rails; lvs reads 3 shorts (VDD and VSS each to signal nets, and one signal pair).
+* structure, equiv and rtl, and the own scan-shift check, all point at one cause: after the
+  tree, the scan restitch moved port ``scan_out[9]`` onto a new net behind its port buffer,
+  and the old net, which still feeds functional logic, kept the name ``scan_out[9]``. The
+  database held the two nets apart; the written Verilog joined them. structure reads two
+  drivers on ``scan_out[9]``, equiv and rtl read one register
+  (``u_scoreboard.g_slot[0].g_epoch[2].counter[6]``) whose next state differs, gatesim fails
+  ``test=registers`` on the final netlist (error counters), and scan-shift reads chain 9
+  broken after 1,248 of 1,250 flops. A check of the final database found no other net that
+  carries a port's name without the port. ``flow/scan_restitch.tcl`` now renames such a net
+  (commit 4350425); that fix has not yet run through the flow.
+* electrical: 1 pin over the 0.32 ns slew limit at SS (0.3376 ns); clocks: 2 flop clock pins
+  over 60 ps at TT (62.9 ps), which the ECO's tree-buffer upsizing would have addressed.
+* Own checks: four-state passed; utilization 63.0% with the macros, 116,659 cells; SLVT 0.80%;
+  port registers within the 55.5 ps window on every edge (worst 39.9 ps, south, SS); bus
+  report: every segment meets setup (worst 218.2 ps, line pins to R), 18 misses against the
+  plan (lengths outside its ranges, and 6 rows with a segment that has no M5-M7 wire).
+
+Left for the next run: the ECO's routing (the router in its own session rerouted the whole
+design), then the flow from the tree with the restitch fix, and sign-off again.

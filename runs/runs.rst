@@ -24,6 +24,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 6                            cts      +17.6        not read     -34.7 (8)    n/a        n/a       not read
 6                            grt      +21.2        not read     0 (2)        none       n/a       not read
 6                            route    +21.2 (9)    not read     -4.8 (9)     none       50        not read
+6                            sign-off +21.2        0              -4.8         n/a        fail (10) 17,099
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -45,4 +46,7 @@ Run 6: run 5's synthesis on the outline derived again from it; record ``006_new_
 (7) Placed design area 28,821 um2 less the macros' 13,202 um2. (8) Before the margin: 409
 endpoints were left inside the 15 ps hold margin for want of setup slack. (9) Read by the
 timing ECO's edit session on the routed database's extracted parasitics; the ECO's routing
-session crashed, so the design went on to fill and GDS without it (``ECO=0``).
+session crashed, so the design went on to fill and GDS without it (``ECO=0``). (10) ``make signoff ECO=0``: 18 checks passed
+(drc ran with no rule failing); equiv, rtl and structure failed on one net name (the
+restitch fix, commit 4350425, not yet run), and drc on its stale pending row; gatesim,
+routing, lvs, slack, clocks and electrical open. Excerpt ``006_signoff_excerpt.txt``.

@@ -4,15 +4,15 @@ moquegua_mct,bench_issue_gbps,57.6
 moquegua_mct,bench_issue_latency_cycles,5
 moquegua_mct,bench_line_latency_cycles,6
 moquegua_mct,bench_release_latency_cycles,5
-moquegua_mct,cell_area_um2,17439.9
-moquegua_mct,core_area_um2,48287.2
-moquegua_mct,die_area_um2,50244.5
+moquegua_mct,cell_area_um2,17098.7
+moquegua_mct,core_area_um2,48362.7
+moquegua_mct,die_area_um2,50307.9
 moquegua_mct,excepted_endpoints,0
 moquegua_mct,exceptions,2
-moquegua_mct,hold_slack_ns,-0.005205
+moquegua_mct,hold_slack_ns,-0.004831
 moquegua_mct,period_ns,1.111
-moquegua_mct,power_mw,123.409
-moquegua_mct,setup_slack_ns,-0.020108
-moquegua_mct,synth_cells,103237
-moquegua_mct,timed_endpoints,85660
-moquegua_mct,wire_length_um,1.01839e+06
+moquegua_mct,power_mw,124.446
+moquegua_mct,setup_slack_ns,0.021237
+moquegua_mct,synth_cells,103363
+moquegua_mct,timed_endpoints,85658
+moquegua_mct,wire_length_um,1.13859e+06
