@@ -8,7 +8,7 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 4 after a two-iteration trial route: the macro field in three rows of pairs between the logic bands, with M5 to M7 wiring over it">
+<img src="doc/images/layout.png" width="160" alt="Run 6 final layout after detailed routing stopped at iteration 5: the macro field in rows of pairs between the logic bands, with routing over it">
 
 The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3, with
 one change after the freeze for a failing gate-level test (listed in the specification), and
@@ -28,7 +28,10 @@ database, so run 5 has no GDS yet (record of run 5). Run 6, on the outline deriv
 stops the router after iteration 5 (50 violations, 57 minutes on 8 threads). Its timing ECO's
 routing session rerouted the whole design and crashed, so run 6 goes to GDS and sign-off
 without the ECO (`make signoff ECO=0`), with the router's 50 violations and the hold misses
-the ECO would mend (record of run 6). The known misses stand in `signoff/pending`.
+the ECO would mend (record of run 6). Its sign-off passed 18 checks, drc among the rules it
+ran, and setup at +21.2 ps; hold missed by 4.8 ps at FF, and equiv, rtl, structure and the
+scan shift failed on one net that the scan restitch left with a port's name (fixed in
+`flow/scan_restitch.tcl`, not yet run). The known misses stand in `signoff/pending`.
 
 ## Targets and results
 
