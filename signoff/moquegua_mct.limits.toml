@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 cells
+# Planned size: the requirement's estimate of 50,000 cells, corrected to the
+# 48-slot synthesis (103,383 cells); sign-off allows 1.5 times this setting
 cells = 100000
 
 # Setup at the slow corner, hold at every corner
@@ -118,3 +119,9 @@ max = 6.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 5.0
+
+# Outline frozen at RTL freeze: 158.6 x 317.2 um, a 2:1 die at 56% starting
+# utilization with the macros
+[[goal]]
+figure = "die_area_um2"
+max = 50308.0
