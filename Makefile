@@ -27,7 +27,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WAVEFRONT_SLOTS=$(WAVEFRONT_SLOTS) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts grt route final gds signoff check check-floorplan early ci timing picture clean_flow FORCE
+.PHONY: all synth floorplan place cts grt route route-drt final gds signoff check check-floorplan early ci timing picture clean_flow FORCE
 all: place
 
 -include mk/model.mk
@@ -50,7 +50,7 @@ $(STAMPS)/synth.md5: FORCE
 	$(call update_digest, cat $(VERILOG_FILES) constraints/*.sdc; $(call config_section,Design Synthesis); echo "$(WAVEFRONT_SLOTS) $(SYNTH_DONT_USE_CELLS)")
 
 $(STAMPS)/floorplan.md5: FORCE
-	$(call update_digest, cat flow/io.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl; $(call config_section,Floorplan); echo "$(DONT_USE_CELLS)")
+	$(call update_digest, cat flow/io.tcl flow/floorplan.tcl flow/pdn.tcl flow/stack_blockages.tcl flow/scan.tcl; $(call config_section,Floorplan); echo "$(DONT_USE_CELLS)")
 
 $(STAMPS)/place.md5: FORCE
 	$(call update_digest, cat flow/scan.tcl flow/place.tcl; $(call config_section,Placement))
@@ -91,10 +91,7 @@ $(STAMPS)/cts.md5: FORCE
 	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl flow/scan_restitch.tcl constraints/*.sdc; $(call config_section,Clock tree))
 
 $(STAMPS)/drt.md5: FORCE
-	$(call update_digest, cat flow/supply_vias.tcl; $(call config_section,Detailed route))
-
-$(STAMPS)/eco.md5: FORCE
-	$(call update_digest, cat flow/eco.tcl flow/eco_route.tcl flow/supply_vias.tcl; $(call config_section,ECO); echo "ECO=$(ECO)")
+	$(call update_digest, cat flow/supply_vias.tcl flow/eco.tcl; $(call config_section,Detailed route ECO); echo "ECO=$(ECO) $(ROUTE_END_ITERATION)")
 
 $(STAMPS)/route.md5: FORCE
 	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
@@ -113,35 +110,24 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	@grep -E "Total overflow|GRT-0096|GRT-0018" $(LOGS)/5_1_grt.log | tail -3 || true
 
 # Detailed routing, timing ECO and filler cells
-# ROUTE_END_ITERATION stops the router after that iteration, counting from 0, in place of the configured 5, for a trial pass.
-# The ECO (flow/eco.tcl) mends what misses timing on the routed database's extracted parasitics and routes the change; it restarts alone when its script or margins change.
+# ROUTE_END_ITERATION stops the router after that iteration, counting from 0, in place of the configured one, for a trial pass.
+# The ECO (flow/eco.tcl) runs in the router's session, once the router is done: it mends what misses timing on the
+# extracted parasitics of the routed wires, and the router then routes only the nets that the edits leave dirty.
+# The router's own database is kept as 5_2_route_drt.odb.
 route: $(RESULTS)/5_route.odb
-# ROUTE_CORES sets the router's threads alone. Its iterations 0 to 5 peaked at 40.3 GB on 8 threads
-# in run 5, so it runs with nothing else beside it; the stubborn-tile iterations that grew past the
-# machine's 47 GB are left out (DETAILED_ROUTE_END_ITERATION in flow/config.mk).
+# ROUTE_CORES sets the router's threads alone. Its iterations peaked at 40.3 GB on 8 threads in run 5, so it runs
+# with nothing else beside it.
 ROUTE_CORES ?= 8
-$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
-	@echo "Routing in detail on $(ROUTE_CORES) threads"
-	rm -f $(REPORTS)/5_route_drc.rpt
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
-	  do-5_2_route
-	mv $(RESULTS)/5_2_route.odb $@
-
-# ECO=0 leaves the ECO out and passes the detailed router's database on unchanged, with its timing
-# misses and router violations, for a sign-off run of the routed design when the ECO cannot finish.
+# ECO=0 leaves the ECO out and passes the router's database on unchanged, with its timing misses and router
+# violations, for a sign-off run of the routed design when the ECO cannot finish.
 ECO ?= 1
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(STAMPS)/eco.md5
-	@rm -f $@ $(RESULTS)/5_2_eco_edit.odb
-	@if [ "$(ECO)" = 0 ]; then echo "ECO=0: the routed database goes on without the timing ECO"; cp $< $@; fi
-	@test -f $@ || echo "Mending timing on the routed database"
-	test -f $@ || \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	@if [ ! -f $@ ]; then \
-	  test -f $(RESULTS)/5_2_eco_edit.odb || { echo "The ECO wrote no database, see $(LOGS)/5_2_eco.log"; exit 1; }; \
-	  echo "Routing the ECO's change"; \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route; \
-	fi
-	@test -f $@ || { echo "The ECO's routing wrote no database, see $(LOGS)/5_2_eco_route.log"; exit 1; }
+route-drt: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
+	@echo "Routing in detail on $(ROUTE_CORES) threads$(if $(filter 0,$(ECO)),, with the timing ECO after the router)"
+	rm -f $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_2_eco_drc.rpt $(RESULTS)/5_2_route_drt.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
+	  $(if $(filter 0,$(ECO)),,POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl) do-5_2_route
+	@test -f $(RESULTS)/5_2_route_drt.odb || cp $@ $(RESULTS)/5_2_route_drt.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	@echo "Placing filler cells"

@@ -420,18 +420,21 @@ exists, so that the port budgets count from the registers' mean clock arrival, a
 hold are then repaired at the slow and the fast corner. Hold repair may use the HB delay
 cells, which the platform otherwise bars.
 
-After detailed routing an ECO stage (``flow/eco.tcl``) extracts the routed wires, reads them
-for each corner, and mends what is left: delay cells on each hold miss within 8 ps, one at a
-time and only as setup allows; resizing on setup misses within 8 ps; and a larger tree
-buffer (BUFx16f) on each leaf whose flop clock pins exceed 70 ps of slew at SS, for
-sign-off's 60 ps at TT. Only new and resized cells move, and the nets they touch are routed
-again.
+After detailed routing an ECO (``flow/eco.tcl``) runs in the router's own session. It
+extracts the routed wires, reads them for each corner, and mends what is left: delay cells on
+each hold miss within 8 ps, one at a time and only as setup allows; resizing on setup misses
+within 8 ps; a larger tree buffer (BUFx16f) on each leaf whose flop clock pins exceed 70 ps
+of slew at SS, for sign-off's 60 ps at TT; and the next stronger cell on the driver of any
+data pin over 300 ps at SS. Only new and resized cells move, unless they find no room among
+the others. The router then runs again. It starts every call from the global routes of all
+nets, so the ECO's route costs a whole detailed route, and with nothing to mend the ECO
+leaves the routed database as it is.
 
 The detailed router stops after iteration 5, its last guide-tile iteration: in run 5 its
 stubborn-tile iteration 6 grew past the machine's memory with 50 violations left, all on M3
-beside the supply stacks' pads. The ECO also destroys the wires of every net that the
-router's last report names, and routes them with its own edits, within their global routes,
-in a session of its own (``flow/eco_route.tcl``) on 4 threads.
+beside the supply stacks' pads. Placement blockages 0.8 um wide keep the cells out from under
+each column of stacks (``flow/stack_blockages.tcl``), and the ECO destroys the wires of every
+net that the router's last report names and routes them with its own edits.
 
 Sign-off
 --------

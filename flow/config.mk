@@ -53,6 +53,11 @@ export SUPPLY_STRAP_SPACING = 1.0
 export MESH_STRAP_WIDTH     = 0.48
 export MESH_STRAP_SPACING   = 0.48
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan.tcl
+# Hard placement blockages under the 18 columns of supply via stacks, each as wide as the
+# narrowed pad (0.49 um) and about four M3 tracks on either side: runs 5 and 6 left 50 router
+# violations, all but one beside those pads.
+export POST_PDN_TCL         = $(FLOW_SCRIPTS)/stack_blockages.tcl
+export STACK_BLOCKAGE_WIDTH = 0.8
 
 # Routing layers
 # M1 carries the cells' own pins, so the router starts on M2. M8 and M9 are kept for the supply mesh.
@@ -64,9 +69,9 @@ export MAX_ROUTING_LAYER    = M7
 # there and the detailed router did not converge; 0.50 spreads the bands' logic over more of
 # their rows.
 export PLACE_DENSITY        = 0.50
-# Repair slews to 80% of the Liberty limit, which equals sign-off's 0.32 ns: run 4's final
-# netlist had 35 pins over it.
-export SLEW_MARGIN          = 20
+# Repair slews to 75% of the Liberty limit of 320 ps at SS, which is also sign-off's: run 6's
+# routed design, repaired to 80%, had one pin at 337.6 ps.
+export SLEW_MARGIN          = 25
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
@@ -81,7 +86,14 @@ export POST_CTS_TCL         = $(FLOW_SCRIPTS)/clock_repair.tcl
 export MCT_SDC              = $(PROJECT_ROOT)/constraints/moquegua_mct_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN    = 15
+# Leaf clusters of at most 16 sinks within 30 um, in place of the tree builder's 20 sinks within
+# 50 um: run 6's tree left 2 flop clock pins on the load-ID free list at 62.9 ps of slew at TT
+# against sign-off's 60 ps, so the leaf load comes down by about a quarter when the tree is built.
+export CTS_CLUSTER_SIZE     = 16
+export CTS_CLUSTER_DIAMETER = 30
+# Run 6 held hold at this margin through global routing and read -4.8 ps at FF after detailed
+# routing, so the margin is the 15 ps it had plus that 20 ps loss.
+export HOLD_SLACK_MARGIN    = 35
 # Run 4 closed setup at +1.4 ps at global routing and read -20.1 ps at sign-off.
 export SETUP_SLACK_MARGIN   = 20
 export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
@@ -102,16 +114,18 @@ export ECO_HOLD_MARGIN      = 8
 export ECO_SETUP_MARGIN     = 8
 # Flip-flop clock-pin slew bound at SS, in ps, for sign-off's 60 ps at TT (run 4: 66.2 ps at TT read 79.8 ps at SS)
 export ECO_CLOCK_SLEW       = 70
-# Threads of the ECO's detailed router, which repairs the detailed router's last violations on the
-# whole routed database: fewer than the router's 8, whose stubborn-tile iteration outgrew memory.
-export ECO_ROUTE_THREADS    = 4
+# Delay cells for hold, weakest first
+export ECO_DELAY_CELLS      = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# Data-pin slew bound at SS, in ps, under sign-off's 320 ps (run 6: one pin at 337.6 ps)
+export ECO_DATA_SLEW        = 300
 
 # Detailed route
 # The supply via stacks are narrowed to five cut columns before the router starts.
 export SUPPLY_VIAS_TCL      = $(FLOW_SCRIPTS)/supply_vias.tcl
 export PRE_DETAIL_ROUTE_TCL = $(SUPPLY_VIAS_TCL)
-# The router stops after iteration 5, its last guide-tile iteration. In run 5 (8 threads)
+# The router's first pass stops after iteration 5, its last guide-tile iteration. In run 5 (8 threads)
 # iterations 0 to 5 peaked at 40.3 GB and left 50 violations, all on M3 beside the stacks' pads;
-# its stubborn-tile iteration 6 then grew past the machine's 47 GB and was killed. The ECO stage
-# routes the nets of the remaining violations again.
+# its stubborn-tile iteration 6 then grew past the machine's 47 GB and was killed. The ECO, in the
+# same session, destroys the wires of the nets in any violation left and routes them again with
+# its own edits; its route also stops after this iteration.
 export DETAILED_ROUTE_END_ITERATION = 5

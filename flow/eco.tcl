@@ -1,33 +1,28 @@
 # Moquegua-MCT timing ECO on the routed database
-#
-# Reads the detailed route (5_2_route_drt.odb), narrows the supply via stacks if they are not yet, extracts
-# its parasitics and reads them for each corner, and mends the endpoints that miss hold or setup by less than the ECO margins: delay
-# cells on the pin of each hold miss, and resizing alone (no new buffers) on setup misses. Only
-# new and resized cells may move in legalization. The wires of every net whose pins changed or
-# moved are destroyed and routed again, incrementally in global routing and then in detail, with
-# the nets of the violations that the detailed router left.
-# Writes 5_2_eco_edit.odb for the routing session (flow/eco_route.tcl); with nothing to mend it writes
-# the routed database, with only the via stacks narrowed, as 5_2_route.odb. Run by make route through the flow's environment.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+# Run as the detailed route stage's POST_DETAIL_ROUTE_TCL, in the router's own session: the
+# router then keeps its routed design and routes only the nets that the edits leave dirty. A
+# routing session of its own (run 6) loaded the edited database afresh, rerouted the whole
+# design and crashed.
 set block [ord::get_db_block]
-
-# Narrow the supply via stacks (a database routed before the stacks were narrowed ahead of routing)
-source $::env(SUPPLY_VIAS_TCL)
-
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
-# Parasitics of the routed wires, read for each corner
-# One set of extraction rules serves both corners; reading it once leaves the fast corner's hold a few ps off.
+# Save the router's database before the edits
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# Extract the routed wires for each corner
+# One set of extraction rules serves both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+if {[env_var_exists_and_non_empty CORNERS]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  read_spef $spef
 }
 
 proc eco_report {label} {
@@ -38,12 +33,15 @@ proc eco_report {label} {
 }
 eco_report "Routed database"
 
+# Show the clock arrivals of the worst hold paths
+# Hold at the detailed route reads about 20 ps worse than at global route (run 6); the launch and
+# capture clock network delays of these paths tell skew from wire delay.
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1
+
 # Nets in the router's remaining violations
-# The router stops after its guide-tile iterations (DETAILED_ROUTE_END_ITERATION): in run 5 its
-# stubborn-tile iteration outgrew the machine's memory with 50 violations left, all on M3 beside the
-# supply stacks' pads. The nets named in its last report lose their wires here and are routed again
-# within their guides, together with the ECO's own edits. make route deletes the report before the
-# router starts, so a report here is the router's own; with none, its log must read no violations.
+# The nets named in the router's last report lose their wires here and are routed again with the
+# ECO's own edits. make route deletes the report before the router starts, so a report here is the
+# router's own; with none, its log must read no violations.
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set drc_nets [dict create]
 set drc_markers 0
@@ -69,7 +67,10 @@ if {[file exists $drc_report]} {
   }
   close $stream
 } else {
-  set route_log $::env(LOG_DIR)/5_2_route.log
+  set route_log $::env(LOG_DIR)/5_2_route.tmp.log
+  if {![file exists $route_log]} {
+    set route_log $::env(LOG_DIR)/5_2_route.log
+  }
   set stream [open $route_log]
   set counts [regexp -all -inline {Number of violations = (\d+)} [read $stream]]
   close $stream
@@ -128,10 +129,53 @@ if {[env_var_exists_and_non_empty ECO_DRY_RUN]} {
   exit
 }
 
-if {![llength $hold_misses] && !$setup_misses && ![llength $slow_clock_pins] && ![dict size $drc_nets]} {
-  puts "Nothing to mend: writing the routed database with its via stacks narrowed"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  exit
+# Data pins over the slew bound at SS
+# Sign-off allows 0.32 ns; run 6's routed design had one pin at 0.3376 ns. The driver of each net
+# with a load pin over ECO_DATA_SLEW is upsized once, to the next stronger cell of its function.
+set data_slew_limit $::env(ECO_DATA_SLEW)
+set slow_drivers [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      set worst [expr {max($worst, [get_property [get_pins $pin_name] slew_max])}]
+    }
+  }
+  if {$driver ne "" && $worst > $data_slew_limit && ![[$driver getMaster] isBlock]} {
+    dict set slow_drivers [$driver getName] [list [$net getName] $worst]
+  }
+}
+puts "[dict size $slow_drivers] nets with a data pin over $::env(ECO_DATA_SLEW) ps of slew at SS"
+dict for {name entry} $slow_drivers {
+  puts [format "  %s driven by %s: %.1f ps" [lindex $entry 0] $name [lindex $entry 1]]
+}
+
+if {![llength $hold_misses] && !$setup_misses && ![llength $slow_clock_pins] && ![dict size $drc_nets]
+    && ![dict size $slow_drivers]} {
+  puts "Nothing to mend: the routed database goes on unchanged"
+  return
+}
+
+# Record every signal net's wire, to show that the edits leave the untouched ones as they were
+proc eco_wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count] [$wire getLength]]
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wires_before [$net getName] [eco_wire_signature $net]
+  }
 }
 
 # Record every cell's master and place, to find what the edits touch
@@ -165,6 +209,46 @@ foreach entry $slow_clock_pins {
 }
 puts "Clock slew: [llength $upsized] tree buffers upsized to BUFx16f"
 
+# Data slew: upsize each slow net's driver to the next stronger cell of the same function and Vt
+proc eco_drive_strength {name} {
+  if {[regexp {^.+?x(\d+)(?:p(\d+))?f?_ASAP7_75t_\w+$} $name -> whole fraction]} {
+    return [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+  }
+  return 0.0
+}
+set data_upsized 0
+dict for {name entry} $slow_drivers {
+  set master [[[$block findInst $name] getMaster] getName]
+  set choice ""
+  if {[regexp {^(.+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} $master -> function vt]} {
+    set strength [eco_drive_strength $master]
+    set choice_strength 1e9
+    foreach cell [get_lib_cells -quiet "${function}x*_ASAP7_75t_$vt"] {
+      set candidate [get_name $cell]
+      set candidate_strength [eco_drive_strength $candidate]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate]} {
+          set barred 1
+        }
+      }
+      if {!$barred && $candidate_strength > $strength && $candidate_strength < $choice_strength
+          && [regexp "^${function}x\[0-9p\]+f?_ASAP7" $candidate]} {
+        set choice $candidate
+        set choice_strength $candidate_strength
+      }
+    }
+  }
+  if {$choice eq ""} {
+    puts "  $name ($master): no stronger cell of its function, left as it is"
+    continue
+  }
+  replace_cell $name $choice
+  puts "  $name: $master to $choice"
+  incr data_upsized
+}
+puts "Data slew: $data_upsized drivers upsized"
+
 # Hold: delay cells on each missing pin, checked one at a time
 # A cell goes on the endpoint, and the hold slack there and the setup slack of the cell's pin are read
 # again. A cell that takes setup below its margin is swapped for the next smaller delay cell, and taken
@@ -172,7 +256,7 @@ puts "Clock slew: [llength $upsized] tree buffers upsized to BUFx16f"
 # no longer shares the setup-critical one (a mux's data input rather than its output). Cells are added
 # while hold is short and setup allows, at most six an endpoint. In run 5's tree stage the fixed rule
 # (HB4 cells on the endpoint where setup had four times their FF delay) left 244 endpoints alone.
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set delay_cells $::env(ECO_DELAY_CELLS)
 unset_dont_use [get_lib_cells $delay_cells]
 
 proc eco_undo_buffer {block name} {
@@ -256,7 +340,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where the new cells find no room among the locked ones, legalize again with every cell free; the
+# neighbours that move then lose their wires below like the edited cells.
+if {[catch {detailed_placement} placement_error]} {
+  puts "Legalization with the unchanged cells locked failed ($placement_error): legalizing with every cell free"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -297,6 +390,74 @@ if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
 global_connect
 global_route -end_incremental
 
-# Hand the edited database to the routing session (flow/eco_route.tcl)
-# The detailed router runs in a session of its own, without this one's parasitics and timing graph.
-orfs_write_db $::env(RESULTS_DIR)/5_2_eco_edit.odb
+# Route the change in detail
+# This router starts every call from the global routes of all nets, in the same session as well
+# (a trial on the platform's small gcd design rerouted 431 of its 443 nets), so the ECO's route
+# costs a whole detailed route and stops after the same iteration as the first.
+# A routed block's ECO route can stop with DRT-1231 (a pin without an access point) on a net it did
+# not touch: that net's wires are destroyed too and the router runs again, at most three times.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+file delete -force $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+set route_log $::env(LOG_DIR)/5_2_eco_drt.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
+    break
+  }
+  if {![string match *DRT-1231* $route_error] || $attempt >= 3} {
+    error "Detailed routing of the ECO stopped ($route_error) on attempt $attempt"
+  }
+  set stream [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  set freed 0
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+      incr freed
+    }
+  }
+  if {!$freed} {
+    error "DRT-1231 on attempt $attempt, and no routed net found at the pins it names"
+  }
+  puts "DRT-1231 on attempt $attempt: wires of $freed nets destroyed, routing again"
+}
+set left 0
+if {[file exists $::env(REPORTS_DIR)/5_2_eco_drc.rpt]} {
+  set stream [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+  set left [regexp -all {violation type:} [read $stream]]
+  close $stream
+}
+puts "$left violations left by the ECO's router (report 5_2_eco_drc.rpt)"
+
+# Compare the wires of the nets that the ECO did not touch
+set kept 0
+set rerouted {}
+dict for {name signature} $wires_before {
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [eco_wire_signature $net] eq $signature} {
+    incr kept
+  } else {
+    lappend rerouted $name
+  }
+}
+puts "Untouched nets: $kept with their wires as before, [llength $rerouted] changed by the router"
+foreach name [lrange $rerouted 0 19] {
+  puts "  $name"
+}
+eco_report "After the ECO (parasitics of the routed database before it)"
