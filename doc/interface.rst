@@ -247,12 +247,15 @@ A request must wait when one of these holds:
 * Its wavefront holds no slot and all ``WAVEFRONT_SLOTS`` slots are held by other wavefronts.
 * An earlier request of its wavefront is waiting.
 
-A waiting request is parked, up to four at a time, and later requests of other wavefronts go
-on issuing. A parked request issues as soon as nothing above holds, before any newer request.
-When four requests are parked and another must wait, or a load or store needs an ID and none
-is free, the intake stops and ``req_ready`` falls. A quota of 1 or more that stays below what a wavefront has outstanding
-only delays it: its requests park and issue once enough accesses have been answered. A quota
-of 0 means no limit.
+A waiting request is parked, up to four at a time, and later requests of other wavefronts go on
+issuing. A parked request issues as soon as nothing above holds, before any newer request. When
+four requests are parked and another must wait, that request stays at the head of the intake.
+The request right behind it still issues if it belongs to another wavefront and need not wait,
+and so does each later request once it comes right behind the waiting one. The intake stops and
+``req_ready`` falls when the request behind the waiting one must wait too, or when a load or
+store needs an ID and none is free. A quota of 1 or more that stays below what a wavefront has
+outstanding only delays it: its requests park and issue once enough accesses have been
+answered. A quota of 0 means no limit.
 
 A wavefront takes a slot with its first request and gives it back when it has nothing
 outstanding, no epoch open but its current one, no fence or release whose completion has
@@ -313,7 +316,9 @@ Ready lines in both halves                The halves are read alternately, excep
                                           within 1,024 deliveries.
 Context entry written while its row is    The write of a new load's context waits one cycle, so that
 read                                      a read never meets a write to its row. No request is lost.
-Four requests parked                      A fifth request that must wait stops the intake.
+Four requests parked                      A fifth request that must wait stays at the head
+                                          of the intake, and requests of other wavefronts
+                                          behind it go on issuing (see Issue rules).
                                           ``req_ready`` falls when the intake's three
                                           entries fill, until an entry issues.
 No credit                                 Lines wait in the return buffer. Loads keep issuing until

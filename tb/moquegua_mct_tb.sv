@@ -1112,6 +1112,46 @@ module moquegua_mct_tb;
         set_quota(w, 0);
     end
 
+    // Four loads park behind a held acquire and a fifth waits at the intake head, with loads of other wavefronts
+    // behind it. Each round puts one load of wavefront 20 at a different place among the five, so that the waiting
+    // load meets the pool in several states.
+    phase("park_full: loads of other wavefronts pass a fifth waiting request");
+    generate_enable = 1'b0;
+    wait_sent();
+    for (int between = 0; between < 5; between++) begin
+      logic [47:0] passing[$];
+      int start;
+      int sent;
+      send(ACQUIRE, 14, HELD);
+      for (int index = 0; index < 5; index++) begin
+        if (index == between)
+          send(LOAD, 20, 10);
+        send(LOAD, 14, 10);
+      end
+      for (int index = 0; index < 6; index++) begin
+        send(LOAD, 24 + index, 10);
+        passing.push_back(last_address());
+      end
+      start = cycle;
+      do begin
+        @(posedge clk);
+        sent = 0;
+        foreach (passing[index])
+          if (reference.issued_at.exists(passing[index]))
+            sent++;
+      end while (sent < passing.size() && cycle - start < 300);
+      checks++;
+      if (sent < passing.size())
+        fail($sformatf("%0d of %0d loads of other wavefronts sent behind a fifth waiting request in %0d cycles", sent,
+                       passing.size(), cycle - start));
+      else
+        $display("loads of other wavefronts sent within %0d cycles, with a load of wavefront 20 before load %0d of wavefront 14",
+                 cycle - start, between + 1);
+      release_held();
+      wait_wavefront(14, 800);
+    end
+    generate_enable = 1'b1;
+
     phase("park_full: every store ID held");
     stop_traffic();
     wait_idle(2000);
