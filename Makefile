@@ -35,6 +35,7 @@ all: place
 -include mk/reports.mk
 -include mk/bus.mk
 -include mk/gatesim.mk
+-include mk/views.mk
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.

@@ -111,6 +111,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 puts "[llength $misses] endpoints are within the hold margin after repair"
 foreach miss $misses {
   lassign $miss pin_name slack
+  # an output port's hold is its output budget, which takes no delay cell here
+  if {[get_pins -quiet $pin_name] eq ""} {
+    incr skipped
+    continue
+  }
   set count [expr {int(ceil(($margin - $slack) / $cell_delay))}]
   set setup [find_timing_paths -path_delay max -to [get_pins $pin_name]]
   if {[llength $setup] && [get_property [lindex $setup 0] slack] < 4 * $count * $cell_delay} {
@@ -123,7 +128,7 @@ foreach miss $misses {
     incr mended
   }
 }
-puts "Inserted $mended delay cells, left $skipped endpoints for want of setup slack"
+puts "Inserted $mended delay cells, left $skipped endpoints for want of setup slack or a pin"
 set_dont_use $delay_cells
 
 detailed_placement

@@ -5,7 +5,7 @@ REPORT_DIR := build/reports
 REPORT_THREADS := 4
 REPORT_OPENROAD = openroad -no_splash -threads $(REPORT_THREADS) -exit
 
-.PHONY: report-clock report-utilization report-vt
+.PHONY: report-clock report-utilization report-vt hold-paths
 
 report-utilization report-vt: report-%:
 	@mkdir -p $(REPORT_DIR)
@@ -24,3 +24,9 @@ report-clock:
 	echo "Reporting the clock tree of $(REPORT_ODB)"; \
 	REPORT_ODB=$(REPORT_ODB) REPORT_DIR=$(REPORT_DIR) $(REPORT_OPENROAD) scripts/report_clock.tcl 2>&1 | tee $(REPORT_DIR)/clock.txt; \
 	exit $${PIPESTATUS[0]}
+
+# Hold paths of one stage with their clock arrivals, such as HOLD_STAGE=5_1_grt or 5_2_route_drt
+HOLD_STAGE ?= 5_2_route_drt
+hold-paths:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_hold_paths.tcl RUN_LOG_NAME_STEM=hold_$(HOLD_STAGE) \
+	  HOLD_ODB=$(HOLD_STAGE).odb HOLD_SDC=$(if $(filter 4_%,$(HOLD_STAGE)),4_cts.sdc,5_1_grt.sdc) HOLD_ENDPOINTS="$(HOLD_ENDPOINTS)"
