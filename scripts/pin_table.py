@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+# Pin table from the abstract
+
+import sys
+from pathlib import Path
+
+EDGES = ("south", "north", "west", "east")
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def read_lef(path):
+    macro = None
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    in_obstructions = False
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "MACRO":
+            if macro is not None:
+                fail(f"{path}:{number}: a second macro, {words[1]}")
+            macro = words[1]
+        elif keyword == "SIZE":
+            if len(words) != 4 or words[2] != "BY":
+                fail(f"{path}:{number}: unreadable SIZE line")
+            size = (float(words[1]), float(words[3]))
+        elif keyword == "ORIGIN":
+            if len(words) != 3 or float(words[1]) != 0 or float(words[2]) != 0:
+                fail(f"{path}:{number}: the origin is not 0 0")
+        elif keyword == "PIN":
+            pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+            pins[words[1]] = pin
+        elif keyword == "OBS":
+            in_obstructions = True
+            pin = None
+        elif keyword == "DIRECTION" and pin is not None:
+            pin["direction"] = words[1]
+        elif keyword == "USE" and pin is not None:
+            pin["use"] = words[1]
+        elif keyword == "LAYER":
+            layer = words[1]
+        elif keyword == "RECT":
+            if pin is None and not in_obstructions:
+                fail(f"{path}:{number}: RECT outside a pin or the obstructions")
+            if pin is None:
+                continue
+            if len(words) != 5 or layer is None:
+                fail(f"{path}:{number}: unreadable RECT line")
+            pin["shapes"].append((layer, *map(float, words[1:5])))
+        elif keyword == "END" and len(words) == 2 and pin is not None and words[1] == pin["name"]:
+            pin = None
+    if macro is None or size is None:
+        fail(f"{path} holds no macro with a SIZE")
+    return macro, size, list(pins.values())
+
+
+# Edge of a shape and its offset along that edge, from the south-west corner
+def place(shape, size):
+    layer, x1, y1, x2, y2 = shape
+    width, height = size
+    edges = []
+    if abs(y1) < 1e-6:
+        edges.append(("south", (x1 + x2) / 2))
+    if abs(y2 - height) < 1e-6:
+        edges.append(("north", (x1 + x2) / 2))
+    if abs(x1) < 1e-6:
+        edges.append(("west", (y1 + y2) / 2))
+    if abs(x2 - width) < 1e-6:
+        edges.append(("east", (y1 + y2) / 2))
+    return edges
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: pin_table.py ABSTRACT.lef TABLE.rst")
+    source = Path(sys.argv[1])
+    target = Path(sys.argv[2])
+    if not source.is_file():
+        fail(f"{source} does not exist")
+    print(f"Reading {source}")
+    macro, size, pins = read_lef(source)
+
+    # Place every signal pin on one edge and one layer
+    signals = []
+    supplies = []
+    for pin in pins:
+        if not pin["shapes"]:
+            fail(f"pin {pin['name']} has no shape")
+        if pin["use"] in ("POWER", "GROUND"):
+            supplies.append(pin)
+            continue
+        if pin["direction"] not in ("INPUT", "OUTPUT", "INOUT"):
+            fail(f"pin {pin['name']} has no direction")
+        places = {(edge, shape[0], round(offset, 4)) for shape in pin["shapes"] for edge, offset in place(shape, size)}
+        if len(places) != 1:
+            where = ", ".join(f"{edge} on {layer}" for edge, layer, _ in sorted(places)) or "no edge"
+            fail(f"pin {pin['name']} must lie on exactly one edge and layer, found {where}")
+        edge, layer, offset = places.pop()
+        signals.append((EDGES.index(edge), offset, pin["name"], pin["direction"].lower(), edge, layer))
+    signals.sort()
+
+    # List the supply straps
+    straps = []
+    for pin in supplies:
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            if y2 - y1 >= x2 - x1:
+                straps.append((layer, "north-south", (x1 + x2) / 2, x2 - x1, y1, y2, pin["name"]))
+            else:
+                straps.append((layer, "east-west", (y1 + y2) / 2, y2 - y1, x1, x2, pin["name"]))
+    straps.sort()
+
+    counts = {edge: sum(1 for row in signals if row[4] == edge) for edge in EDGES}
+    title = f"{macro} pins"
+    lines = [
+        title,
+        "=" * len(title),
+        "",
+        f"This table was generated by ``scripts/pin_table.py`` from the abstract ``{source.name}``.",
+        f"The outline is {size[0]:g} x {size[1]:g} um. Offsets are in um from the south-west corner,",
+        "along the edge, to the centre of the pin, and the pins of each edge are listed in that order.",
+        "",
+        "Signal pins",
+        "-----------",
+        "",
+    ]
+    lines += table(["Edge", "Pins"], [(edge, count) for edge, count in counts.items()])
+    lines += [""]
+    lines += table(["Pin", "Direction", "Side", "Layer", "Offset"],
+                   [(f"``{name}``", direction, edge, layer, f"{offset:.3f}")
+                    for _, offset, name, direction, edge, layer in signals])
+    lines += [
+        "",
+        "Supply straps",
+        "-------------",
+        "",
+        "The offset is that of the strap's centre line, and From and To give its extent along its run.",
+        "",
+    ]
+    lines += table(["Pin", "Layer", "Runs", "Offset", "Width", "From", "To"],
+                   [(f"``{name}``", layer, runs, f"{offset:.3f}", f"{width:.3f}", f"{start:.3f}", f"{end:.3f}")
+                    for layer, runs, offset, width, start, end, name in straps])
+    target.write_text("\n".join(lines) + "\n")
+    print(f"Wrote {target}: {len(signals)} signal pins ({', '.join(f'{edge} {count}' for edge, count in counts.items())}), "
+          f"{len(straps)} supply straps")
+
+
+if __name__ == "__main__":
+    main()
