@@ -39,7 +39,7 @@ all: place
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
-config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Detailed route)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
+config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Detailed route|Fill)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
 
 define update_digest
 	@mkdir -p $(STAMPS)
@@ -130,7 +130,10 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	  $(if $(filter 0,$(ECO)),,POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl) do-5_2_route
 	@test -f $(RESULTS)/5_2_route_drt.odb || cp $@ $(RESULTS)/5_2_route_drt.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+$(STAMPS)/fill.md5: FORCE
+	$(call update_digest, cat flow/fill_blockages.tcl; $(call config_section,Fill))
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
 	@echo "Placing filler cells"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc
 

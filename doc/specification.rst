@@ -377,11 +377,18 @@ Power grid
 
 The rails run on M1 and M2. A VDD and a VSS strap of 1.6 um on M9 run north-south over the
 middle of every macro and every pin channel, nine pairs across the core, and these straps are
-the block's supply pins. One narrow M8 pair (0.48 um) runs along the middle of each macro row
-and connects only to M9. Via stacks hang from the M9 straps alone, down to the rails and to
+the block's supply pins. Via stacks hang from the M9 straps alone, down to the rails and to
 the macros' M4 supply stripes. A stack hung from M8 would run along the rails and cut every
-M5 and M7 track under the strap, and an M9 stack cannot pass through an M8 strap, so no cell
-row is placed under an M8 strap. No strap runs on M5 to M7, which stay for the buses.
+M5 and M7 track under it. No strap runs on M5 to M7, which stay for the buses.
+
+The grid script also asks for one narrow M8 pair (0.48 um) along the middle of each macro row,
+connected only to M9, and the floorplan removes the cell rows under it, because an M9 stack
+cannot pass through an M8 strap. pdngen lays none of these straps: run 7's floorplan database
+holds 4,636 VDD and 4,663 VSS shapes on M8, all of them stack pads, and no strap. In a trial
+with only the M8-to-M9 connection the straps appeared, so pdngen drops them where the stacks
+to the macros and rails meet them. The drop at SS (2.72% in run 6) was read on this grid
+without M8 straps, so the rows removed for them are a loss of area that the next floorplan
+change should take back.
 
 pdngen gives each stack 14 cut columns, which makes its pad on every layer from M3 to M7
 1.5 um wide, at every rail, 0.54 um apart: under each strap no wire of the pad's direction

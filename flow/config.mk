@@ -129,3 +129,6 @@ export PRE_DETAIL_ROUTE_TCL = $(SUPPLY_VIAS_TCL)
 # same session, destroys the wires of the nets in any violation left and routes them again with
 # its own edits; its route also stops after this iteration.
 export DETAILED_ROUTE_END_ITERATION = 5
+# Fill
+# The stack blockages are lifted before fill, so that each row's n-well runs unbroken across them.
+export PRE_FILLCELL_TCL     = $(FLOW_SCRIPTS)/fill_blockages.tcl

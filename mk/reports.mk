@@ -29,4 +29,4 @@ report-clock:
 HOLD_STAGE ?= 5_2_route_drt
 hold-paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_hold_paths.tcl RUN_LOG_NAME_STEM=hold_$(HOLD_STAGE) \
-	  HOLD_ODB=$(HOLD_STAGE).odb HOLD_SDC=$(if $(filter 4_%,$(HOLD_STAGE)),4_cts.sdc,5_1_grt.sdc) HOLD_ENDPOINTS="$(HOLD_ENDPOINTS)"
+	  HOLD_ODB=$(HOLD_STAGE).odb HOLD_SDC=$(if $(filter 4_%,$(HOLD_STAGE)),4_cts.sdc,5_1_grt.sdc) HOLD_ENDPOINTS='$(HOLD_ENDPOINTS)'
