@@ -10,8 +10,9 @@ pair. The ports and their behaviour are specified in the *Moquegua-MCT interface
 and the block's own design in the *Moquegua-MCT specification*.
 
 Figures marked *(estimate)* rest on the macros' Liberty, which has a typical view alone, or on
-the macro power that the sign-off limits state. Figures shown as *(figure from the signed-off
-run)* are written in from the run that signs the block off, together with that run's name.
+the macro power that the sign-off limits state. The block is not yet signed off. The figures
+below come from the sign-off run of run 7 (see the runs table), the best routed design so
+far, and will be written in again from the run that signs the block off.
 
 Outline
 -------
@@ -98,9 +99,9 @@ bumps to the block's M9 straps, must hold its own drop within the chip's budget 
 ================================= =====================================================
 Figure at SS                      Value
 ================================= =====================================================
-Static drop, VDD                  (figure from the signed-off run) *(estimate)*
-Static drop, VSS                  (figure from the signed-off run) *(estimate)*
-Block power, workload activity    (figure from the signed-off run) *(estimate)*
+Static drop, VDD                  2.36% (14.9 mV), run 7 *(estimate)*
+Static drop, VSS                  2.52% (15.9 mV), run 7 *(estimate)*
+Block power, workload activity    121.8 mW, run 7 *(estimate)*
 ================================= =====================================================
 
 Clock
@@ -113,13 +114,20 @@ The block's sign-off takes a setup uncertainty of 33 ps and a hold uncertainty o
 holds the registers on port paths within 55.5 ps (5% of the period) of the mean clock arrival
 at every corner.
 
-====== ======================================== ========================================
-Corner Insertion delay to port registers (mean) Spread over them (earliest to latest)
-====== ======================================== ========================================
-SS     (figure from the signed-off run)         (figure from the signed-off run)
-TT     (figure from the signed-off run)         (figure from the signed-off run)
-FF     (figure from the signed-off run)         (figure from the signed-off run)
-====== ======================================== ========================================
+====== ======================== =========================================
+Corner Mean arrival at flops    Port registers off that mean
+====== ======================== =========================================
+SS     395.8 ps                 -83.6 to +62.5 ps
+TT     302.2 ps                 at most 64.1 ps either way
+FF     249.1 ps                 -52.4 to +55.2 ps
+====== ======================== =========================================
+
+These figures come from run 7, measured from the ``clk`` pin on the extracted routing
+(``make report-clock`` at SS and FF, and sign-off's clocks check at TT). In run 7 12 port
+registers on the north edge and some on the west edge lie outside the 55.5 ps window at SS
+(the worst is ``u_axi_master.g_queue[2].head_q[340]`` at -83.6 ps), so the block does not
+yet meet its own port-skew target. The chip must not rely on the window until the block is
+signed off.
 
 The tree's leaves also drive the macros' clock pins, whose load comes from the typical view
 at every corner, so these figures are *(estimate)* at SS and FF.

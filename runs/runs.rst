@@ -20,11 +20,16 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 5                            cts      +17.7        0              -26.5 (2)    n/a        n/a       not read
 5                            grt      +21.4        0              0 (2)        none (5)   n/a       not read
 5                            route    not read     not read       not read     none       50 (6)    not read
-6   48 slots, 158.6 x 317.2  place    +5.9         not read     -9.7         n/a        not run   15,619 (7)
-6                            cts      +17.6        not read     -34.7 (8)    n/a        n/a       not read
-6                            grt      +21.2        not read     0 (2)        none       n/a       not read
-6                            route    +21.2 (9)    not read     -4.8 (9)     none       50        not read
+6   48 slots, 158.6 x 317.2  place    +5.9         not read       -9.7         n/a        not run   15,619 (7)
+6                            cts      +17.6        not read       -34.7 (8)    n/a        n/a       not read
+6                            grt      +21.2        not read       0 (2)        none       n/a       not read
+6                            route    +21.2 (9)    not read       -4.8 (9)     none       50        not read
 6                            sign-off +21.2        0              -4.8         n/a        fail (10) 17,099
+7   48 slots, 158.6 x 317.2  place    +2.9         not read       -9.4         n/a        not run   not read
+7                            cts      +16.5        not read       -31.4 (11)   n/a        n/a       not read
+7                            grt      not read     not read       -3.4 (12)    none       n/a       not read
+7                            route    -0.7 (13)    not read       -17.2 (13)   none       0         not read
+7                            sign-off +7.9         0              -21.0        n/a        0 (14)    18,600
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -50,3 +55,14 @@ session crashed, so the design went on to fill and GDS without it (``ECO=0``). (
 (drc ran with no rule failing); equiv, rtl and structure failed on one net name (the
 restitch fix, commit 4350425, not yet run), and drc on its stale pending row; gatesim,
 routing, lvs, slack, clocks and electrical open. Excerpt ``006_signoff_excerpt.txt``.
+
+Run 7: run 6's RTL and outline with placement blockages under the supply stack columns,
+tighter tree clusters, a 35 ps hold margin, 75% slew repair and the ECO in the router's
+session; record ``007_stack_blockages_and_eco.rst``. (11) After the tree's repair, 249
+endpoints left for want of setup slack. (12) At FF on the global-route estimate, the worst
+endpoint (``make hold-paths HOLD_STAGE=5_1_grt``). (13) Read by the ECO on the router's
+database, extracted, before its edits; the ECO's route then rerouted the whole design with 0
+violations. (14) Router violations, drc and lvs; lvs passed on the refill of commit fd2fbc9
+(the first sign-off of run 7 failed lvs on 4,488 n-wells without a tap). Sign-off: routing,
+drc, lvs, equiv, rtl, structure, gatesim and ir pass; slack, clocks and electrical open.
+Excerpt ``007_signoff_excerpt.txt``.

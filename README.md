@@ -8,32 +8,23 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 6 final layout after detailed routing stopped at iteration 5: the macro field in rows of pairs between the logic bands, with routing over it">
+<img src="doc/images/layout.png" width="160" alt="Run 7 final database, placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-The block is **not signed off**. The RTL is frozen: it is the RTL of commit 3256ff3, with
-one change after the freeze for a failing gate-level test (listed in the specification), and
-the outline of 158.6 x 317.2 um was derived from the synthesis of run 5, the fixed RTL (run 4's
-158.5 x 317.0 um read 56.02% on it; see the Floorplan section of the specification). After the freeze an RTL change needs a reason from a report,
-a review or a failing test.
-
-Run 4's detailed route did not converge, and a trial route of two iterations went through
-the whole `signoff run` once, every check run: 19 checks passed (rtl, equiv, sdc, ir at
-2.69%, mutants, coverage, goals among them), drc and clocks failed, and routing, lvs, slack,
-electrical, gatesim and structure stood open (record of run 4 and
-`runs/004_signoff_excerpt.txt`). Run 5 carries the fixes those results called for, and the
-router's M3 shorts were traced to the supply via stacks under the M9 straps, which are now
-narrowed before detailed routing: its route fell to 50 violations after iteration 5, but the
-router outgrew the machine's memory in iteration 6 and was killed before it wrote a
-database, so run 5 has no GDS yet (record of run 5). Run 6, on the outline derived again,
-stops the router after iteration 5 (50 violations, 57 minutes on 8 threads). Its timing ECO's
-routing session rerouted the whole design and crashed, so run 6 goes to GDS and sign-off
-without the ECO (`make signoff ECO=0`), with the router's 50 violations and the hold misses
-the ECO would mend (record of run 6). Its sign-off passed 18 checks, drc among the rules it
-ran, and setup at +21.2 ps; hold missed by 4.8 ps at FF, and equiv, rtl, structure and the
-scan shift failed on one net that the scan restitch left with a port's name (fixed in
-`flow/scan_restitch.tcl`, not yet run). The known misses stand in `signoff/pending`.
+The block is **not signed off**. The figures below come from run 7 (flow of commit ba89858,
+fill of commit fd2fbc9), the best routed design so far: its detailed route converged to no
+violation, and its `make signoff` passes routing, drc, lvs, equiv, rtl, structure, gatesim,
+ir and the scan shift of every chain. Setup holds at every corner, but hold misses by 21.0 ps
+at FF on 39 endpoints, 51 flop clock pins exceed the 60 ps clock-slew limit, 8 to 12 tree
+buffer inputs exceed the 0.32 ns slew limit, the port-register skew is 83.6 ps at SS against
+55.5 ps, and the bus report misses its plan in 16 rows. These misses stand in `signoff/pending`
+with their causes, and the record of run 7 gives them in full. The RTL is frozen (commit
+3256ff3 with one later fix, listed in the specification), and the outline of 158.6 x 317.2 um
+is the die-area goal of the locked limits.
 
 ## Targets and results
+
+Measured figures are from run 7's sign-off (`make signoff SIGNOFF_ARGS="-j 12 --record"`),
+unless the source says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,19 +33,58 @@ scan shift failed on one net that the scan restitch left with a port's name (fix
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` |
-| Cells at synthesis | about 50,000 | 103,383 at 48 slots (run 4's 103,257 passed sign-off's size check) | run 5 |
-| Starting utilization | 56% | 55.93% on run 5's synthesis, outline 158.6 x 317.2 um (run 4's outline read 56.02% on it) | run 5 synthesis, floorplan of this commit |
-| Setup at SS, 900 MHz | no negative slack | -20.1 ps at sign-off on run 4's trial route; +21.4 ps at global route in run 5 | run 4 sign-off, run 5 |
-| Hold at FF | met | -5.2 ps at sign-off on run 4's trial route; at the 15 ps margin after global route in run 5 | run 4 sign-off, run 5 |
-| Port registers against the mean clock arrival | within sign-off's window (55.5 ps) | passed in run 4's sign-off; 47.1 ps on its trial route and 39.5 ps on run 5's tree (`make report-clock`) | runs 4 and 5 |
-| Detailed routing | no violation | run 4 did not converge (21,227 after two iterations); run 5, with the supply stacks narrowed: 50 after iteration 5, then killed for memory in iteration 6, no database; run 6: stopped after iteration 5 with 50, the ECO's routing session crashed | runs 4, 5 and 6 |
-| SLVT share | at most 32% of cells | 0.59% of 120,567 cells on the trial route (`make report-vt`) | run 4 |
-| Static IR drop | at most 3% per rail | 2.69% VDD, 1.70% VSS at SS, workload activity | run 4 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 at commit 09df2be; the check passed again on the park-queue fix (CI run on a clean clone of ab72ae3) | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 99.76% and 99.62%, the same on the park-queue fix | `signoff --only coverage`, commit efb736e, and on the RTL of 5bae3c2 (unchanged since) |
+| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 7 |
+| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 7, goals |
+| Utilization at the end | reported | 66.2% with the macros, 53.4% less them | run 7, `make report-utilization` |
+| Setup at SS, 900 MHz | no negative slack | +7.9 ps | run 7 |
+| Hold at FF | met | **-21.0 ps on 39 endpoints** (TT -0.1 ps on 1) | run 7 |
+| Detailed routing | no violation | 0 after iteration 4, and 0 after the ECO's route | run 7 |
+| DRC and LVS | clean | drc passes (103 windows), lvs passes | run 7 (lvs on the refill of fd2fbc9) |
+| Flop clock-pin slew at TT | at most 60 ps | **249.1 ps, 51 pins over** | run 7 |
+| Signal slew | at most 0.32 ns | **0.3478 ns at FF, 8 to 12 pins over** | run 7 |
+| Port registers against the mean clock arrival | within 55.5 ps | **83.6 ps at SS** | run 7, `make report-clock` |
+| SLVT share | at most 32% of cells | 0.19% of 132,588 cells | run 7, `make report-vt` |
+| Static IR drop | at most 3% per rail | 2.36% VDD, 2.52% VSS at SS | run 7 |
+| Power, workload activity | reported | 121.8 mW at SS (estimate: typical-only macro views) | run 7 |
+| Scan shift | every chain | 16 chains, 19,991 flops pass | run 7, `make scan-shift` |
+| Four-state reset | no unknown control output | passes (9 outputs) | run 7, `make four-state` |
+| Bus segments | the bus plan | every segment meets setup; **16 rows miss the plan** | run 7, `make bus-report` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 7 |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 7 |
 
-Bench figures come from `signoff run --only lock,design,bench,coverage` on commit efb736e.
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
+
+## Mutant survivors
+
+The mutants check catches 27 of the 30 mutants drawn over the whole design and 19 of the 20
+drawn in control logic. The four survivors change nothing that the interface document fixes
+at the ports, so no test is written for them.
+
+| Mutant | Change | Reason it survives |
+|---|---|---|
+| 14 | In `mct_issue`, one bit of the slot-wait counter of one of the seven pool entries is inverted, so a request parked in that entry stops the intake after 254 cycles of waiting for a slot instead of 256. | The ports show when a request is accepted but not when it parks, which is at least three edges later. The intake therefore still stops more than 256 cycles after the acceptance, which is as far as the bench can check the limit, and two cycles make no difference to a user. |
+| 17 | In `mct_delivery`, a return buffer half with exactly 128 free lines is taken as full. With lines ready in both halves and a line arriving, the half read last is then read again instead of the other one. | The ports do not show which half holds a line. The halves stay within a few lines of each other (at most 4 apart in every bench run), so the arriving line still finds a free line, and only the order of delivery changes. The interface leaves that order free, and every line is still delivered within 1,024 deliveries. |
+| 26 | In `mct_issue`, the quota check of a request whose wavefront has just taken a new slot with the request ahead of it counts one access too many, for one cycle. | With a quota of 1 to 3, such a request waits one more cycle. The interface counts a quota other than 0 as contention and sets no issue latency for it, and requests of different wavefronts may overtake each other. |
+| 99 (control) | In `mct_scoreboard`, the round-robin grant of the release port ignores the port reset. | The grant then acts only in the edges between the registered pin reset and the logic reset, while `release_valid` is held at 0, and the logic reset clears every completion that it touched. |
+
+## Open items
+
+- Hold at FF, clock-pin slew and port skew: the tree. The issue unit's output registers are
+  clocked behind a long-wire buffer and a leaf with a long net on `issue_clk`, and some
+  park-queue leaves are long too (record of run 7). The 16-sink, 30 um clusters of run 7 made
+  the clock-pin slew worse than run 6's default clusters (2 pins at 62.9 ps).
+- The ECO's detailed route reroutes the whole design (134,649 of 134,736 untouched nets got new
+  wires), so its own edits can bring new misses; it peaked at 45.3 GB of the machine's 47 GB.
+- Bus plan: no placement constraint holds the port registers at their edges yet.
+- The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
+
+## Hand-off views
+
+`make views` builds the hand-off views from the final database into `build/views`: GDS, a
+LEF abstract, Liberty models of the functional and shift modes at SS, TT and FF, both gate
+netlists, SPEF and the mode SDCs, with a generated pin table. It was built end to end on the
+platform's gcd design only; on this block it has not yet run. See
+[doc/integration.rst](doc/integration.rst).
 
 ## Required tools
 
@@ -83,7 +113,9 @@ through placement with its gate (unconstrained endpoints, unmatched constraint n
 macros, open supplies), the floorplan and scan target check, and `signoff run --early` on the
 placed database. It prints `N passed, M failed`. On a clean checkout of commit f23214b the
 flow took 33 minutes on 8 threads, the floorplan check half a minute and the early sign-off
-4 minutes, with the function checks (16 minutes) running beside the flow.
+4 minutes, with the function checks (16 minutes) running beside the flow. The CI run on the
+landing of commit 196f806 took 1,086 s (18 minutes) in all, under the requirement's aim of
+about 20 minutes.
 
 ## Other targets
 
@@ -92,7 +124,9 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
 | `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables, RTL assertions compiled out (2 minutes) |
 | `make model` | Both Murphi models, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing, the timing ECO on the routed database (`flow/eco.tcl` and `flow/eco_route.tcl`, restarted alone when they or their margins change) and fill; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout; `ECO=0` leaves the ECO out (run 6, whose ECO routing crashed) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing with the timing ECO in the router's session (`flow/eco.tcl`) and fill; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout; `ECO=0` leaves the ECO out |
+| `make views` | The hand-off views from the final database |
+| `make hold-paths HOLD_STAGE=...` | The worst hold paths of a stage with their clock arrivals |
 | `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml $(SIGNOFF_ARGS)` and the project's own checks; hours |
 | `make scan-shift`, `four-state` | Scan shift through every chain and the four-state reset check, on the final netlist |
 | `make report-clock`, `report-utilization`, `report-vt`, `bus-report` | Clock tree, utilization, Vt mix and bus segment reports on the final database |
@@ -108,3 +142,4 @@ flow took 33 minutes on 8 threads, the floorplan check half a minute and the ear
 | [doc/design_review.rst](doc/design_review.rst) | The review findings, their fixes and the runs that cover them |
 | [doc/models.rst](doc/models.rst) | The Murphi models, what they leave out and what they found |
 | [doc/bus_plan.rst](doc/bus_plan.rst) | Stations, layers and corridors of the buses that cross the macro field |
+| [doc/integration.rst](doc/integration.rst) | What the chip needs to place 48 copies: outline, pins, grid, clock, budgets, reset, scan, views |
