@@ -54,7 +54,7 @@ $(STAMPS)/floorplan.md5: FORCE
 	$(call update_digest, cat flow/io.tcl flow/floorplan.tcl flow/pdn.tcl flow/stack_blockages.tcl flow/scan.tcl; $(call config_section,Floorplan); echo "$(DONT_USE_CELLS)")
 
 $(STAMPS)/place.md5: FORCE
-	$(call update_digest, cat flow/scan.tcl flow/place.tcl; $(call config_section,Placement))
+	$(call update_digest, cat flow/scan.tcl flow/place.tcl flow/bus_regions.tcl flow/bus_release.tcl; $(call config_section,Placement))
 
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
@@ -95,7 +95,7 @@ $(STAMPS)/drt.md5: FORCE
 	$(call update_digest, cat flow/supply_vias.tcl flow/eco.tcl; $(call config_section,Detailed route ECO); echo "ECO=$(ECO) $(ROUTE_END_ITERATION)")
 
 $(STAMPS)/route.md5: FORCE
-	$(call update_digest, cat flow/global_route.tcl flow/final.tcl; $(call config_section,Routing))
+	$(call update_digest, cat flow/global_route.tcl flow/bus_layers.tcl flow/final.tcl; $(call config_section,Routing))
 
 # Clock tree, with setup and hold repair against the constraints read again on the built tree
 cts: $(RESULTS)/4_cts.odb

@@ -13,11 +13,11 @@ This plan gives each bus its stations, layers, corridor and segment lengths, wit
 of every register-to-register segment at the SS corner and the 1.111 ns period. The bus
 report holds the routed design to it (see Checking the routed design).
 
-The figures come from run 4, on its outline, a die of 158.5 x 317.0 um; the outline derived
-again after the park-queue fix (158.6 x 317.2 um) is 0.1 um wider and 0.2 um taller, which
-moves no station or corridor by more than that. The
-floorplan, corridors and tracks were read from its floorplan database (``2_floorplan.odb``),
-and the station positions, lengths and slacks from its placed database (``3_place.odb``).
+The floorplan figures come from run 4, on its outline, a die of 158.5 x 317.0 um. The outline
+derived again after the park-queue fix (158.6 x 317.2 um) is 0.1 um wider and 0.2 um taller,
+which moves no station or corridor by more than that. The floorplan, corridors and tracks were
+read from its floorplan database (``2_floorplan.odb``). The placed figures in the station and
+segment tables come from the fenced trial placement of run 7 (see Holding the stations).
 
 Floorplan seen by the buses
 ---------------------------
@@ -77,8 +77,8 @@ Stations
 --------
 
 A station is a register or macro that a bus bit passes between its two pins. The cycle
-column counts edges as the specification's pipeline tables do. The store data bus passes
-these stations.
+column counts edges as the specification's pipeline tables do, and the tag registers sit
+over the control pins in the centre ninth. The store data bus passes these stations.
 
 .. list-table::
    :header-rows: 1
@@ -91,23 +91,23 @@ these stations.
    * - i
      - Request input register
      - ``u_issue.input_q`` (data and strobe bits)
-     - South band
-     - 2.3 to 27.7
+     - South edge, over the slice's pins
+     - 2.3 to 8.5
    * - i+1
      - Request pool, seven entries
      - ``u_issue.u_park_queue.g_entry[*].data`` and ``.strobe``
      - South band
-     - 3.6 to 57.1
+     - 5.5 to 129.7, 31 of 4,032 in the field
    * - i+3
      - Issue output register
      - ``u_issue.issue_data_q``, ``issue_strobe_q``
-     - South band
-     - 5.8 to 72.2
+     - South band, behind the input register
+     - 7.4 to 11.2
    * - i+4
      - W queue, three tail entries and the head
      - ``u_axi_master.g_queue[2].g_gated.g_tail[*].entry_q``, ``g_queue[2].head_q``
-     - North band
-     - 255.0 to 311.2 (tail), 259.9 to 314.1 (head)
+     - North band, the head at the north edge and the tail behind it
+     - 294.4 to 310.4 (tail), 308.5 to 314.4 (head)
 
 The line bus passes these.
 
@@ -122,13 +122,13 @@ The line bus passes these.
    * - t
      - R input register
      - ``u_axi_master.read_data_q``, and ``read_id_q``, ``read_fault_q``, ``read_last_q`` for the tag
-     - North band
-     - 216.7 to 314.4, 71 of 512 in the field
+     - North edge, over the slice's pins
+     - 308.5 to 315.0
    * - t+1
      - Return station and context read
      - ``u_response.station_line_q``, and ``station_id_q``, ``station_error_q`` and the context table banks for the tag
-     - North band
-     - 201.0 to 309.3, 145 of 512 in the field
+     - North band, behind the R register
+     - 300.1 to 314.7
    * - t+2 to t+4
      - Return buffer pair, written at t+2 and read at t+4
      - ``u_return_buffer.g_half[*].g_slice[*]`` and ``g_half[*].u_tag_sram``
@@ -137,19 +137,107 @@ The line bus passes these.
    * - t+5
      - ``rf_*`` register
      - ``u_delivery.rf_data``, and ``rf_wavefront``, ``rf_dest``, ``rf_error``, ``load_free_id_q`` for the tag
-     - South band
-     - 2.8 to 214.5, 254 of 512 in the field (tag 32 of 33)
+     - South edge, over the slice's pins
+     - 2.3 to 8.8
+
+Holding the stations
+--------------------
+
+Left to itself, placement draws the line bus stations toward the pairs they serve. The
+return station drives both macros of its pair and the ``rf_*`` register is driven by both,
+so wire length pulls them into the field, and the R register follows its station. In run 6
+the ``rf_*`` register lay up to 241 um from its south pins, beside the top macro row, and the
+line tag register 59 to 218 um from its pins. The long wire then sat behind the output
+register, where the receiver's 500 ps output budget pays for it rather than the block. The
+store bus strayed as well, with pool entries up to 148 um from the input register against
+the 120 um planned. Run 7's placement missed the planned lengths in 10 rows.
+
+The flow therefore fences the bus registers for global placement (``flow/bus_regions.tcl``,
+sourced before global placement). It finds the registers by their RTL names and a slice's
+span by its pins, so it holds no list of instances. Every slice has one fence against each
+edge for its port registers and one behind it for the stations of that band. The tag bits
+have a fence against each edge over the control pins, in the centre ninth.
+
+===============  ==============================================  =========  ==========  ==========
+Fence            Registers                                       Per fence  Fill        Height (um)
+===============  ==============================================  =========  ==========  ==========
+South port       ``input_q`` data and strobes, ``rf_data``       136        50%         6.48
+South issue      ``issue_data_q``, ``issue_strobe_q``            72         80%         2.16
+South tag        ``rf_wavefront``, ``rf_dest``, ``rf_error``,    33         50%         1.62
+                 ``load_free_id_q``
+North port       ``read_data_q``, W queue head                   136        50%         6.48
+North station    W queue tail entries, ``station_line_q``        280        80%         8.37
+North tag        ``read_id_q``, ``read_fault_q``,                21         50%         1.08
+                 ``read_last_q``, ``station_id_q``,
+                 ``station_error_q``
+===============  ==============================================  =========  ==========  ==========
+
+A slice's fences span its pins on that edge, one ninth of the core width, and the fill is the
+registers' share of the fence's free sites. The port fences are filled to about the design's
+own density because the port buffers and the hold buffers of their registers belong beside
+them. The request pool is not fenced. It lies between the fenced input and issue registers,
+which hold most of it in the south band (see Placement against the plan for where it
+strayed). Fenced apart from its issue multiplexer, its 4,032 outputs all left through the top
+edge of the fences and overflowed the vertical tracks there in global routing (691 overflows,
+all at y 20 to 30 um).
+
+The fences bind global placement only. Legalization keeps every cell that is not in a fence
+out of it, and the port, repair and tree buffers that belong beside the bus registers then
+find no site in reach (495 buffers failed in the first trial). The flow drops the fences once
+global placement is done (``flow/bus_release.tcl``, sourced before the resizer), and the
+registers stay where global placement put them, give or take the few sites that legalization
+moves them.
+
+Global placement counts every placement blockage of the core against the area of each fence.
+The 18 stack blockages put each fence's free area below zero, and the placer diverged
+(GPL-0304). It reads nothing of a blockage but its maximum density, so the fences
+open the hard blockages to 100% for global placement and the release closes them again.
+Legalization honours a hard blockage whatever its density.
 
 Layers and corridor
 -------------------
 
 Each bit runs north-south inside its slice's column. Over the macros it rides M5 or M7, and
-M6 carries the short jogs into the pin channels and corridors. The M2 to M4 tracks in the
-channels are left to the pair logic (address multiplexers, write drivers, half multiplexer
-and hold buffers). A bit drops to M2 to M4 only near its registers and pins. The plan does not
-bind either bus to M5 or M7, because each layer alone has room for both. The repeaters come
-from the flow's buffering. The three crossings examined in the placed database, of 175 to
-306 um, carry one or two buffers each.
+M6 carries the short jogs into the pin channels and corridors. A bit drops to M2 to M4 only
+near its registers and pins. The plan does not bind either bus to M5 or M7, because each
+layer alone has room for both. The repeaters come from the flow's buffering. The three
+crossings examined in run 4's placed database, of 175 to 306 um, carry one or two buffers
+each.
+
+The macros block M1 to M4, and this plan took that to keep the buses off M2 to M4 over the
+whole field. It does not. M3 passes the field in the three pin channels and in the 2 um
+between the outer pairs and the die edge. The global router takes either when it can,
+because it saves the vias up to M5, and it has no layer range for a signal net. In run 7's
+routed database 125 nets ran 7,420 um of M3 in the two margins, most of them bits of slices
+0 and 7, and bits whose pins face a channel ran down it on M3. With the stations misplaced as
+well, that left a segment without wire on M5 to M7 in six rows of runs 6 and 7.
+
+The flow therefore closes M3 in both margins beside the field with routing obstructions and
+takes 80% of the pin channels' M3 from the global router (``flow/bus_layers.tcl``, sourced
+before global routing). The remaining fifth of the channels' M3 and their M2 and M4 are left
+to the pair logic (address multiplexers, write drivers, half multiplexer and hold buffers).
+The router's region adjustment turns a GCell without M3 capacity at a region's edge into a
+huge capacity, so each channel is adjusted in parts that stop 0.6 um short of the macros and
+1.2 um short of each supply strap. Even so, a few bits whose pins face a channel still run
+down its remaining M3. The global routes of the fenced trial placement (see Holding the
+stations) give these counts of segments with less than half of their wire on M5 to M7. They
+are estimates from the routing guides, not from routed wires.
+
+=================================  ================  ==================
+Segment                            Run 7 placement   Fenced trial
+=================================  ================  ==================
+Issue register to W queue          191 of 2,304      0 of 2,304
+Station to row 0 pairs             30 of 384         4 of 384
+Station to row 1 pairs             72 of 384         16 of 384
+Row 1 pairs to ``rf_*`` register   60 of 384         0 of 384
+Row 2 pairs to ``rf_*`` register   147 of 256        0 of 256
+Tag pair to ``rf_*`` register      48 of 66          0 of 66
+=================================  ================  ==================
+
+Both were routed globally from placement, before the clock tree, with the flow's layer
+adjustments, and the trial also with the margins closed and the channels reduced as above. The fenced trial had no overflow and 1,390,084 um of wire, against
+1,197,095 um for run 7's placement. The worst remaining segment of the trial has 37% of its
+wire on M5 to M7 (station to row 1, slice 4).
 
 The worst cross-section of a column is the corridor between rows 0 and 1. There the whole
 store data bus of the column passes north beside the write data of row 0 and the read data of
@@ -186,7 +274,7 @@ The budget is the time from the launching edge to the required time, which is 1,
 the 33 ps setup uncertainty, the receiver's setup time (about 35 to 45 ps for the scan flops
 in the placement, 50 ps for the macros) and any port delay. Delays include the 5% late
 derate, and the macros' 218 ps clock to output becomes 240 ps with their 10%. The expected
-slack is the placement's slack fitted against length and taken at the planned maximum, or the
+slack is run 4's placed slack fitted against length and taken at the planned maximum, or the
 worst placed slack of the segments that keep to the plan where that is lower. The store data
 bus has six segments.
 
@@ -207,48 +295,48 @@ bus has six segments.
      - M2 to M7
      - 590
      - 490
-     - 2.4 to 29.0
-     - 557 to 579
+     - 2.2 to 11.9
+     - 568 to 579
    * - Input register to pool
      - 4,032
      - 0 to 120
      - M2 to M7
      - 1,035
      - 750
-     - 0.6 to 46.0
-     - 825 to 947
+     - 3.2 to 139.9
+     - 747 to 938
    * - Pool to issue register
      - 4,032
      - 0 to 120
      - M2 to M7
      - 1,035
      - 630
-     - 0.3 to 34.4
-     - 812 to 943
+     - 1.3 to 129.4
+     - 754 to 936
    * - Issue register to W queue
      - 2,304
      - 150 to 330
      - M5 to M7
      - 1,035
      - 610
-     - 204.2 to 312.0
-     - 624 to 765
+     - 290.2 to 313.0
+     - 542 to 700
    * - W tail to head
      - 1,728
      - 0 to 80
      - M2 to M7
      - 1,035
      - 830
-     - 0.5 to 57.9
-     - 836 to 913
+     - 0.6 to 19.3
+     - 854 to 909
    * - Head to pins
      - 576
      - 0 to 80
      - M2 to M7
      - 520
      - 320
-     - 2.8 to 58.1
-     - 341 to 418
+     - 2.9 to 14.9
+     - 348 to 417
 
 The data bits of the line bus have nine segments.
 
@@ -269,72 +357,72 @@ The data bits of the line bus have nine segments.
      - M2 to M7
      - 480
      - 400
-     - 3.0 to 103.3
-     - 390 to 474
+     - 2.1 to 12.0
+     - 445 to 474
    * - R register to station
      - 512
      - 0 to 80
      - M2 to M7
      - 1,035
      - 850
-     - 0.3 to 93.1
-     - 858 to 978
+     - 0.4 to 17.6
+     - 931 to 976
    * - Station to row 0 pairs
      - 384
      - 110 to 230
      - M5 to M7
      - 1,030
      - 680
-     - 82.7 to 205.0
-     - 693 to 834
+     - 161.3 to 208.2
+     - 637 to 758
    * - Station to row 1 pairs
      - 384
      - 55 to 175
      - M5 to M7
      - 1,030
      - 760
-     - 6.7 to 141.7
-     - 781 to 893
+     - 110.3 to 156.4
+     - 692 to 801
    * - Station to row 2 pairs
      - 256
      - 0 to 120
      - M2 to M7
      - 1,030
      - 790
-     - 3.4 to 89.9
-     - 796 to 899
+     - 69.9 to 105.8
+     - 759 to 822
    * - Row 0 pairs to ``rf_*`` register
      - 384
      - 0 to 155
      - M2 to M7
      - 1,035
      - 650
-     - 33.5 to 135.1
-     - 650 to 741
+     - 100.9 to 137.3
+     - 604 to 690
    * - Row 1 pairs to ``rf_*`` register
      - 384
      - 50 to 210
      - M5 to M7
      - 1,035
      - 580
-     - 2.6 to 175.3
-     - 598 to 790
+     - 149.8 to 198.2
+     - 575 to 658
    * - Row 2 pairs to ``rf_*`` register
      - 256
      - 105 to 265
      - M5 to M7
      - 1,035
      - 440
-     - 3.2 to 54.6
-     - 718 to 789
+     - 205.5 to 255.6
+     - 533 to 620
    * - ``rf_*`` register to pins
      - 512
      - 0 to 120
      - M2 to M7
      - 580
      - 370
-     - 3.4 to 231.6
-     - 214 to 473
+     - 2.4 to 19.9
+     - 433 to 474
 
 Its tag bits have seven.
 
@@ -355,32 +443,32 @@ Its tag bits have seven.
      - M2 to M7
      - 480
      - 430
-     - 4.7 to 45.4
-     - 450 to 473
+     - 2.1 to 14.1
+     - 468 to 474
    * - R register to station
      - 11
      - 0 to 80
      - M2 to M7
      - 1,035
      - 870
-     - 18.0 to 76.8
-     - 870 to 924
+     - 0.3 to 3.2
+     - 874 to 957
    * - R register to context read address
      - 14
      - 0 to 80
      - M2 to M7
      - 1,030
      - 840
-     - 8.9 to 26.5
-     - 864 to 878
+     - 44.9 to 55.8
+     - 840 to 866
    * - Station to tag pair
      - 20
      - 10 to 105
      - M2 to M7
      - 1,030
      - 800
-     - 3.2 to 50.5
-     - 853 to 896
+     - 78.9 to 93.3
+     - 791 to 813
    * - Context banks to tag pair
      - 184
      - 25 to 60
@@ -388,23 +476,23 @@ Its tag bits have seven.
      - 1,030
      - 620
      - 27.7 to 53.6
-     - 627 to 692
+     - 630 to 690
    * - Tag pair to ``rf_*`` register
      - 66
      - 105 to 240
      - M5 to M7
      - 1,035
      - 550
-     - 2.1 to 217.2
-     - 574 to 790
+     - 212.9 to 234.1
+     - 560 to 612
    * - ``rf_*`` register to pins
      - 24
      - 0 to 120
      - M2 to M7
      - 580
      - 350
-     - 18.9 to 216.9
-     - 256 to 449
+     - 3.8 to 13.1
+     - 458 to 473
 
 Where the main layers are M5 to M7, they must carry at least half of each segment's routed
 length. Every wire of every segment must lie on M2 to M7.
@@ -435,42 +523,55 @@ planned.
 Placement against the plan
 --------------------------
 
-On the placed database the store data bus keeps to the plan in every segment. The line bus
-does not, because placement drew part of its band stations into the pin channels and
-corridors next to their pairs.
+Run 7 was placed without the fences, and its placement and its routed database lie outside
+the plan in the same 10 rows. A trial placement of run 7's netlist and floorplan with the
+fences, through the flow's global placement, resizer and detailed placement, keeps every
+other row inside its planned length. Its pool strays in one slice: 31 of the 4,032 pool
+registers drifted into the field, so 18 segments of slice 5 reach 139.9 um where the report
+allows 130 um. An earlier trial with the station fences filled to 80% and the port fences as
+well kept every pool segment within 56.3 um, but its clock tree stage found no legal site
+for an input register beside the south edge. The pool is held by its neighbours alone, and
+not always.
 
-==================================  ==================================
-Station                             In the field (y 103.2 to 253.2)
-==================================  ==================================
-R input register                    71 of 512
-Return station                      145 of 512
-``rf_*`` register, data             254 of 512
-``rf_*`` register, tag              32 of 33
-==================================  ==================================
+=================================  ============  ==============================  ==============================
+Segment                            Planned (um)  Run 7 (um), outside             Fenced trial (um), outside
+=================================  ============  ==============================  ==============================
+Input register to pool             0 to 120      0.8 to 158.4, 325 of 4,032      3.2 to 139.9, 18 of 4,032
+Issue register to W queue          150 to 330    53.5 to 314.9, 134 of 2,304     290.2 to 313.0, none
+Pins to R register                 0 to 80       2.5 to 115.9, 77 of 512         2.1 to 12.0, none
+Station to row 0 pairs             110 to 230    66.7 to 210.9, 113 of 384       161.3 to 208.2, none
+Station to row 1 pairs             55 to 175     16.7 to 143.0, 48 of 384        110.3 to 156.4, none
+Row 1 pairs to ``rf_*`` register   50 to 210     2.4 to 177.9, 66 of 384         149.8 to 198.2, none
+Row 2 pairs to ``rf_*`` register   105 to 265    2.2 to 103.1, 245 of 256        205.5 to 255.6, none
+``rf_*`` register to pins          0 to 120      4.0 to 246.2, 161 of 512        2.4 to 19.9, none
+Tag pair to ``rf_*`` register      105 to 240    6.2 to 186.9, 64 of 66          212.9 to 234.1, none
+Tag ``rf_*`` register to pins      0 to 120      49.5 to 216.5, 23 of 24         3.8 to 13.1, none
+=================================  ============  ==============================  ==============================
 
-The return station drives both macros of its pair and the ``rf_*`` register is driven by
-both, so the wire-length term of placement most likely pulls them toward the pair, and the
-R register follows its station. Length moves from the crossings to the port segments, and
-nine rows fall outside the plan.
+Every segment of both meets setup at placement. The port segments keep 347.8 ps or more in
+the trial, against 216.2 ps in run 7 (tag ``rf_*`` register to pins).
 
-=================================  ==============  ===============  ==================
-Segment                            Planned (um)    Placed (um)      Segments outside
-=================================  ==============  ===============  ==================
-Pins to R register                 0 to 80         3.0 to 103.3     49 of 512
-R register to station              0 to 80         0.3 to 93.1      3 of 512
-Station to row 0 pairs             110 to 230      82.7 to 205.0    58 of 384
-Station to row 1 pairs             55 to 175       6.7 to 141.7     80 of 384
-Row 1 pairs to ``rf_*`` register   50 to 210       2.6 to 175.3     245 of 384
-Row 2 pairs to ``rf_*`` register   105 to 265      3.2 to 54.6      256 of 256
-``rf_*`` register to pins          0 to 120        3.4 to 231.6     254 of 512
-Tag pair to ``rf_*`` register      105 to 240      2.1 to 217.2     64 of 66
-Tag ``rf_*`` register to pins      0 to 120        18.9 to 216.9    23 of 24
-=================================  ==============  ===============  ==================
+The fences cost wire and timing elsewhere. The trial's placed wire length is 980,064 um
+against 870,947 um for run 7. At SS without repair its worst setup slack is -182.5 ps with
+-47.7 ns in all, where run 7's placement met setup. The misses are the issue register's
+inputs from the pool, the store context, the delivery scheduler's ready and free bitmaps and
+the scoreboard's slots. The scheduler follows the ``rf_*`` register and its credit register
+to the south band, as the specification's pipeline places it, but its bitmaps spread from y
+49 to 209 um, and the scoreboard's slots stretch from y 55 to 283 um. The clock tree stage
+of the flow then repairs the trial to these figures.
 
-Every one of these segments still meets setup at placement, the port segments with 214 ps
-or more. To bring the placement to the plan, the flow must hold these registers in their
-bands. The other way is to widen this plan and the specification's pipeline places together,
-which gives up the short port segments that keep the port budgets independent of the field.
+==============================  ================  ================
+After the clock tree stage      Run 7             Fenced trial
+==============================  ================  ================
+Worst setup slack               +16.5 ps          +12.1 ps
+Worst hold slack                -31.4 ps          -9.3 ps
+Hold buffers                    37                801
+Delay cells                     1,753             997
+Endpoints left for want of      249               140
+setup slack
+==============================  ================  ================
+
+The trial was not routed, and its routed design has not been reported.
 
 Checking the routed design
 --------------------------
@@ -504,6 +605,7 @@ the timed path, so a net that branches to other receivers counts whole. The repo
 neither hold, which sign-off times at the FF corner, nor the column that a bit keeps to,
 except through its length.
 
-On the placed database the report fails, as it must before routing. No segment is routed,
-and the nine line rows above lie outside the plan. The routed design has not been reported
-yet.
+On a placed database the report fails, as it must before routing, because no segment is
+routed. In the fenced trial placement of run 7 it failed on that alone and on the pool's 18
+segments (see Placement against the plan). The routed design with the fences has not been
+reported yet.

@@ -76,6 +76,9 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+# The bus registers are fenced for global placement alone (Bus plan, Holding the stations).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bus_regions.tcl
+export PRE_RESIZE_TCL       = $(FLOW_SCRIPTS)/bus_release.tcl
 export SCAN_CHAINS          = 16
 export TNS_END_PERCENT      = 100
 
@@ -102,6 +105,7 @@ export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
 # The platform has no metal fill rules, so the only fill is filler cells.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
+export BUS_LAYERS_TCL       = $(FLOW_SCRIPTS)/bus_layers.tcl
 
 # Skip the stock metrics reports
 # They take about five minutes a stage at this size, and make timing writes the placement report instead.

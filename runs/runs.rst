@@ -66,3 +66,11 @@ violations. (14) Router violations, drc and lvs; lvs passed on the refill of com
 (the first sign-off of run 7 failed lvs on 4,488 n-wells without a tap). Sign-off: routing,
 drc, lvs, equiv, rtl, structure, gatesim and ir pass; slack, clocks and electrical open.
 Excerpt ``007_signoff_excerpt.txt``.
+
+Run 7, fenced trial: run 7's netlist and floorplan placed again, with the bus fences of
+``flow/bus_regions.tcl`` and ``flow/bus_release.tcl`` and the routing limits of
+``flow/bus_layers.tcl``, through the tree stage and a global route from placement on 4 threads.
+It was neither routed in detail nor signed off and has no row above. Its placed lengths, layer
+estimates and tree figures are in the Bus plan document (Holding the stations, and Placement
+against the plan): 1 length row of the bus report out of its range against 10 in run 7,
+setup +12.1 ps and hold -9.3 ps after the tree's repair.
