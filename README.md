@@ -75,7 +75,7 @@ at the ports, so no test is written for them.
   the clock-pin slew worse than run 6's default clusters (2 pins at 62.9 ps).
 - The ECO's detailed route reroutes the whole design (134,649 of 134,736 untouched nets got new
   wires), so its own edits can bring new misses; it peaked at 45.3 GB of the machine's 47 GB.
-- Bus plan: no placement constraint holds the port registers at their edges yet.
+- Bus plan: fences for the bus registers and M3 limits for the global router are in the flow since commit a6c537d (a trial placement cut the length rows out of range from 10 to 1), but no run has routed or signed them off yet, so the bus report figures above are still run 7's.
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
 
 ## Hand-off views
