@@ -89,11 +89,13 @@ export POST_CTS_TCL         = $(FLOW_SCRIPTS)/clock_repair.tcl
 export MCT_SDC              = $(PROJECT_ROOT)/constraints/moquegua_mct_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
-# Leaf clusters of at most 16 sinks within 30 um, in place of the tree builder's 20 sinks within
-# 50 um: run 6's tree left 2 flop clock pins on the load-ID free list at 62.9 ps of slew at TT
-# against sign-off's 60 ps, so the leaf load comes down by about a quarter when the tree is built.
-export CTS_CLUSTER_SIZE     = 16
-export CTS_CLUSTER_DIAMETER = 30
+# The tree builder clusters the sinks on its own. Run 7's 16-sink, 30 um clusters split each park-queue
+# entry's 647 registers into 52 clusters, and the clusters of one register were hung straight on the
+# H-tree's 84 x 124 um branch nets: 51 flop clock pins over 60 ps at TT (worst 249.1 ps).
+# Clock pins of registers are held to this slew at SS, in ps, on the platform's clock wire estimate
+# once the tree is built (flow/clock_repair.tcl): sign-off allows 60 ps at TT, and run 4's pins read
+# about 1.2 times slower at SS than at TT.
+export CTS_LEAF_SLEW        = 55
 # Run 6 held hold at this margin through global routing and read -4.8 ps at FF after detailed
 # routing, so the margin is the 15 ps it had plus that 20 ps loss.
 export HOLD_SLACK_MARGIN    = 35
@@ -105,7 +107,10 @@ export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
 # The platform has no metal fill rules, so the only fill is filler cells.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
-export BUS_LAYERS_TCL       = $(FLOW_SCRIPTS)/bus_layers.tcl
+# The bus layer settings (flow/bus_layers.tcl: no M3 in the die margins beside the macro field, 80%
+# less M3 in its pin channels) are left out: with them, run 8's first tree took 30 extra global
+# routing iterations without clearing its overflow (M3 capacity 713,036 against run 7's 853,921).
+export BUS_LAYERS_TCL       =
 
 # Skip the stock metrics reports
 # They take about five minutes a stage at this size, and make timing writes the placement report instead.
@@ -114,7 +119,9 @@ export SKIP_REPORT_METRICS ?= 1
 # ECO
 # The timing ECO after detailed routing mends endpoints within these margins, in ps, on the
 # extracted parasitics of each corner.
-export ECO_HOLD_MARGIN      = 8
+# Hold takes 15 ps: the ECO's route reroutes every net, and in run 7 hold moved by up to 21 ps on
+# endpoints that the ECO had not touched (part of it from the leaf upsizing that the ECO no longer does).
+export ECO_HOLD_MARGIN      = 15
 export ECO_SETUP_MARGIN     = 8
 # Flip-flop clock-pin slew bound at SS, in ps, for sign-off's 60 ps at TT (run 4: 66.2 ps at TT read 79.8 ps at SS)
 export ECO_CLOCK_SLEW       = 70

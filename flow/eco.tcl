@@ -100,10 +100,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_margin]]
 puts "[llength $hold_misses] endpoints within the hold margin of $hold_margin ps, $setup_misses within the setup margin of $setup_margin ps"
 
-# Flip-flop clock pins over the slew bound at SS
-# Sign-off holds clock-pin slew to 60 ps at TT. In run 4's trial route 7 flops broke it (66.2 ps at
-# TT), and the same pins read 79.8 to 86.7 ps at SS here, so the bound at SS is ECO_CLOCK_SLEW, below
-# that ratio. The tree buffer that drives each such pin is upsized once.
+# Flip-flop clock pins over the slew bound at SS, reported only
+# Sign-off holds clock-pin slew to 60 ps at TT; run 4's pins at 66.2 ps at TT read 79.8 to 86.7 ps at
+# SS, so the bound at SS is ECO_CLOCK_SLEW, below that ratio. The tree is not edited here: run 7's ECO
+# upsized 19 leaf buffers to BUFx16f, whose larger input pins took their parent nets over the data
+# slew limit (8 to 12 pins at sign-off) and moved the capture clock of the hold paths below them.
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set slow_clock_pins {}
 foreach inst [$block getInsts] {
@@ -119,7 +120,7 @@ foreach inst [$block getInsts] {
     lappend slow_clock_pins [list [$inst getName] $slew]
   }
 }
-puts "[llength $slow_clock_pins] flip-flop clock pins over $clock_slew_limit ps of slew at SS"
+puts "[llength $slow_clock_pins] flip-flop clock pins over $clock_slew_limit ps of slew at SS (not edited)"
 foreach entry [lrange [lsort -real -decreasing -index 1 $slow_clock_pins] 0 9] {
   puts [format "  %s/CLK %.1f ps" {*}$entry]
 }
@@ -157,7 +158,7 @@ dict for {name entry} $slow_drivers {
   puts [format "  %s driven by %s: %.1f ps" [lindex $entry 0] $name [lindex $entry 1]]
 }
 
-if {![llength $hold_misses] && !$setup_misses && ![llength $slow_clock_pins] && ![dict size $drc_nets]
+if {![llength $hold_misses] && !$setup_misses && ![dict size $drc_nets]
     && ![dict size $slow_drivers]} {
   puts "Nothing to mend: the routed database goes on unchanged"
   return
@@ -185,29 +186,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# Clock slew: upsize the tree buffer that drives each slow clock pin
-set upsized {}
-foreach entry $slow_clock_pins {
-  set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[lsearch -exact $upsized [$driver getName]] >= 0} {
-      continue
-    }
-    if {$master eq "BUFx12_ASAP7_75t_L"} {
-      replace_cell [$driver getName] BUFx16f_ASAP7_75t_L
-      lappend upsized [$driver getName]
-    } else {
-      puts "  [$net getName]: driver [$driver getName] is $master, left as it is"
-    }
-  }
-}
-puts "Clock slew: [llength $upsized] tree buffers upsized to BUFx16f"
 
 # Data slew: upsize each slow net's driver to the next stronger cell of the same function and Vt
 proc eco_drive_strength {name} {

@@ -12,4 +12,7 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
-source $::env(BUS_LAYERS_TCL)
+# The bus layer settings (flow/bus_layers.tcl) are applied only when BUS_LAYERS_TCL names them.
+if {[env_var_exists_and_non_empty BUS_LAYERS_TCL]} {
+  source $::env(BUS_LAYERS_TCL)
+}
