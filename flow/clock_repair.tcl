@@ -131,7 +131,7 @@ foreach entry $::macro_clock_pins {
     set bx [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - 3000 : [$box xMax] + 1000}]
     set bx [expr {min(max($bx, [$core xMin]), [$core xMax] - 3000)}]
     dict set macro_buffers $inst_name [sibling_buffer $leaf $bx $y clkbuf_macro]
-    puts [format "  %s: buffer beside %s, %.1f um from the pin" $inst_name [$leaf getName] \
+    puts [format "  %s: buffer beside %s, whose driver is %.1f um from the pin" $inst_name [$leaf getName] \
       [expr {$distance / double([$block getDefUnits])}]]
   }
   $iterm connect [dict get $macro_buffers $inst_name]
@@ -269,6 +269,210 @@ source $::env(SCAN_RESTITCH_TCL)
 set ::clock_tree_built 1
 source $::env(MCT_SDC)
 set_propagated_clock [all_clocks]
+
+# Bring the port registers to the mean arrival
+# Sign-off holds every register of a port within 5% of the period (55.5 ps) of the mean arrival of
+# all flops. In run 8's first tree, 13 input_q registers on two leaves of the input gate's tree,
+# behind two long-wire buffers, arrived 84 to 88 ps after that mean at SS. A port register further
+# than CTS_PORT_SKEW from the mean moves to the nearest leaf of its own root whose registers arrive
+# within half that bound, at most three registers a leaf.
+proc slow_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \^max \S+ \^ \(clock prop\)} [$path tag] -> corner] && $corner eq "slow"} {
+      set found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $found
+}
+set port_bound $::env(CTS_PORT_SKEW)
+estimate_parasitics -placement
+sta::find_timing -full_update
+set flop_arrivals {}
+set ::arrival_of [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {![string match *DF* [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getName]]} {
+    continue
+  }
+  set arrival [slow_arrival $pin]
+  if {$arrival eq ""} {
+    utl::error FLW 404 "No slow rising clock arrival at [get_full_name $pin]."
+  }
+  lappend flop_arrivals $arrival
+  dict set ::arrival_of [get_full_name $pin] $arrival
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
+set scan_ports [concat [get_ports -quiet scan_enable] [get_ports -quiet scan_in*] [get_ports -quiet clk]]
+set port_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $scan_ports $port] < 0} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend port_outputs $port
+  }
+}
+# each port register's clock pin, by name, with its database pin
+set port_iterms [dict create]
+foreach cell [get_fanout -from $port_inputs -endpoints_only -only_cells -flat -trace_arcs enabled] {
+  set name "[get_full_name $cell]/CLK"
+  if {[dict exists $::arrival_of $name]} {
+    dict set port_iterms $name [[sta::sta_to_db_inst $cell] findITerm CLK]
+  }
+}
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled] {
+  set name [get_full_name $pin]
+  if {[dict exists $::arrival_of $name]} {
+    dict set port_iterms $name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+  }
+}
+set port_pins [lsort [dict keys $port_iterms]]
+set ::leaf_mean [dict create]
+proc leaf_mean_arrival {leaf} {
+  if {![dict exists $::leaf_mean [$leaf getName]]} {
+    set values {}
+    foreach sink [$leaf getITerms] {
+      set sink_name [string map {\\ {}} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+      if {[dict exists $::arrival_of $sink_name]} {
+        lappend values [dict get $::arrival_of $sink_name]
+      }
+    }
+    dict set ::leaf_mean [$leaf getName] [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : "none"}]
+  }
+  return [dict get $::leaf_mean [$leaf getName]]
+}
+# the port registers off the bound, by their leaf
+set late_groups [dict create]
+set worst_before 0.0
+foreach name $port_pins {
+  set offset [expr {[dict get $::arrival_of $name] - $mean_arrival}]
+  set worst_before [expr {max($worst_before, abs($offset))}]
+  if {abs($offset) > $port_bound} {
+    set iterm [dict get $port_iterms $name]
+    dict lappend late_groups [[$iterm getNet] getName] [list $name $iterm $offset]
+  }
+}
+# Each group goes to a new buffer amid it, hung on the net of its root's tree that predicts the
+# arrival nearest the mean: the arrival at that net's nearest buffer input, plus one buffer's delay
+# (CTS_PORT_BUFFER_DELAY) and its input wire from there (CTS_PORT_WIRE_DELAY ps a um), both at SS on
+# the flow's estimate. Run 8's first tree: siblings of leaves at +17 to +18 ps, 46 to 55 um away,
+# read up to +53.6 ps, 0.6 ps a um over the leaves.
+set wire_delay $::env(CTS_PORT_WIRE_DELAY)
+set buffer_delay $::env(CTS_PORT_BUFFER_DELAY)
+# no input wire longer than CTS_PORT_MAX_WIRE um, about the tree's own longest branch
+set max_wire [expr {$::env(CTS_PORT_MAX_WIRE) * [$block getDefUnits]}]
+proc tree_nets {root} {
+  set nets {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set inputs {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend inputs $iterm
+          lappend queue [$output getNet]
+        }
+      }
+    }
+    if {[llength $inputs]} {
+      lappend nets [list $net $inputs]
+    }
+  }
+  return $nets
+}
+set moved_ports 0
+set new_port_buffers {}
+dict for {net_name group} $late_groups {
+  set net [$block findNet $net_name]
+  set root [clock_root $net]
+  set xs {}
+  set ys {}
+  foreach entry $group {
+    lassign [[lindex $entry 1] getAvgXY] found x y
+    if {!$found} {
+      lassign [[[lindex $entry 1] getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set best NULL
+  set best_predicted inf
+  foreach candidate [tree_nets $root] {
+    lassign $candidate parent inputs
+    set near NULL
+    set near_distance inf
+    foreach iterm $inputs {
+      lassign [[$iterm getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+      if {$distance < $near_distance} {
+        set near $iterm
+        set near_distance $distance
+      }
+    }
+    if {$near_distance > $max_wire} {
+      continue
+    }
+    set arrival [slow_arrival [get_pins [string map {\[ \\[ \] \\]} "[string map {\\ {}} [[$near getInst] getName]]/A"]]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set predicted [expr {$arrival + $buffer_delay + $wire_delay * $near_distance / double([$block getDefUnits]) - $mean_arrival}]
+    if {abs($predicted) < abs($best_predicted)} {
+      set best $parent
+      set best_predicted $predicted
+      set best_distance $near_distance
+    }
+  }
+  # a group goes only where at least 10 ps nearer the mean is predicted, if not within the bound
+  set nearest_offset [tcl::mathfunc::min {*}[lmap entry $group {expr {abs([lindex $entry 2])}}]]
+  if {$best eq "NULL" || abs($best_predicted) > $nearest_offset - 10.0} {
+    puts "  [llength $group] port registers on $net_name: no net of [$root getName] within reach predicts a nearer arrival, left as they are"
+    continue
+  }
+  set name "clkbuf_port_$::tree_buffers"
+  incr ::tree_buffers
+  set master [[[clock_driver $net] getInst] getMaster]
+  set buffer [odb::dbInst_create $block $master $name]
+  set buffer_net [odb::dbNet_create $block "clknet_$name"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+  $buffer setPlacementStatus PLACED
+  foreach entry $group {
+    [lindex $entry 1] connect $buffer_net
+    incr moved_ports
+  }
+  puts [format "  %d port registers of %s (%+.1f to %+.1f ps) to %s on %s, %.1f um from its nearest buffer, predicted %+.1f ps" \
+    [llength $group] $net_name [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 2}]] \
+    [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 2}]] $name [$best getName] \
+    [expr {$best_distance / double([$block getDefUnits])}] $best_predicted]
+}
+puts [format "Port registers: %d, worst %.1f ps off the mean arrival of %.1f ps at SS; %d moved" \
+  [llength $port_pins] $worst_before $mean_arrival $moved_ports]
+estimate_parasitics -placement
+if {$moved_ports} {
+  sta::find_timing -full_update
+  set worst_after 0.0
+  dict for {net_name group} $late_groups {
+    foreach entry $group {
+      set arrival [slow_arrival [get_pins [string map {\[ \\[ \] \\]} [lindex $entry 0]]]]
+      set worst_after [expr {max($worst_after, abs($arrival - $mean_arrival))}]
+    }
+  }
+  puts [format "Moved port registers now at most %.1f ps off the mean" $worst_after]
+}
 
 # Leave the scan enable's setup to the shift mode
 # The functional mode holds scan_enable at 0 and the shift mode times it at 10 ns, so only its hold and the shift paths matter here.

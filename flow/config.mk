@@ -76,9 +76,12 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
-# The bus registers are fenced for global placement alone (Bus plan, Holding the stations).
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/bus_regions.tcl
-export PRE_RESIZE_TCL       = $(FLOW_SCRIPTS)/bus_release.tcl
+# The bus register fences for global placement (flow/bus_regions.tcl, released by bus_release.tcl;
+# Bus plan, Holding the stations) are left out: on run 8's fenced placement, global routing of the
+# tree needed 30 extra iterations with the bus layer settings and over 20 without them, against 3
+# for run 7's unfenced placement.
+export PRE_GLOBAL_PLACE_TCL =
+export PRE_RESIZE_TCL       =
 export SCAN_CHAINS          = 16
 export TNS_END_PERCENT      = 100
 
@@ -96,6 +99,14 @@ export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 # once the tree is built (flow/clock_repair.tcl): sign-off allows 60 ps at TT, and run 4's pins read
 # about 1.2 times slower at SS than at TT.
 export CTS_LEAF_SLEW        = 55
+# Port registers are held within this many ps of the mean flop clock arrival at SS once the tree is
+# built, against sign-off's 55.5 ps (5% of the period)
+export CTS_PORT_SKEW        = 40
+# Delay at SS of a buffer that a port register group is hung on, and of its input wire in ps a um
+# (see clock_repair.tcl)
+export CTS_PORT_BUFFER_DELAY = 35
+export CTS_PORT_WIRE_DELAY  = 0.6
+export CTS_PORT_MAX_WIRE    = 80
 # Run 6 held hold at this margin through global routing and read -4.8 ps at FF after detailed
 # routing, so the margin is the 15 ps it had plus that 20 ps loss.
 export HOLD_SLACK_MARGIN    = 35
