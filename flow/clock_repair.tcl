@@ -454,6 +454,7 @@ dict for {net_name group} $late_groups {
     [lindex $entry 1] connect $buffer_net
     incr moved_ports
   }
+  lappend new_port_buffers [list $buffer $buffer_net $net $group]
   puts [format "  %d port registers of %s (%+.1f to %+.1f ps) to %s on %s, %.1f um from its nearest buffer, predicted %+.1f ps" \
     [llength $group] $net_name [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 2}]] \
     [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 2}]] $name [$best getName] \
@@ -462,16 +463,37 @@ dict for {net_name group} $late_groups {
 puts [format "Port registers: %d, worst %.1f ps off the mean arrival of %.1f ps at SS; %d moved" \
   [llength $port_pins] $worst_before $mean_arrival $moved_ports]
 estimate_parasitics -placement
+# Each moved group is measured again, and goes back to its leaf where it came no nearer the mean
+# (the estimate of the new input wire is rough: run 8's tree read up to 49.7 ps where -28 to +15 ps
+# were predicted).
 if {$moved_ports} {
   sta::find_timing -full_update
   set worst_after 0.0
-  dict for {net_name group} $late_groups {
+  set reverted 0
+  foreach moved $new_port_buffers {
+    lassign $moved buffer buffer_net old_net group
+    set before 0.0
+    set after 0.0
     foreach entry $group {
       set arrival [slow_arrival [get_pins [string map {\[ \\[ \] \\]} [lindex $entry 0]]]]
-      set worst_after [expr {max($worst_after, abs($arrival - $mean_arrival))}]
+      set before [expr {max($before, abs([lindex $entry 2]))}]
+      set after [expr {max($after, abs($arrival - $mean_arrival))}]
+    }
+    if {$after >= $before - 5.0} {
+      foreach entry $group {
+        [lindex $entry 1] connect $old_net
+      }
+      set name [$buffer getName]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      incr reverted
+      puts [format "  %s reverted: %.1f ps off the mean, against %.1f ps before" $name $after $before]
+    } else {
+      set worst_after [expr {max($worst_after, $after)}]
     }
   }
-  puts [format "Moved port registers now at most %.1f ps off the mean" $worst_after]
+  puts [format "Moved port registers that stay now at most %.1f ps off the mean; %d groups reverted" $worst_after $reverted]
+  estimate_parasitics -placement
 }
 
 # Leave the scan enable's setup to the shift mode

@@ -99,9 +99,10 @@ export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 # once the tree is built (flow/clock_repair.tcl): sign-off allows 60 ps at TT, and run 4's pins read
 # about 1.2 times slower at SS than at TT.
 export CTS_LEAF_SLEW        = 55
-# Port registers are held within this many ps of the mean flop clock arrival at SS once the tree is
-# built, against sign-off's 55.5 ps (5% of the period)
-export CTS_PORT_SKEW        = 40
+# Port registers further than this many ps from the mean flop clock arrival at SS, once the tree is
+# built, are moved (sign-off's window is 55.5 ps, 5% of the period). At 40 ps, run 8's tree moved
+# 119 registers, all of them within 46.2 ps, and left them at up to 49.7 ps.
+export CTS_PORT_SKEW        = 50
 # Delay at SS of a buffer that a port register group is hung on, and of its input wire in ps a um
 # (see clock_repair.tcl)
 export CTS_PORT_BUFFER_DELAY = 35
