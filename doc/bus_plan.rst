@@ -181,6 +181,15 @@ strayed). Fenced apart from its issue multiplexer, its 4,032 outputs all left th
 edge of the fences and overflowed the vertical tracks there in global routing (691 overflows,
 all at y 20 to 30 um).
 
+Run 8 took the fenced placement through the clock tree, and there it did not route globally:
+with the layer settings below, the global router ran its 30 extra iterations without clearing
+the overflow, and without them it still needed over 20 (run 7's unfenced placement needed 3).
+The fenced placement had routed globally without overflow before the tree, but the tree and
+its 1,900 hold cells must find room beside the packed bus registers too. The flow therefore
+leaves the fences out (``PRE_GLOBAL_PLACE_TCL`` and ``PRE_RESIZE_TCL`` are empty in
+``flow/config.mk``), and run 8 places exactly as run 7 did; the scripts stay in ``flow/`` for a
+later floorplan with room for them. The rest of this section describes them as they were tried.
+
 The fences bind global placement only. Legalization keeps every cell that is not in a fence
 out of it, and the port, repair and tree buffers that belong beside the bus registers then
 find no site in reach (495 buffers failed in the first trial). The flow drops the fences once
@@ -212,9 +221,11 @@ routed database 125 nets ran 7,420 um of M3 in the two margins, most of them bit
 0 and 7, and bits whose pins face a channel ran down it on M3. With the stations misplaced as
 well, that left a segment without wire on M5 to M7 in six rows of runs 6 and 7.
 
-The flow therefore closes M3 in both margins beside the field with routing obstructions and
-takes 80% of the pin channels' M3 from the global router (``flow/bus_layers.tcl``, sourced
-before global routing). The remaining fifth of the channels' M3 and their M2 and M4 are left
+``flow/bus_layers.tcl`` closes M3 in both margins beside the field with routing obstructions
+and takes 80% of the pin channels' M3 from the global router. The flow sources it before global
+routing only when ``BUS_LAYERS_TCL`` names it, and since run 8 it does not: with it, M3 kept
+713,036 of its 1,475,743 tracks' capacity after the adjustments against 853,921 in run 7, and
+the global route of run 8's fenced tree did not clear its overflow (see Holding the stations). The remaining fifth of the channels' M3 and their M2 and M4 are left
 to the pair logic (address multiplexers, write drivers, half multiplexer and hold buffers).
 The router's region adjustment turns a GCell without M3 capacity at a region's edge into a
 huge capacity, so each channel is adjusted in parts that stop 0.6 um short of the macros and
