@@ -118,6 +118,10 @@ export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
 # Routing
 # The platform has no metal fill rules, so the only fill is filler cells.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# Hold margin of the repair on the global routes, in ps (the tree's is HOLD_SLACK_MARGIN). At 35 ps,
+# run 8's repair put 4,636 hold buffers on the global routes, and the incremental global route of
+# the change then ran over 45 minutes in maze routing.
+export GRT_HOLD_SLACK_MARGIN = 25
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 # The bus layer settings (flow/bus_layers.tcl: no M3 in the die margins beside the macro field, 80%
 # less M3 in its pin channels) are left out: with them, run 8's first tree took 30 extra global

@@ -16,3 +16,10 @@ set_global_routing_layer_adjustment M5-M7 0.15
 if {[env_var_exists_and_non_empty BUS_LAYERS_TCL]} {
   source $::env(BUS_LAYERS_TCL)
 }
+
+# The repair on the global routes holds its own hold margin (GRT_HOLD_SLACK_MARGIN in
+# flow/config.mk); the tree's repair keeps HOLD_SLACK_MARGIN.
+if {[env_var_exists_and_non_empty GRT_HOLD_SLACK_MARGIN]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+  puts "Hold margin of the repair on the global routes: $::env(HOLD_SLACK_MARGIN) ps"
+}
