@@ -118,10 +118,14 @@ export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
 # Routing
 # The platform has no metal fill rules, so the only fill is filler cells.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-# Hold margin of the repair on the global routes, in ps (the tree's is HOLD_SLACK_MARGIN). At 35 ps,
-# run 8's repair put 4,636 hold buffers on the global routes, and the incremental global route of
-# the change then ran over 45 minutes in maze routing.
-export GRT_HOLD_SLACK_MARGIN = 25
+# Hold margin of the repair on the global routes, in ps (the tree's is HOLD_SLACK_MARGIN). The repair
+# puts its hold buffers on the endpoint's own pin, which on the issue register lies after the
+# multiplexer where the park queue's short data paths meet the long select paths. In run 8, at 35 ps
+# it put 4,636 hold buffers there and its incremental global route then ran over 75 minutes in maze
+# routing; at 25 ps it put 2,206 and setup fell from +23.2 to -144.0 ps. At -200 ps it repairs no
+# hold: setup stays at +23.2 ps and hold is left at -42.5 ps (154 endpoints below 0, 338 below
+# 15 ps) for the ECO, which puts its delay cells ahead of the multiplexer where setup needs it.
+export GRT_HOLD_SLACK_MARGIN = -200
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final.tcl
 # The bus layer settings (flow/bus_layers.tcl: no M3 in the die margins beside the macro field, 80%
 # less M3 in its pin channels) are left out: with them, run 8's first tree took 30 extra global
