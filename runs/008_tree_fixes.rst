@@ -2,8 +2,8 @@ Run 8: the clock tree mended when it is built, and the bus fences tried through 
 =====================================================================================
 
 Run 8 is run 7's synthesis and floorplan (same netlist and outline, 158.6 x 317.2 um, their
-digests unchanged) taken on from placement with the flow of commit 707b3e8 (the tree fixes of f4a30f5
-and 707b3e8), then ``make signoff``. It carries the changes that run 7's sign-off called for:
+digests unchanged) taken on from placement with the flow of commit 718d61a, then routed with the
+timing ECO. It carries the changes that run 7's sign-off called for:
 
 * the tree builder's own sink clustering again, in place of run 7's 16-sink, 30 um clusters;
 * the tree mended before repair, in ``flow/clock_repair.tcl``: each macro clock pin on a
@@ -15,7 +15,9 @@ and 707b3e8), then ``make signoff``. It carries the changes that run 7's sign-of
 * the ECO upsizes no clock buffer any more (run 7's BUFx16f leaf upsizing caused its
   electrical misses), and holds 15 ps of hold slack in place of 8 ps;
 * the bus fences and the bus layer settings of commit a6c537d, tried first and then left out
-  (see The fenced placement).
+  (see The fenced placement);
+* no hold repair on the global routes (``GRT_HOLD_SLACK_MARGIN`` of -200 ps), after two
+  trials (see Global route).
 
 Every stage ran on 8 threads, the router too.
 
@@ -70,6 +72,7 @@ Stage                         Time       Peak memory      Result
 Global placement              5.9 min    2.0 GB           as run 7
 Resize and detailed placement 2.1 min    1.3 GB           setup +2.9 ps, hold -9.4 ps (ideal clock)
 Clock tree and repair         17.3 min   2.5 GB           setup +4.8 ps, hold -9.2 ps
+Global route and repair       12.2 min   4.2 GB           no overflow; setup +23.2 ps, hold -42.5 ps
 ============================= ========== ================ ========================================
 
 Times and peaks are the ``Elapsed time`` and ``Peak memory`` lines of each stage's log.
@@ -90,3 +93,38 @@ and hold -9.2 ps at the worst endpoint (-50.0 ps in all).
 arrive from 362.6 to 465.8 ps at SS (mean 411.6) and 217.2 to 301.0 ps at FF; every port
 register lies within 43.8 ps of the mean at SS and 32.5 ps at FF (PASS). On the platform's
 estimate no register clock pin is over 70 ps at SS (worst 49.6 ps, a register file's read clock).
+
+Global route
+------------
+
+The tree's database was routed globally three times, each with the same routes before repair:
+no overflow after 3 extra iterations, 1,420,001 um of wire, usage of each layer's adjusted
+capacity M2 58.5%, M3 62.2%, M4 41.5%, M5 53.8%, M6 8.2%, M7 17.8%. Repair put 583 buffers on
+227 nets for slew, and timing repair brought setup from -17.7 ps (98 endpoints) to +23.2 ps. On these routes hold read -42.5 ps
+at the worst endpoint, the issue register's data inputs, where the tree's estimate had read
++8.6 ps (``make hold-paths HOLD_STAGE=4_cts``): its capture clock comes through a long-wire
+buffer (``wire24628``, BUFx16f) and a leaf of 85.5 ps at SS on ``issue_clk``, 61 ps at FF after
+the launching park-queue entry's leaf, and the estimate of the tree stage puts those leaves on M5.
+
+===================  ============================================================================
+Hold margin          Result of the repair on the global routes
+===================  ============================================================================
+35 ps (the tree's)   4,636 hold buffers, hold +35.0 ps; the incremental global route of the change
+                     then ran over 75 minutes in maze routing (``updateDirtyRoutes``), single
+                     threaded, and was stopped by hand
+25 ps                2,206 hold buffers in 16.7 minutes, hold +25.0 ps; setup -144.0 ps
+                     (``u_issue.u_store_ids.available_q`` to ``issue_data_q[505]``: five hold
+                     buffers, 290 ps, after the multiplexer where the select path meets the park
+                     queue's data)
+-200 ps (no repair)  setup +23.2 ps, hold -42.5 ps; 154 endpoints below 0, 338 below 15 ps
+                     (188 ``issue_data_q``, 26 ``issue_strobe_q``, 101 park-queue entries,
+                     8 ``issue_id_q``), 1,104 below 25 ps
+===================  ============================================================================
+
+The repair puts a hold buffer on the endpoint's own pin, and on the issue register that pin lies
+after the multiplexer where the park queue's short data paths meet the long select paths from
+the load-ID free list. The ECO puts its delay cells further back on the hold path, on the
+multiplexer's data input, where setup has room. The run therefore leaves hold to the ECO. The
+cause itself is the issue register's late capture clock, which the tree's own mending does not
+reach yet: it moves port registers alone, by their distance from the mean arrival, and the
+issue register is not a port register.

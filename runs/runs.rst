@@ -30,6 +30,9 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 7                            grt      not read     not read       -3.4 (12)    none       n/a       not read
 7                            route    -0.7 (13)    not read       -17.2 (13)   none       0         not read
 7                            sign-off +7.9         0              -21.0        n/a        0 (14)    18,600
+8   as run 7                 place    +2.9         not read       -9.4         n/a        not run   not read (15)
+8                            cts      +4.8         not read       -9.2         n/a        n/a       not read
+8                            grt      +23.2        not read       -42.5 (16)   none       n/a       not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -74,3 +77,12 @@ It was neither routed in detail nor signed off and has no row above. Its placed 
 estimates and tree figures are in the Bus plan document (Holding the stations, and Placement
 against the plan): 1 length row of the bus report out of its range against 10 in run 7,
 setup +12.1 ps and hold -9.3 ps after the tree's repair.
+
+Run 8: run 7's synthesis and floorplan with the tree mended as it is built (macros on sibling
+buffers, flops off branch nets, slow leaves split, late port registers moved) and the tree
+builder's own clusters; record ``008_tree_fixes.rst``. (15) Placement is byte for byte run 7's.
+(16) No hold repair on the global routes; hold is left to the ECO (154 endpoints below 0,
+338 below 15 ps). Its first passes ran on the fenced placement, whose tree did not route
+globally (over 20 and 30 extra iterations); they have no rows. Two other repairs of the global
+routes were tried on the same tree (the record's Global route section): at a 35 ps hold
+margin the incremental route did not finish in 75 minutes, at 25 ps setup fell to -144.0 ps.
