@@ -69,13 +69,25 @@ at the ports, so no test is written for them.
 
 ## Open items
 
-- Hold at FF, clock-pin slew and port skew: the tree. The issue unit's output registers are
-  clocked behind a long-wire buffer and a leaf with a long net on `issue_clk`, and some
-  park-queue leaves are long too (record of run 7). The 16-sink, 30 um clusters of run 7 made
-  the clock-pin slew worse than run 6's default clusters (2 pins at 62.9 ps).
+- Run 8 (record `runs/008_tree_fixes.rst`) takes run 7's design on with the clock tree mended as
+  it is built (`flow/clock_repair.tcl`): each macro on a buffer of its own, no flop on a branch
+  net of the H-tree, slow leaves split, late port registers moved. On the tree's and the global
+  routes' estimates no register clock pin exceeds 70 ps at SS (worst 49.6 ps) and every port
+  register lies within 43.8 ps of the mean arrival. It has not been signed off yet, so the
+  figures above stay run 7's.
+- Hold at the issue register: its capture clock arrives through a long-wire buffer and a long
+  leaf of `issue_clk`, about 61 ps at FF after the park-queue entries that launch into it, and
+  its data inputs share a multiplexer with setup-critical select paths. The flow's hold repair
+  on the global routes puts its buffers on that shared leg (setup fell to -144.0 ps in run 8),
+  so run 8 leaves hold to the ECO, which places delay cells ahead of the multiplexer. The late
+  leaf itself is not yet mended at the tree.
 - The ECO's detailed route reroutes the whole design (134,649 of 134,736 untouched nets got new
-  wires), so its own edits can bring new misses; it peaked at 45.3 GB of the machine's 47 GB.
-- Bus plan: fences for the bus registers and M3 limits for the global router are in the flow since commit a6c537d (a trial placement cut the length rows out of range from 10 to 1), but no run has routed or signed them off yet, so the bus report figures above are still run 7's.
+  wires in run 7), so its own edits can bring new misses; it peaked at 45.3 GB of the machine's
+  47 GB in run 7.
+- Bus plan: the fences for the bus registers and the M3 limits for the global router
+  (`flow/bus_regions.tcl`, `bus_release.tcl`, `bus_layers.tcl`) are left out of the flow, because
+  run 8's fenced placement did not route globally after the tree (30 and over 20 extra
+  iterations). The bus report therefore still misses its plan (run 7: 16 rows).
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
 
 ## Hand-off views
