@@ -27,7 +27,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WAVEFRONT_SLOTS=$(WAVEFRONT_SLOTS) VERILOG_FILES="$(abspath $(VERILOG_FILES))"
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: all synth floorplan place cts grt route route-drt final gds signoff check check-floorplan early ci timing picture clean_flow FORCE
+.PHONY: all synth floorplan place cts grt route route-drt route-eco final gds signoff check check-floorplan early ci timing picture clean_flow FORCE
 all: place
 
 -include mk/model.mk
@@ -129,6 +129,13 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.md5
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) $(if $(ROUTE_END_ITERATION),DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION)) \
 	  $(if $(filter 0,$(ECO)),,POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/eco.tcl) do-5_2_route
 	@test -f $(RESULTS)/5_2_route_drt.odb || cp $@ $(RESULTS)/5_2_route_drt.odb
+
+# The ECO in a session of its own, on the database that the router's session saved before its edits
+# (flow/eco_session.tcl), for when that session could not finish the ECO; it writes 5_2_route.odb.
+route-eco:
+	@test -f $(RESULTS)/5_2_route_drt.odb || { echo "No router database 5_2_route_drt.odb"; exit 1; }
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_session.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_session FLOW_SCRIPTS_ECO=$(CURDIR)/flow/eco.tcl
 
 $(STAMPS)/fill.md5: FORCE
 	$(call update_digest, cat flow/fill_blockages.tcl; $(call config_section,Fill))

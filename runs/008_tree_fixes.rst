@@ -73,6 +73,8 @@ Global placement              5.9 min    2.0 GB           as run 7
 Resize and detailed placement 2.1 min    1.3 GB           setup +2.9 ps, hold -9.4 ps (ideal clock)
 Clock tree and repair         17.3 min   2.5 GB           setup +4.8 ps, hold -9.2 ps
 Global route and repair       12.2 min   4.2 GB           no overflow; setup +23.2 ps, hold -42.5 ps
+Detailed route                54.6 min   41.6 GB          0 violations after iteration 4
+ECO (extraction, edits)       about 9 min                 591 delay cells
 ============================= ========== ================ ========================================
 
 Times and peaks are the ``Elapsed time`` and ``Peak memory`` lines of each stage's log.
@@ -128,3 +130,20 @@ multiplexer's data input, where setup has room. The run therefore leaves hold to
 cause itself is the issue register's late capture clock, which the tree's own mending does not
 reach yet: it moves port registers alone, by their distance from the mean arrival, and the
 issue register is not a port register.
+
+Detailed route and ECO
+----------------------
+
+The router converged as in run 7: 31,255 / 2,564 / 1,248 / 15 / 0 violations after iterations
+0 to 4, 54.6 minutes, peak 41.6 GB on 8 threads (``DRT-0267``). The ECO read the routed
+database's extracted parasitics: setup +12.2 ps, hold -60.6 ps, 392 endpoints within its 15 ps
+hold margin and none within the 8 ps setup margin. No flip-flop clock pin was over 70 ps at SS
+on the routed wires, so the tree's mending held through routing (run 7's routed database had
+57 pins over 70 ps, up to 189.9 ps). Three nets had a data pin over 300 ps, and none of their
+drivers had a stronger cell of the same function. The ECO put 591 delay cells on the hold
+misses, 90 of them ahead of the endpoint on its path, and left 3 endpoints without one for want
+of setup slack and 8 still inside the margin; 1,036 nets were to be routed again.
+
+At the time of this record the ECO's detailed route was running (43.9 GB in its first
+iteration, of the machine's 47 GB). Its result, the fill, the final database and the sign-off
+of run 8 are not in this record yet.
