@@ -75,6 +75,8 @@ Clock tree and repair         17.3 min   2.5 GB           setup +4.8 ps, hold -9
 Global route and repair       12.2 min   4.2 GB           no overflow; setup +23.2 ps, hold -42.5 ps
 Detailed route                54.6 min   41.6 GB          0 violations after iteration 4
 ECO (extraction, edits)       about 9 min                 591 delay cells
+ECO's detailed route          33.1 min   46.3 GB          0 violations after iteration 5
+Route stage in all            102 min    47.5 GB
 ============================= ========== ================ ========================================
 
 Times and peaks are the ``Elapsed time`` and ``Peak memory`` lines of each stage's log.
@@ -144,6 +146,17 @@ drivers had a stronger cell of the same function. The ECO put 591 delay cells on
 misses, 90 of them ahead of the endpoint on its path, and left 3 endpoints without one for want
 of setup slack and 8 still inside the margin; 1,036 nets were to be routed again.
 
-At the time of this record the ECO's detailed route was running (43.9 GB in its first
-iteration, of the machine's 47 GB). Its result, the fill, the final database and the sign-off
-of run 8 are not in this record yet.
+The ECO's detailed route reached 0 violations after iteration 5 (4,593 / 218 / 68 / 6 / 6 / 0),
+33.1 minutes, peak 46.3 GB; the route stage in all took 102 minutes and peaked at 47.5 GB
+(``Elapsed time`` line), at the edge of the machine's memory. It again rerouted the whole design:
+87 untouched nets kept their wires and 131,788 changed. The ECO's own report after its edits,
+on the parasitics of the routed database before it (the rerouted and new nets have none), read
+setup -666.2 ps and hold +3.5 ps. That setup figure is not trusted and not explained yet: it may
+come from the nets without parasitics or from a delay cell on a setup path, and no extraction of
+the rerouted design has been timed.
+
+Fill, the final database and the GDS were written (``make gds``). Sign-off of run 8 was not run
+in this session, so its slack, clocks, electrical and bus figures are not known; the README and
+``signoff/pending`` keep run 7's. The next step is ``make signoff`` on this database, which the
+stage digests let a later session reuse, and, if setup fails, the ECO's setup check read on the
+extracted design.
