@@ -155,7 +155,9 @@ setup -666.2 ps and hold +3.5 ps. That setup figure is not trusted and not expla
 come from the nets without parasitics or from a delay cell on a setup path, and no extraction of
 the rerouted design has been timed.
 
-Fill, the final database and the GDS were written (``make gds``). Sign-off of run 8 was not run
+Fill, the final database and the GDS were written (``make gds``). ``make report-clock`` on the
+final database (extracted wires) passes: every port register lies within 49.5 ps of the mean
+arrival at SS (north edge) and 41.7 ps at FF, against 55.5 ps; run 7 read 83.6 ps. Sign-off of run 8 was not run
 in this session, so its slack, clocks, electrical and bus figures are not known; the README and
 ``signoff/pending`` keep run 7's. The next step is ``make signoff`` on this database, which the
 stage digests let a later session reuse, and, if setup fails, the ECO's setup check read on the

@@ -74,7 +74,8 @@ at the ports, so no test is written for them.
   net of the H-tree, slow leaves split, late port registers moved. On the tree's and the global
   routes' estimates no register clock pin exceeds 70 ps at SS (worst 49.6 ps) and every port
   register lies within 43.8 ps of the mean arrival, and on run 8's routed wires no flip-flop
-  clock pin exceeds 70 ps at SS. Run 8 is routed to GDS with the ECO (0 router violations), but
+  clock pin exceeds 70 ps at SS; `make report-clock` on its final database passes (port
+  registers within 49.5 ps at SS). Run 8 is routed to GDS with the ECO (0 router violations), but
   it has not been signed off, and the ECO's own report read setup -666.2 ps on stale parasitics,
   which is not yet explained; the figures above stay run 7's.
 - Hold at the issue register: its capture clock arrives through a long-wire buffer and a long
