@@ -138,11 +138,30 @@ route-eco:
 	  RUN_LOG_NAME_STEM=5_2_eco_session FLOW_SCRIPTS_ECO=$(CURDIR)/flow/eco.tcl
 
 $(STAMPS)/fill.md5: FORCE
-	$(call update_digest, cat flow/fill_blockages.tcl; $(call config_section,Fill))
+	$(call update_digest, cat flow/fill_blockages.tcl flow/eco_vt.tcl constraints/moquegua_mct_func.sdc; $(call config_section,Fill))
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5
+# Liberty lists of the three corners, the extraction rules and the ECO's margins, as the flow sets them
+$(WORK_HOME)/kit.env: $(STAMPS)/fill.md5
+	@$(ORFS) print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-ADDITIONAL_LIBS print-RCX_RULES \
+	  print-ECO_VT_SETUP_MARGIN print-ECO_VT_HOLD_MARGIN print-ECO_VT_PASSES \
+	  | sed -n 's/^\([A-Z_]*\): *\(.*\)$$/export \1="\2"/p' > $@.new
+	@test $$(wc -l < $@.new) -eq 8 || { cat $@.new; echo "The flow did not print every setting"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# Filler cells, then the threshold-voltage ECO (flow/eco_vt.tcl) on the filled database, which swaps
+# cells on the paths that still miss setup to their SLVT twins at SS, TT and FF: same layout but for
+# the implant layers, so no cell moves and no wire changes.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5 $(WORK_HOME)/kit.env
 	@echo "Placing filler cells"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "Swapping threshold voltages on the paths that miss setup"
+	@source $(WORK_HOME)/kit.env; \
+	ECO_VT_ODB=$@ ECO_VT_SDC=constraints/moquegua_mct_func.sdc ECO_VT_CORNERS="SS TT FF" \
+	ECO_VT_LIBS_SS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_VT_LIBS_TT="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+	ECO_VT_LIBS_FF="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_VT_RCX_RULES="$$RCX_RULES" \
+	  $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_4_eco_vt.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || ! grep -q "^Wrote " $(LOGS)/5_4_eco_vt.log; then rm -f $@; exit 1; fi
 
 # Final database, netlist and reports
 final: $(RESULTS)/6_final.odb

@@ -163,3 +163,9 @@ export DETAILED_ROUTE_END_ITERATION = 5
 # Fill
 # The stack blockages are lifted before fill, so that each row's n-well runs unbroken across them.
 export PRE_FILLCELL_TCL     = $(FLOW_SCRIPTS)/fill_blockages.tcl
+# Threshold-voltage ECO after fill (flow/eco_vt.tcl, run by make route): endpoints within the setup
+# margin, in ps, get cells of their worst path swapped to SLVT, while the hold slack through each
+# swapped cell stays at or above the hold margin at SS, TT and FF.
+export ECO_VT_SETUP_MARGIN  = 5
+export ECO_VT_HOLD_MARGIN   = 2
+export ECO_VT_PASSES        = 4
