@@ -150,15 +150,21 @@ $(WORK_HOME)/kit.env: $(STAMPS)/fill.md5
 
 # Filler cells, then the threshold-voltage ECO (flow/eco_vt.tcl) on the filled database, which swaps
 # cells on the paths that still miss setup to their SLVT twins at SS, TT and FF: same layout but for
-# the implant layers, so no cell moves and no wire changes.
+# the implant layers, so no cell moves and no wire changes. The wires are extracted in a session of
+# their own, which writes no database (the extractor rewrites the wires it reads).
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5 $(WORK_HOME)/kit.env
 	@echo "Placing filler cells"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc
 	@echo "Swapping threshold voltages on the paths that miss setup"
 	@source $(WORK_HOME)/kit.env; \
-	ECO_VT_ODB=$@ ECO_VT_SDC=constraints/moquegua_mct_func.sdc ECO_VT_CORNERS="SS TT FF" \
+	export ECO_VT_ODB=$@ ECO_VT_SDC=constraints/moquegua_mct_func.sdc ECO_VT_CORNERS="SS TT FF" \
 	ECO_VT_LIBS_SS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_VT_LIBS_TT="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
-	ECO_VT_LIBS_FF="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_VT_RCX_RULES="$$RCX_RULES" \
+	ECO_VT_LIBS_FF="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" ECO_VT_RCX_RULES="$$RCX_RULES"; \
+	spef=$(RESULTS)/5_route_vt.spef; rm -f $$spef; \
+	ECO_VT_EXTRACT_ONLY=$$spef $(OPENROAD) flow/eco_vt.tcl > $(LOGS)/5_4_eco_vt_extract.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^Wrote " $(LOGS)/5_4_eco_vt_extract.log; then tail -20 $(LOGS)/5_4_eco_vt_extract.log; rm -f $@; exit 1; fi; \
+	ECO_VT_SPEF_SS=$$spef ECO_VT_SPEF_TT=$$spef ECO_VT_SPEF_FF=$$spef ECO_VT_WRITE=1 \
 	  $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_4_eco_vt.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ] || ! grep -q "^Wrote " $(LOGS)/5_4_eco_vt.log; then rm -f $@; exit 1; fi

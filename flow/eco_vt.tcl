@@ -1,6 +1,6 @@
 # Moquegua-MCT threshold-voltage ECO on the routed and filled database
 
-# A session of its own, after fill (make route): it reads 5_route.odb, mends the setup misses that
+# Two sessions of its own, after fill (make route): the first extracts the routed wires, the second reads 5_route.odb, mends the setup misses that
 # are left by swapping cells on the failing paths to their SLVT twins, and writes 5_route.odb again.
 # An ASAP7 cell and its twins of the other thresholds differ only in the threshold implant layers of
 # their layouts (the kit's LEFs: same size, same pins, same obstructions), so a swap needs no new
@@ -15,8 +15,9 @@
 # Environment: ECO_VT_ODB (database, read and written), ECO_VT_SDC (the functional constraints),
 # ECO_VT_CORNERS (names), ECO_VT_LIBS_<corner> (Liberty files of each corner, macros included),
 # ECO_VT_RCX_RULES, ECO_VT_SETUP_MARGIN and ECO_VT_HOLD_MARGIN (ps), ECO_VT_PASSES, and
-# ECO_VT_SPEF_<corner> to time given parasitics instead of extracting (for a trial; no database is
-# then written unless ECO_VT_WRITE is set). ECO_VT_DRY_RUN reports the misses and stops.
+# ECO_VT_SPEF_<corner> (the parasitics that each corner is timed on) and ECO_VT_WRITE (write the
+# database back). ECO_VT_EXTRACT_ONLY=FILE extracts the database's wires into FILE and stops.
+# ECO_VT_DRY_RUN reports the misses and stops.
 
 foreach name {ECO_VT_ODB ECO_VT_SDC ECO_VT_CORNERS ECO_VT_RCX_RULES ECO_VT_SETUP_MARGIN ECO_VT_HOLD_MARGIN ECO_VT_PASSES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -45,36 +46,34 @@ read_db $::env(ECO_VT_ODB)
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-# The cut resistances are those of the platform's estimate (its setRC.tcl), which the technology
-# file leaves out; they are set for the extraction alone and put back before the database is written.
-set given_spef [eco_vt_env ECO_VT_SPEF_[lindex $corners 0]]
-if {$given_spef} {
-  foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_VT_SPEF_$corner)
-  }
-} else {
+# The extraction runs in a session of its own (ECO_VT_EXTRACT_ONLY), which writes the SPEF and no
+# database: OpenRCX rewrites each net's wire in its own order as it extracts, and a database
+# written after it lost the router's patch shapes and some short segments (the first trial of
+# this stage: 16 wires missing from the GDS, 32,596 V1 enclosure and 1,851 M2 to M4 spacing
+# faults at sign-off). The cut resistances are those of the platform's estimate (its setRC.tcl),
+# which the technology file leaves out, as sign-off's extraction sets them.
+if {[eco_vt_env ECO_VT_EXTRACT_ONLY]} {
   set tech [ord::get_db_tech]
-  set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-  set saved_ohms {}
-  dict for {layer ohms} $cut_ohms {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     set tech_layer [$tech findLayer $layer]
     if {$tech_layer eq "NULL"} {
       puts "Error: cut layer $layer is not in the technology"
       exit 1
     }
-    dict set saved_ohms $layer [$tech_layer getResistance]
     $tech_layer setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_VT_RCX_RULES)
-  set spef [file rootname $::env(ECO_VT_ODB)]_vt.spef
-  write_spef $spef
-  dict for {layer ohms} $saved_ohms {
-    [$tech findLayer $layer] setResistance $ohms
+  write_spef $::env(ECO_VT_EXTRACT_ONLY)
+  puts "Wrote $::env(ECO_VT_EXTRACT_ONLY)"
+  exit
+}
+foreach corner $corners {
+  if {![eco_vt_env ECO_VT_SPEF_$corner]} {
+    puts "Error: ECO_VT_SPEF_$corner is not set"
+    exit 1
   }
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef -corner $corner $::env(ECO_VT_SPEF_$corner)
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_VT_SDC)
@@ -129,6 +128,19 @@ proc eco_vt_setup {endpoint} {
   }
   return [get_property $pin slack_max]
 }
+
+# Wire signature, read again before the database is written: a swap leaves every wire as it is
+proc eco_vt_wires {} {
+  set total 0
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr total [$wire count]
+    }
+  }
+  return $total
+}
+set wires_before [eco_vt_wires]
 
 eco_vt_report "Routed database"
 
@@ -209,7 +221,13 @@ foreach entry $swapped {
 }
 eco_vt_report "After the swaps"
 
-if {!$given_spef || [eco_vt_env ECO_VT_WRITE]} {
+set wires_after [eco_vt_wires]
+puts "Wire entries: $wires_before before the swaps, $wires_after after"
+if {$wires_after != $wires_before} {
+  puts "Error: the wires changed during the ECO"
+  exit 1
+}
+if {[eco_vt_env ECO_VT_WRITE]} {
   write_db $::env(ECO_VT_ODB)
   puts "Wrote $::env(ECO_VT_ODB)"
 }
