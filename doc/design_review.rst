@@ -47,7 +47,7 @@ First review
      - Via stacks hung from M8 run along the rails and the macros' M4 stripes and block every M5 and M7 track under each strap.
      - serious
      - M8 connects only to M9. Stacks hang from M9 straps where they cross rails and macro stripes. A strap pair lands in every pair channel and over every macro.
-     - Track count in the bus plan (run 2 floorplan). The power-grid and global-route run that shows M5 and M7 congestion over the field has not been run yet.
+     - Track count in the bus plan (run 2 floorplan). Run 8's global route on the grid, used by run 9: no overflow, M5 at 53.8% and M7 at 17.8% of their adjusted capacity (record of run 8, Global route); run 9's detailed route has no violation.
    * - 7
      - With 12 um pair channels and pairs flush with a 136 um core, cells and macros fill 58.7% of the core.
      - moderate

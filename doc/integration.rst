@@ -10,9 +10,9 @@ pair. The ports and their behaviour are specified in the *Moquegua-MCT interface
 and the block's own design in the *Moquegua-MCT specification*.
 
 Figures marked *(estimate)* rest on the macros' Liberty, which has a typical view alone, or on
-the macro power that the sign-off limits state. The block is not yet signed off. The figures
-below come from the sign-off run of run 7 (see the runs table), the best routed design so
-far, and will be written in again from the run that signs the block off.
+the macro power that the sign-off limits state. The block is signed off (release 1.0): the
+figures below come from the sign-off run of run 9 (see the runs table), unless they name
+another run.
 
 Outline
 -------
@@ -49,7 +49,7 @@ West   Register port, reset, scan enable, 16 scan chains,     110    M4, M6
 The clock pin ``clk`` is on M6 at the middle of the west edge. ``make views`` writes the
 position of every pin, edge by edge in order along the edge, into the pin table
 (``moquegua_mct_pins.rst``), generated from the abstract. The pin counts above are those of
-the abstract of run 7's floorplan.
+the abstract of run 7's floorplan, which runs 8 and 9 keep.
 
 Routing over the block
 ----------------------
@@ -80,7 +80,7 @@ VSS   M9     1.6            8.538 + 17.172 k, for k = 0 to 8
 VDD   M9     1.6            11.138 + 17.172 k, for k = 0 to 8
 ===== ====== ============== ============================================================
 
-These positions were read from the abstract of run 7's floorplan, and the pin table lists
+These positions were read from the abstract of run 7's floorplan, which runs 8 and 9 keep, and the pin table lists
 every strap of the final layout. Where the grid lays M8 straps, narrow pairs along the macro
 rows that join the M9 straps alone, the abstract shows them as part of the supply pins too.
 Feed the block on M9.
@@ -99,9 +99,9 @@ bumps to the block's M9 straps, must hold its own drop within the chip's budget 
 ================================= =====================================================
 Figure at SS                      Value
 ================================= =====================================================
-Static drop, VDD                  2.36% (14.9 mV), run 7 *(estimate)*
-Static drop, VSS                  2.52% (15.9 mV), run 7 *(estimate)*
-Block power, workload activity    121.8 mW, run 7 *(estimate)*
+Static drop, VDD                  2.52% (15.9 mV), run 9 *(estimate)*
+Static drop, VSS                  2.52% (15.9 mV), run 9 *(estimate)*
+Block power, workload activity    125.8 mW, run 9 *(estimate)*
 ================================= =====================================================
 
 Clock
@@ -117,17 +117,16 @@ at every corner.
 ====== ======================== =========================================
 Corner Mean arrival at flops    Port registers off that mean
 ====== ======================== =========================================
-SS     395.8 ps                 -83.6 to +62.5 ps
-TT     302.2 ps                 at most 64.1 ps either way
-FF     249.1 ps                 -52.4 to +55.2 ps
+SS     394.1 ps                 -49.9 to +44.5 ps
+TT     302.0 ps                 at most 37.8 ps either way
+FF     250.0 ps                 -38.2 to +35.5 ps
 ====== ======================== =========================================
 
-These figures come from run 7, measured from the ``clk`` pin on the extracted routing
-(``make report-clock`` at SS and FF, and sign-off's clocks check at TT). In run 7 12 port
-registers on the north edge and some on the west edge lie outside the 55.5 ps window at SS
-(the worst is ``u_axi_master.g_queue[2].head_q[340]`` at -83.6 ps), so the block does not
-yet meet its own port-skew target. The chip must not rely on the window until the block is
-signed off.
+These figures come from run 9, measured from the ``clk`` pin on the extracted routing
+(``make report-clock`` at SS and FF, and sign-off's clocks check at TT). Every port register
+lies inside the 55.5 ps window at every corner; the worst is on the north edge at SS
+(``u_axi_master.g_queue[0].write_pointer_q[2]``, 49.9 ps before the mean). Over all flops the
+arrivals spread from 342.1 to 500.0 ps at SS and from 211.2 to 342.5 ps at FF.
 
 The tree's leaves also drive the macros' clock pins, whose load comes from the typical view
 at every corner, so these figures are *(estimate)* at SS and FF.

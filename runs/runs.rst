@@ -33,6 +33,10 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 8   as run 7                 place    +2.9         not read       -9.4         n/a        not run   not read (15)
 8                            cts      +4.8         not read       -9.2         n/a        n/a       not read
 8                            grt      +23.2        not read       -42.5 (16)   none       n/a       not read
+8                            route    +12.2 (17)   0              -60.6 (17)   none       0         not read
+8                            sign-off -91.0        -881.0         +8.0         n/a        0 (18)    18,735
+9   run 8's routed database  vt ECO   +6.6 (19)    0              +6.3 (19)    n/a        n/a       not read
+9                            sign-off +6.6         0              +6.3         n/a        0 (20)    18,735
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -86,3 +90,17 @@ builder's own clusters; record ``008_tree_fixes.rst``. (15) Placement is byte fo
 globally (over 20 and 30 extra iterations); they have no rows. Two other repairs of the global
 routes were tried on the same tree (the record's Global route section): at a 35 ps hold
 margin the incremental route did not finish in 75 minutes, at 25 ps setup fell to -144.0 ps.
+(17) Read by the ECO of the router's session on the routed database's extracted parasitics,
+before its 591 delay cells; the ECO's route then ended with 0 violations.
+(18) ``make signoff`` on run 8's final database (excerpt ``008_signoff_excerpt.txt``): every
+check of the signoff command passed but slack (setup at SS, 53 endpoints of the issue register,
+where the ECO's delay cells sit on setup paths), and electrical and clocks failed only on their
+stale pending rows; the project's own checks passed but for the bus report (16 misses).
+
+Run 9: run 8's routed database, fill, and the threshold-voltage ECO of ``flow/eco_vt.tcl``
+(commit b53a827); record ``009_vt_eco.rst``. (19) The ECO's own timing at SS (setup) and FF
+(hold) after 24 swaps to SLVT, on the same extraction as sign-off's. A first trial of the stage
+wrote the database from the session that had extracted it, and its sign-off failed drc (the
+extractor had rewritten the wires); it has no row. (20) ``make signoff SIGNOFF_ARGS="-j 12
+--record"``: SIGNOFF PASS, 28 checks passed; the project's own checks passed but for the bus
+report (16 misses). Excerpt ``009_signoff_excerpt.txt``.

@@ -8,23 +8,24 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 7 final database, placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
+<img src="doc/images/layout.png" width="160" alt="Run 9 final database, placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-The block is **not signed off**. The figures below come from run 7 (flow of commit ba89858,
-fill of commit fd2fbc9), the best routed design so far: its detailed route converged to no
-violation, and its `make signoff` passes routing, drc, lvs, equiv, rtl, structure, gatesim,
-ir and the scan shift of every chain. Setup holds at every corner, but hold misses by 21.0 ps
-at FF on 39 endpoints, 51 flop clock pins exceed the 60 ps clock-slew limit, 8 to 12 tree
-buffer inputs exceed the 0.32 ns slew limit, the port-register skew is 83.6 ps at SS against
-55.5 ps, and the bus report misses its plan in 16 rows. These misses stand in `signoff/pending`
-with their causes, and the record of run 7 gives them in full. The RTL is frozen (commit
-3256ff3 with one later fix, listed in the specification), and the outline of 158.6 x 317.2 um
-is the die-area goal of the locked limits.
+**Release 1.0. The block is signed off:** `make signoff` on run 9 gives `SIGNOFF PASS
+moquegua_mct: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record),
+with no pending row of the signoff command. The figures below come from that run, whose
+database is built by the flow of commit b53a827: run 8's synthesis, floorplan, placement,
+tree and routes (stage digests unchanged since commit 987e2a1), then fill and the
+threshold-voltage ECO of commit b53a827. The project's own bus report still misses its plan
+in 16 rows (every segment meets setup), and stays open in `signoff/pending`; the release
+verdict of `signoff run --release` is in [runs/runs.rst](runs/runs.rst). The RTL is frozen
+(commit 3256ff3 with one later fix, listed in the specification), and the outline of
+158.6 x 317.2 um is the die-area goal of the locked limits.
 
 ## Targets and results
 
-Measured figures are from run 7's sign-off (`make signoff SIGNOFF_ARGS="-j 12 --record"`),
-unless the source says otherwise.
+Measured figures are from run 9's sign-off (`make signoff SIGNOFF_ARGS="-j 12 --record"`),
+unless the source says otherwise. Figures that rest on the macros' typical-only timing views
+are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,24 +34,24 @@ unless the source says otherwise.
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` |
-| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 7 |
-| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 7, goals |
-| Utilization at the end | reported | 66.2% with the macros, 53.4% less them | run 7, `make report-utilization` |
-| Setup at SS, 900 MHz | no negative slack | +7.9 ps | run 7 |
-| Hold at FF | met | **-21.0 ps on 39 endpoints** (TT -0.1 ps on 1) | run 7 |
-| Detailed routing | no violation | 0 after iteration 4, and 0 after the ECO's route | run 7 |
-| DRC and LVS | clean | drc passes (103 windows), lvs passes | run 7 (lvs on the refill of fd2fbc9) |
-| Flop clock-pin slew at TT | at most 60 ps | **249.1 ps, 51 pins over** | run 7 |
-| Signal slew | at most 0.32 ns | **0.3478 ns at FF, 8 to 12 pins over** | run 7 |
-| Port registers against the mean clock arrival | within 55.5 ps | **83.6 ps at SS** | run 7, `make report-clock` |
-| SLVT share | at most 32% of cells | 0.19% of 132,588 cells | run 7, `make report-vt` |
-| Static IR drop | at most 3% per rail | 2.36% VDD, 2.52% VSS at SS | run 7 |
-| Power, workload activity | reported | 121.8 mW at SS (estimate: typical-only macro views) | run 7 |
-| Scan shift | every chain | 16 chains, 19,991 flops pass | run 7, `make scan-shift` |
-| Four-state reset | no unknown control output | passes (9 outputs) | run 7, `make four-state` |
-| Bus segments | the bus plan | every segment meets setup; **16 rows miss the plan** | run 7, `make bus-report` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 7 |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 7 |
+| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 9 |
+| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 9, goals |
+| Utilization at the end | reported | 66.4% with the macros, 53.8% less them, 132,340 cells | run 9, `make report-utilization` |
+| Setup at SS, 900 MHz | no negative slack | +6.6 ps (TT +161.2, FF +239.6) | run 9 |
+| Hold | met at every corner | +6.3 ps at FF (SS +18.0, TT +15.9), both modes | run 9 |
+| Detailed routing | no violation | 0 after iteration 4, and 0 after the ECO's route | run 8 route, run 9 routing check |
+| DRC and LVS | clean | drc passes (103 windows, 258 rules), lvs passes | run 9 |
+| Flop clock-pin slew at TT | at most 60 ps | 37.7 ps | run 9 |
+| Signal slew | at most 0.32 ns | 0.3086 ns at SS | run 9 |
+| Port registers against the mean clock arrival | within 55.5 ps | 49.9 ps at SS, 38.2 ps at FF | run 9 (clocks check; `make report-clock` in the run record) |
+| SLVT share | at most 32% of cells | 0.81% of 132,340 cells | run 9, `make report-vt` |
+| Static IR drop | at most 3% per rail | 2.52% VDD, 2.52% VSS at SS | run 9 |
+| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 9 |
+| Scan shift | every chain | 16 chains, 19,991 flops pass | run 9, `make scan-shift` |
+| Four-state reset | no unknown control output | passes (9 outputs) | run 9, `make four-state` |
+| Bus segments | the bus plan | every segment meets setup; **16 rows miss the plan** | run 9, `make bus-report` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 9 |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 9 |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
 
@@ -67,41 +68,56 @@ at the ports, so no test is written for them.
 | 26 | In `mct_issue`, the quota check of a request whose wavefront has just taken a new slot with the request ahead of it counts one access too many, for one cycle. | With a quota of 1 to 3, such a request waits one more cycle. The interface counts a quota other than 0 as contention and sets no issue latency for it, and requests of different wavefronts may overtake each other. |
 | 99 (control) | In `mct_scoreboard`, the round-robin grant of the release port ignores the port reset. | The grant then acts only in the edges between the registered pin reset and the logic reset, while `release_valid` is held at 0, and the logic reset clears every completion that it touched. |
 
-## Open items
+## Closed and open
 
-- Run 8 (record `runs/008_tree_fixes.rst`) takes run 7's design on with the clock tree mended as
-  it is built (`flow/clock_repair.tcl`): each macro on a buffer of its own, no flop on a branch
-  net of the H-tree, slow leaves split, late port registers moved. On the tree's and the global
-  routes' estimates no register clock pin exceeds 70 ps at SS (worst 49.6 ps) and every port
-  register lies within 43.8 ps of the mean arrival, and on run 8's routed wires no flip-flop
-  clock pin exceeds 70 ps at SS; `make report-clock` on its final database passes (port
-  registers within 49.5 ps at SS). Run 8 is routed to GDS with the ECO (0 router violations), but
-  it has not been signed off, and the ECO's own report read setup -666.2 ps on stale parasitics,
-  which is not yet explained; the figures above stay run 7's.
-- Hold at the issue register: its capture clock arrives through a long-wire buffer and a long
-  leaf of `issue_clk`, about 61 ps at FF after the park-queue entries that launch into it, and
-  its data inputs share a multiplexer with setup-critical select paths. The flow's hold repair
-  on the global routes puts its buffers on that shared leg (setup fell to -144.0 ps in run 8),
-  so run 8 leaves hold to the ECO, which places delay cells ahead of the multiplexer. The late
-  leaf itself is not yet mended at the tree.
-- The ECO's detailed route reroutes the whole design (134,649 of 134,736 untouched nets got new
-  wires in run 7), so its own edits can bring new misses; it peaked at 45.3 GB of the machine's
-  47 GB in run 7.
+Closed in runs 8 and 9 (records `runs/008_tree_fixes.rst` and `runs/009_vt_eco.rst`):
+
+- Clock slew and port skew: the tree is mended as it is built (`flow/clock_repair.tcl`): each
+  macro on a buffer of its own, no flop on a branch net of the H-tree, slow leaves split, late
+  port registers moved. Run 7's 51 flop clock pins over 60 ps at TT and its 83.6 ps port skew
+  became 37.7 ps and 49.9 ps.
+- Data slew: the ECO no longer upsizes clock buffers, which had pushed their parent nets over
+  0.32 ns in run 7.
+- Hold: the ECO of the router's session mends it with delay cells on the routed wires (run 8:
+  -60.6 ps to met at every corner).
+- Setup: those delay cells cost 91.0 ps at SS on 53 endpoints of the issue register in run 8;
+  the threshold-voltage ECO after fill (`flow/eco_vt.tcl`) swaps 24 cells of the failing paths
+  to SLVT, which changes no wire, and sign-off then reads +6.6 ps.
+
+Open:
+
 - Bus plan: the fences for the bus registers and the M3 limits for the global router
-  (`flow/bus_regions.tcl`, `bus_release.tcl`, `bus_layers.tcl`) are left out of the flow, because
-  run 8's fenced placement did not route globally after the tree (30 and over 20 extra
-  iterations). The bus report therefore still misses its plan (run 7: 16 rows).
+  (`flow/bus_regions.tcl`, `bus_release.tcl`, `bus_layers.tcl`) are left out of the flow,
+  because run 8's fenced placement did not route globally after the tree (30 and over 20 extra
+  iterations). The bus report therefore misses its plan in 16 rows (register positions and
+  lengths, and 6 classes with a segment without wire on M5 to M7); every segment meets setup.
+  This row stays in `signoff/pending`.
+- The threshold-voltage ECO of run 9 also swapped the eight buffers at the root of the register
+  tree (`clkbuf_0_clk_regs` and the trunk above and below it), since the launching clock's pins
+  are on each failing path. Its per-swap hold check reads the data paths through a cell and so
+  does not cover a clock buffer; those swaps were checked by the stage's own timing of all
+  endpoints after the swaps (hold +6.3 ps at FF) and by sign-off in both modes. A version of
+  the stage that leaves clock cells alone is described in the run record, with its result.
+- The ECO of the router's session reads setup at its delay cells as having room where sign-off
+  does not (by at least 100 ps on the worst path in run 8), and its detailed route reroutes
+  every net (131,788 of 131,875 untouched nets in run 8). Causes not established; the record
+  of run 9 names a suspect (the extraction in the same session rewrites every wire).
+- The route stage of run 8 peaked at 47.5 GB, at the edge of the machine's memory.
+- The macro timing views are typical only, so every path that touches a macro, and power,
+  are estimates.
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
 
 ## Hand-off views
 
 `make views` builds the hand-off views from the final database into `build/views`: GDS, a
 LEF abstract, Liberty models of the functional and shift modes at SS, TT and FF, both gate
-netlists, SPEF and the mode SDCs, with a generated pin table. On run 7's final database
-`make views -j 3` took 11 minutes: the abstract's own check passed (2,571 signal pins on the
-die edges, supply straps on M9, the core obstructed on M1 to M7), and each of the six Liberty
-models holds the arcs of all 2,500 ports that reach a register. The views of a block that is
-not signed off are for trial integration only. See [doc/integration.rst](doc/integration.rst).
+netlists, SPEF and the mode SDCs, with a generated pin table. On a clean checkout of commit
+b53a827, with its `build` linked to the folder that holds run 9's final database, `make views
+-j 3` took 4 minutes: the abstract's own check passed (2,571 signal pins on the die edges:
+south 1,199, north 1,262, west 110; supply straps on M9; the core obstructed on M1 to M7), and
+the functional models hold the arcs of all 2,499 ports that reach a register and the shift
+models those of all 2,500. These are the views of the signed-off run 9. See
+[doc/integration.rst](doc/integration.rst).
 
 ## Required tools
 
@@ -131,7 +147,7 @@ macros, open supplies), the floorplan and scan target check, and `signoff run --
 placed database. It prints `N passed, M failed`. On a clean checkout of commit f23214b the
 flow took 33 minutes on 8 threads, the floorplan check half a minute and the early sign-off
 4 minutes, with the function checks (16 minutes) running beside the flow. The CI run on the
-landing of commit 196f806 took 1,086 s (18 minutes) in all, under the requirement's aim of
+landing of commit b07d45d took 921 s (15 minutes) in all, under the requirement's aim of
 about 20 minutes.
 
 ## Other targets
@@ -141,7 +157,7 @@ about 20 minutes.
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
 | `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables, RTL assertions compiled out (2 minutes) |
 | `make model` | Both Murphi models, outside CI |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing with the timing ECO in the router's session (`flow/eco.tcl`) and fill; `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout; `ECO=0` leaves the ECO out |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing with the timing ECO in the router's session (`flow/eco.tcl`), fill, and the threshold-voltage ECO (`flow/eco_vt.tcl`); `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout; `ECO=0` leaves the router-session ECO out |
 | `make views` | The hand-off views from the final database |
 | `make hold-paths HOLD_STAGE=...` | The worst hold paths of a stage with their clock arrivals |
 | `make signoff` | The flow to GDS, `signoff run signoff/moquegua_mct.toml $(SIGNOFF_ARGS)` and the project's own checks; hours |
