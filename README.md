@@ -13,9 +13,11 @@ table macros, and the GPU holds 48 copies of it.
 **Release 1.0. The block is signed off:** `make signoff` on run 9 gives `SIGNOFF PASS
 moquegua_mct: 28 passed` (not applicable: frozen, antenna, rebuilt, levels, faults, record),
 with no pending row of the signoff command. The figures below come from that run, whose
-database is built by the flow of commit b53a827: run 8's synthesis, floorplan, placement,
-tree and routes (stage digests unchanged since commit 987e2a1), then fill and the
-threshold-voltage ECO of commit b53a827. The project's own bus report still misses its plan
+database is built by the flow of commit b53a827: run 7's synthesis and floorplan, run 8's
+placement (run 7's, byte for byte), tree and routes (stage digests unchanged since commit
+987e2a1), then fill and the threshold-voltage ECO of commit b53a827. `make signoff` reused
+those stages through their content digests; a rebuild of every stage from an empty build
+folder (about five hours at 8 threads, the router at 47.5 GB) was not run for this release. The project's own bus report still misses its plan
 in 16 rows (every segment meets setup), and stays open in `signoff/pending`; the release
 verdict of `signoff run --release` is in [runs/runs.rst](runs/runs.rst). The RTL is frozen
 (commit 3256ff3 with one later fix, listed in the specification), and the outline of
