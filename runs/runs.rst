@@ -104,3 +104,9 @@ wrote the database from the session that had extracted it, and its sign-off fail
 extractor had rewritten the wires); it has no row. (20) ``make signoff SIGNOFF_ARGS="-j 12
 --record"``: SIGNOFF PASS, 28 checks passed; the project's own checks passed but for the bus
 report (16 misses). Excerpt ``009_signoff_excerpt.txt``.
+
+Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
+writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,
+the record check among them (the 19 figures of ``runs/signoff.csv`` compared); not applicable:
+frozen, antenna, rebuilt, levels, faults. Run 9's record holds the release's figures.
+

@@ -18,8 +18,9 @@ placement (run 7's, byte for byte), tree and routes (stage digests unchanged sin
 987e2a1), then fill and the threshold-voltage ECO of commit b53a827. `make signoff` reused
 those stages through their content digests; a rebuild of every stage from an empty build
 folder (about five hours at 8 threads, the router at 47.5 GB) was not run for this release. The project's own bus report still misses its plan
-in 16 rows (every segment meets setup), and stays open in `signoff/pending`; the release
-verdict of `signoff run --release` is in [runs/runs.rst](runs/runs.rst). The RTL is frozen
+in 16 rows (every segment meets setup), and stays open in `signoff/pending`; `signoff run
+signoff/moquegua_mct.toml --release` on the same build gives `SIGNOFF PASS moquegua_mct: 29
+passed` (excerpt `runs/010_release_excerpt.txt`). Release 1.0 is tagged `v1.0`. The RTL is frozen
 (commit 3256ff3 with one later fix, listed in the specification), and the outline of
 158.6 x 317.2 um is the die-area goal of the locked limits.
 
