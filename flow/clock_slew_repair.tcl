@@ -1,66 +1,340 @@
-# Moquegua-MCT clock nets over the slew limit, widened before fill
+# Moquegua-MCT clock nets over the slew limit: the driving buffer moved toward its loads, before fill
 
-# Sourced by flow/drc_repair.tcl in the fill stage, before its detailed route. Run 14's sign-off
-# failed electrical on 3 inputs of leaf buffers of one gated tree (0.3411 ns at SS against
-# 0.32 ns): the level-3 buffer of the park queue's entry 2 drives 15 leaf buffers over 247 um of
-# wire, 108 um of it on M4, and the slew is the wire's (0.3355 ns at TT, 0.3394 ns at FF). The
-# tree stage estimates clock wires on M5. This step reads the routed database's extraction
-# (CLOCK_SLEW_SPEF, written by a session of its own), finds every clock net with a load pin over
-# CLOCK_SLEW_LIMIT (ps) at either corner, gives it a rule of double width and spacing, and leaves its
-# wires to be destroyed and routed again with the other nets of the repair.
-# Output: clock_slew_nets, a dict of net name to net, for the caller to route again.
-# Run 15 widened the one net that it found, and the router left 139 violations on it (138 of them
-# Rect Only on M2, M4 and M5, at the wide wires' vias), so the flow leaves this step out.
+# Sourced by flow/drc_repair.tcl in the fill stage, inside its incremental global route and before
+# its detailed route. Run 14's sign-off failed electrical on 3 inputs of leaf buffers of one gated
+# tree (0.3411 ns at SS against 0.32 ns) and clocks on 3 port registers behind them (91.9 ps from
+# the mean arrival against 55.5 ps). The tree builder left that level-3 buffer
+# (clkbuf_3_2__f of the park queue's entry 2) at (70.3, 66.4) um, while its 15 leaf buffers lie
+# at x 2 to 50 um, y 4 to 28 um: 247 um of wire, 108 um of it on M4, whose slew and delay are the
+# wire's. The tree stage estimated clock wires on M5, which put that net at 191 ps; an estimate
+# on M3 matches the routed extraction (475.7 against 474.4 ps of arrival at the worst leaf input).
+# Run 15 gave the net double width and spacing instead, and the router left 139 violations.
+#
+# This step reads the routed database's extraction (CLOCK_SLEW_SPEF, written by a session of its
+# own) and finds every clock net with a load pin over CLOCK_SLEW_LIMIT (ps) at any corner. For
+# each, it moves the net's driving buffer along the line to the centroid of its loads, to the
+# first point (in steps of a twentieth) where the worst load slew on the estimate with clock wires
+# on CLOCK_SLEW_ESTIMATE_LAYER, scaled by the extraction's ratio to that estimate at the old
+# place, is at most CLOCK_SLEW_TARGET (ps). The subtree's registers then clock earlier by the
+# predicted shift, which costs hold on paths that they launch to registers outside it. Before the
+# move, on the extraction, every such endpoint whose hold slack is below the shift plus
+# CLOCK_SLEW_HOLD_MARGIN (ps) gets delay cells (ECO_DELAY_CELLS) on the first input pin after the
+# launching register of its worst path from the subtree, so that only paths whose setup gains the
+# shift are delayed; each cell keeps the setup slack through that pin at ECO_SETUP_MARGIN or more,
+# read before the shift. A new cell's nets have no extracted wires in this session, which reads
+# such a pin's hold low and its setup high by the wire delay of the net that it splits. The moved buffer and the new cells are legalized with
+# every other cell locked.
+# Output: clock_slew_nets, a dict of net name to net, whose wires the caller destroys and routes.
 set clock_slew_nets [dict create]
 set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
+set clock_slew_target $::env(CLOCK_SLEW_TARGET)
+set clock_slew_hold_margin $::env(CLOCK_SLEW_HOLD_MARGIN)
+set clock_slew_setup_margin $::env(ECO_SETUP_MARGIN)
 set clock_slew_spef $::env(CLOCK_SLEW_SPEF)
 if {![file readable $clock_slew_spef]} {
   utl::error FLW 440 "No extraction of the routed database in $clock_slew_spef."
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $clock_slew_spef
+proc clock_slew_read_spef {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::clock_slew_spef
+  }
 }
+clock_slew_read_spef
 set_propagated_clock [all_clocks]
 set clock_slew_block [ord::get_db_block]
-set worst 0
-foreach net [$clock_slew_block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  # The database keeps brackets escaped in its names, which is also the pattern that matches them.
+set clock_slew_dbu [$clock_slew_block getDefUnits]
+
+# The worst slew over the load pins of a net, in ps
+proc clock_slew_worst_load {net} {
   set sta_net [get_nets -quiet [$net getName]]
   if {[llength $sta_net] != 1} {
     utl::error FLW 441 "Clock net [$net getName] is not found once by the timer."
   }
-  set net_worst 0
+  set worst 0
   foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-    set net_worst [expr {max($net_worst, [get_property $pin slew_max])}]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
+  return $worst
+}
+
+# The pin that drives a net
+proc clock_slew_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The timer's pin of a database pin
+proc clock_slew_sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    utl::error FLW 442 "Pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not found once by the timer."
+  }
+  return $pin
+}
+
+set worst 0
+set found {}
+foreach net [$clock_slew_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set net_worst [clock_slew_worst_load $net]
   set worst [expr {max($worst, $net_worst)}]
   if {$net_worst > $clock_slew_limit} {
-    dict set clock_slew_nets [$net getName] $net
+    lappend found $net
     puts [format "Clock slew: %s, %d pins, worst load pin %.1f ps" [$net getName] \
       [llength [$net getITerms]] $net_worst]
   }
 }
 puts [format "Clock slew: %d clock nets over %.0f ps at any corner (worst load pin %.1f ps)" \
-  [dict size $clock_slew_nets] $clock_slew_limit $worst]
+  [llength $found] $clock_slew_limit $worst]
 
-if {[dict size $clock_slew_nets]} {
-  # A rule of double width and spacing on M2 to M7, the signal layers
-  set rule_name clock_slew_2w2s
-  set rule [$clock_slew_block findNonDefaultRule $rule_name]
-  if {$rule eq "NULL"} {
-    set rule [odb::dbTechNonDefaultRule_create $clock_slew_block $rule_name]
-    foreach layer [[ord::get_db_tech] getLayers] {
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 7} {
-        set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-        $layer_rule setWidth [expr {2 * [$layer getWidth]}]
-        $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+set clock_slew_moves {}
+foreach net $found {
+  set driver [clock_slew_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 443 "Clock net [$net getName] over the slew limit is not driven by a tree buffer."
+  }
+  set buffer [$driver getInst]
+  set in_net [[$buffer findITerm A] getNet]
+
+  # The registers of the subtree, and one clock pin of them behind the worst load pin
+  set subtree [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending branch]
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
+        set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set subtree [$inst getName] $iterm
       }
     }
   }
-  dict for {name net} $clock_slew_nets {
-    $net setNonDefaultRule $rule
+  if {![dict size $subtree]} {
+    utl::error FLW 444 "Clock net [$net getName] reaches no register."
+  }
+  set probe [clock_slew_sta_pin [lindex [dict values $subtree] 0]]
+  set driver_input [clock_slew_sta_pin [$buffer findITerm A]]
+
+  # The loads' centroid
+  set sx 0.0
+  set sy 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr loads
+    }
+  }
+  set cx [expr {$sx / $loads}]
+  set cy [expr {$sy / $loads}]
+  lassign [$buffer getLocation] x0 y0
+
+  # Extraction at the old place, then the estimate along the line
+  set spef_slew [clock_slew_worst_load $net]
+  set spef_delay [expr {[get_property $probe arrival_max_rise] - [get_property $driver_input arrival_max_rise]}]
+  set spef_arrival [get_property $probe arrival_max_rise]
+  set_wire_rc -clock -layer $::env(CLOCK_SLEW_ESTIMATE_LAYER)
+  estimate_parasitics -placement
+  set est_slew [clock_slew_worst_load $net]
+  set est_delay [expr {[get_property $probe arrival_max_rise] - [get_property $driver_input arrival_max_rise]}]
+  set est_arrival [get_property $probe arrival_max_rise]
+  set slew_ratio [expr {$spef_slew / $est_slew}]
+  set delay_ratio [expr {$spef_delay / $est_delay}]
+  puts [format "Clock slew: %s at (%.1f, %.1f) um, loads' centroid (%.1f, %.1f) um; worst load slew %.1f ps extracted, %.1f ps estimated on %s" \
+    [$buffer getName] [expr {$x0 / double($clock_slew_dbu)}] [expr {$y0 / double($clock_slew_dbu)}] \
+    [expr {$cx / double($clock_slew_dbu)}] [expr {$cy / double($clock_slew_dbu)}] $spef_slew $est_slew $::env(CLOCK_SLEW_ESTIMATE_LAYER)]
+  set chosen ""
+  for {set step 1} {$step <= 20} {incr step} {
+    set t [expr {$step / 20.0}]
+    set x [expr {round($x0 + $t * ($cx - $x0))}]
+    set y [expr {round($y0 + $t * ($cy - $y0))}]
+    $buffer setLocation $x $y
+    estimate_parasitics -placement
+    set slew [expr {$slew_ratio * max([clock_slew_worst_load $net], [clock_slew_worst_load $in_net])}]
+    set shift [expr {$delay_ratio * ([get_property $probe arrival_max_rise] - $est_arrival)}]
+    puts [format "  %.2f of the way (%.1f, %.1f) um: predicted worst load slew %.1f ps, register clock shift %.1f ps" \
+      $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
+    if {$slew <= $clock_slew_target} {
+      set chosen [list $x $y $slew $shift]
+      break
+    }
+  }
+  $buffer setLocation $x0 $y0
+  if {$chosen eq ""} {
+    utl::error FLW 445 "No place on the line from [$buffer getName] to its loads brings its slew to $clock_slew_target ps."
+  }
+  lappend clock_slew_moves [list $buffer $net $in_net $subtree {*}$chosen]
+}
+
+if {[llength $clock_slew_moves]} {
+  # Back to the extraction for the hold protection (no cell has moved yet)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  clock_slew_read_spef
+  set delay_cells $::env(ECO_DELAY_CELLS)
+  unset_dont_use [get_lib_cells $delay_cells]
+  set before [dict create]
+  foreach inst [$clock_slew_block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set cells_added 0
+  set protected 0
+  set short 0
+  set negative 0
+  foreach move $clock_slew_moves {
+    lassign $move buffer net in_net subtree x y slew shift
+    set need [expr {-$shift + $clock_slew_hold_margin}]
+    set from {}
+    dict for {name iterm} $subtree {
+      lappend from [clock_slew_sta_pin $iterm]
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -from $from -group_path_count 100000 -endpoint_path_count 1 -slack_max $need] {
+      set end [get_property $path endpoint]
+      set end_name [get_full_name $end]
+      # an endpoint inside the subtree moves with its launch
+      set end_inst [file dirname $end_name]
+      if {[dict exists $subtree [string map {[ \\[ ] \\]} $end_inst]] || [dict exists $subtree $end_inst]} {
+        continue
+      }
+      lappend ends [list $end_name [get_property $path slack]]
+    }
+    puts [format "Clock slew: %d endpoints outside the subtree of %s with hold slack under %.1f ps (shift %.1f ps plus margin %.1f ps)" \
+      [llength $ends] [$net getName] $need [expr {-$shift}] $clock_slew_hold_margin]
+    foreach entry $ends {
+      lassign $entry end_name slack
+      if {[llength [get_ports -quiet $end_name]]} {
+        # an output port: no delay cell goes there, so its miss is counted
+        if {$slack < $need} {
+          incr short
+        }
+        puts [format "  %s (output): hold %.1f ps, no delay cell" $end_name $slack]
+        continue
+      }
+      set end [get_pins $end_name]
+      set placed 0
+      set now $slack
+      while {1} {
+        # the worst hold path from the subtree to this endpoint, and its first input pin after the
+        # launching register: a delay cell there delays only paths that the subtree launches, whose
+        # setup gains the shift
+        set worst_path ""
+        foreach path [find_timing_paths -path_delay min -from $from -to $end -group_path_count 1 -endpoint_path_count 1] {
+          set worst_path $path
+        }
+        if {$worst_path eq ""} {
+          utl::error FLW 447 "No hold path from the subtree of [$net getName] to $end_name."
+        }
+        set now [get_property $worst_path slack]
+        if {$now >= $need || $placed >= 6} {
+          break
+        }
+        set inputs {}
+        foreach path_pin [[$worst_path path] pins] {
+          if {[regexp {/(CLK|clk)$} [get_full_name $path_pin]]} {
+            break
+          }
+          if {[get_property $path_pin direction] eq "input"} {
+            lappend inputs $path_pin
+          }
+        }
+        if {![llength $inputs]} {
+          break
+        }
+        set pin [lindex $inputs end]
+        set name [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells end] -load_pins $pin \
+          -buffer_name clock_slew_hold_ -net_name clock_slew_hold_net_]]
+        set size [expr {[llength $delay_cells] - 1}]
+        while {[get_property $pin slack_max] < $clock_slew_setup_margin && $size > 0} {
+          incr size -1
+          replace_cell $name [lindex $delay_cells $size]
+        }
+        if {[get_property $pin slack_max] < $clock_slew_setup_margin} {
+          # undo: the delay cell's loads go back to its input net
+          set cell [$clock_slew_block findInst $name]
+          set in [[$cell findITerm A] getNet]
+          set out [[$cell findITerm Y] getNet]
+          foreach iterm [$out getITerms] {
+            if {[$iterm getInst] ne $cell} {
+              $iterm disconnect
+              $iterm connect $in
+            }
+          }
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $out
+          break
+        }
+        incr placed
+        incr cells_added
+      }
+      if {$placed} {
+        incr protected
+      }
+      if {$now < $need} {
+        incr short
+      }
+      if {$now < -$shift} {
+        incr negative
+      }
+      puts [format "  %s: hold from the subtree %.1f ps, %d delay cells, now %.1f ps before the shift" $end_name $slack $placed $now]
+    }
+  }
+  set_dont_use [get_lib_cells $delay_cells]
+  puts "Clock slew: $cells_added delay cells on $protected endpoints; $short endpoints still under the shift plus the margin, $negative under the shift"
+  if {$negative} {
+    utl::error FLW 448 "$negative hold endpoints would miss hold once the clock moves earlier."
+  }
+
+  # Move the buffers and legalize them and the new cells with every other cell locked
+  set locked {}
+  foreach inst [$clock_slew_block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach move $clock_slew_moves {
+    lassign $move buffer net in_net subtree x y slew shift
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation $x $y
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach move $clock_slew_moves {
+    lassign $move buffer net in_net subtree x y slew shift
+    lassign [$buffer getLocation] lx ly
+    puts [format "Clock slew: %s moved to (%.1f, %.1f) um (asked (%.1f, %.1f) um), predicted worst load slew %.1f ps, register clock shift %.1f ps" \
+      [$buffer getName] [expr {$lx / double($clock_slew_dbu)}] [expr {$ly / double($clock_slew_dbu)}] \
+      [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
+    dict set clock_slew_nets [$net getName] $net
+    dict set clock_slew_nets [$in_net getName] $in_net
+  }
+  # The nets of the new cells
+  foreach inst [$clock_slew_block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set n [$iterm getNet]
+        if {$n ne "NULL" && ![$n isSpecial]} {
+          dict set clock_slew_nets [$n getName] $n
+        }
+      }
+    }
   }
 }

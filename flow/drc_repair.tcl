@@ -43,19 +43,18 @@ if {$repair_report ne ""} {
 }
 puts "DRC repair: [llength $repair_markers] violations in [expr {$repair_report eq {} ? {no router report} : [file tail $repair_report]}]"
 
-# Clock nets over the slew limit get a wider rule and are routed again with the rest
+# Clock nets over the slew limit have their driving buffer moved inside the incremental global
+# route below (flow/clock_slew_repair.tcl), and are routed again with the rest
 set clock_slew_nets [dict create]
-if {[env_var_exists_and_non_empty CLOCK_SLEW_REPAIR_TCL]} {
-  source $::env(CLOCK_SLEW_REPAIR_TCL)
-}
+set clock_slew_repair [env_var_exists_and_non_empty CLOCK_SLEW_REPAIR_TCL]
 
-if {[llength $repair_markers] || [dict size $clock_slew_nets]} {
+if {[llength $repair_markers] || $clock_slew_repair} {
   # Find the cells at each violation
   # A cell qualifies when it has a pin on one of the violation's nets and its outline lies within
   # 0.5 um of the marker. Where one cell has pins on two of the nets, that cell alone is mirrored.
   set reach [expr {round(0.5 * $repair_dbu)}]
   set mirror [dict create]
-  set repair_nets $clock_slew_nets
+  set repair_nets [dict create]
   foreach marker $repair_markers {
     lassign [dict get $marker box] x0 y0 x1 y1
     set mx0 [expr {round($x0 * $repair_dbu) - $reach}]
@@ -115,6 +114,12 @@ if {[llength $repair_markers] || [dict size $clock_slew_nets]} {
 
   global_route -start_incremental
 
+  # Edits of the clock slew repair, which the incremental route then sees
+  if {$clock_slew_repair} {
+    source $::env(CLOCK_SLEW_REPAIR_TCL)
+    set repair_nets [dict merge $repair_nets $clock_slew_nets]
+  }
+
   # Mirror each cell in its own sites
   # DEF places a cell by the lower left corner of its outline, so the mirrored cell keeps its sites.
   set flips {R0 MY MY R0 MX R180 R180 MX}
@@ -152,7 +157,7 @@ if {[llength $repair_markers] || [dict size $clock_slew_nets]} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] clock nets widened, [dict size $repair_nets] nets to route again"
+  puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $repair_nets] nets to route again"
   global_connect
   global_route -end_incremental
 
