@@ -30,9 +30,9 @@ set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
 set clock_slew_target $::env(CLOCK_SLEW_TARGET)
 set clock_slew_hold_margin $::env(CLOCK_SLEW_HOLD_MARGIN)
 set clock_slew_setup_margin $::env(ECO_SETUP_MARGIN)
-set clock_slew_spef $::env(CLOCK_SLEW_SPEF)
-if {![file readable $clock_slew_spef]} {
-  utl::error FLW 440 "No extraction of the routed database in $clock_slew_spef."
+set ::clock_slew_spef $::env(CLOCK_SLEW_SPEF)
+if {![file readable $::clock_slew_spef]} {
+  utl::error FLW 440 "No extraction of the routed database in $::clock_slew_spef."
 }
 proc clock_slew_read_spef {} {
   foreach corner $::env(CORNERS) {
