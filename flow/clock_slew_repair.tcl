@@ -1,4 +1,4 @@
-# Moquegua-MCT clock nets over the slew limit: the driving buffer moved toward its loads, before fill
+# Moquegua-MCT slow level nets of the clock tree: the driving buffer moved toward its loads, before fill
 
 # Sourced by flow/drc_repair.tcl in the fill stage, inside its incremental global route and before
 # its detailed route. Run 14's sign-off failed electrical on 3 inputs of leaf buffers of one gated
@@ -8,22 +8,28 @@
 # at x 2 to 50 um, y 4 to 28 um: 247 um of wire, 108 um of it on M4, whose slew and delay are the
 # wire's. The tree stage estimated clock wires on M5, which put that net at 191 ps; an estimate
 # on M3 matches the routed extraction (475.7 against 474.4 ps of arrival at the worst leaf input).
-# Run 15 gave the net double width and spacing instead, and the router left 139 violations.
+# Run 15 gave the net double width and spacing instead, and the router left 139 violations. Run
+# 16 moved that one buffer and its port registers came inside the window, but the same level-3
+# net of every other entry's tree (211 to 248 ps of slew) left port registers of entries 0 and 5
+# at 62.9 ps from the mean.
 #
 # This step reads the routed database's extraction (CLOCK_SLEW_SPEF, written by a session of its
-# own) and finds every clock net with a load pin over CLOCK_SLEW_LIMIT (ps) at any corner. For
-# each, it moves the net's driving buffer along the line to the centroid of its loads, to the
-# first point (in steps of a twentieth) where the worst load slew on the estimate with clock wires
-# on CLOCK_SLEW_ESTIMATE_LAYER, scaled by the extraction's ratio to that estimate at the old
-# place, is at most CLOCK_SLEW_TARGET (ps). The subtree's registers then clock earlier by the
-# predicted shift, which costs hold on paths that they launch to registers outside it. Before the
-# move, on the extraction, every such endpoint whose hold slack is below the shift plus
+# own) and finds every level net of the tree (driven by a tree buffer, with only tree buffers as
+# loads) with a load pin over CLOCK_SLEW_LIMIT (ps) at any corner; other clock nets over it are
+# listed and left alone. For each, it moves the net's driving buffer along the line to the
+# centroid of its loads, to the first point (in steps of a twentieth) where the worst load slew on
+# the estimate with clock wires on CLOCK_SLEW_ESTIMATE_LAYER, scaled by the extraction's ratio to
+# that estimate at the old place, is at most CLOCK_SLEW_TARGET (ps); all nets are stepped on one
+# estimate. The subtree's registers then clock earlier by the predicted shift. That costs setup on
+# paths into the subtree, which must keep ECO_SETUP_MARGIN on the extraction or the step stops,
+# and hold on paths that the subtree launches to registers outside it. Before the move, on the
+# extraction, every such endpoint whose hold slack is below the shift plus
 # CLOCK_SLEW_HOLD_MARGIN (ps) gets delay cells (ECO_DELAY_CELLS) on the first input pin after the
 # launching register of its worst path from the subtree, so that only paths whose setup gains the
 # shift are delayed; each cell keeps the setup slack through that pin at ECO_SETUP_MARGIN or more,
 # read before the shift. A new cell's nets have no extracted wires in this session, which reads
-# such a pin's hold low and its setup high by the wire delay of the net that it splits. The moved buffer and the new cells are legalized with
-# every other cell locked.
+# such a pin's hold low and its setup high by the wire delay of the net that it splits. The moved
+# buffers and the new cells are legalized with every other cell locked.
 # Output: clock_slew_nets, a dict of net name to net, whose wires the caller destroys and routes.
 set clock_slew_nets [dict create]
 set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
@@ -76,6 +82,20 @@ proc clock_slew_sta_pin {iterm} {
   return $pin
 }
 
+# A level net of the tree: a clock net driven by a tree buffer whose loads are all tree buffers
+proc clock_slew_level_net {net} {
+  set driver [clock_slew_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set worst 0
 set found {}
 foreach net [$clock_slew_block getNets] {
@@ -85,24 +105,24 @@ foreach net [$clock_slew_block getNets] {
   set net_worst [clock_slew_worst_load $net]
   set worst [expr {max($worst, $net_worst)}]
   if {$net_worst > $clock_slew_limit} {
-    lappend found $net
-    puts [format "Clock slew: %s, %d pins, worst load pin %.1f ps" [$net getName] \
-      [llength [$net getITerms]] $net_worst]
+    if {[clock_slew_level_net $net]} {
+      lappend found $net
+      puts [format "Clock slew: %s, %d pins, worst load pin %.1f ps" [$net getName] \
+        [llength [$net getITerms]] $net_worst]
+    } else {
+      puts [format "Clock slew: %s, %d pins, worst load pin %.1f ps, not a level net of the tree and left as it is" \
+        [$net getName] [llength [$net getITerms]] $net_worst]
+    }
   }
 }
-puts [format "Clock slew: %d clock nets over %.0f ps at any corner (worst load pin %.1f ps)" \
+puts [format "Clock slew: %d level nets of the tree over %.0f ps at any corner (worst load pin of any clock net %.1f ps)" \
   [llength $found] $clock_slew_limit $worst]
 
-set clock_slew_moves {}
+# Each net: its buffer, the registers of its subtree, the loads' centroid and the extraction's figures
+set clock_slew_candidates {}
 foreach net $found {
-  set driver [clock_slew_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    utl::error FLW 443 "Clock net [$net getName] over the slew limit is not driven by a tree buffer."
-  }
-  set buffer [$driver getInst]
+  set buffer [[clock_slew_driver $net] getInst]
   set in_net [[$buffer findITerm A] getNet]
-
-  # The registers of the subtree, and one clock pin of them behind the worst load pin
   set subtree [dict create]
   set pending [list $net]
   while {[llength $pending]} {
@@ -128,8 +148,6 @@ foreach net $found {
   }
   set probe [clock_slew_sta_pin [lindex [dict values $subtree] 0]]
   set driver_input [clock_slew_sta_pin [$buffer findITerm A]]
-
-  # The loads' centroid
   set sx 0.0
   set sy 0.0
   set loads 0
@@ -141,45 +159,91 @@ foreach net $found {
       incr loads
     }
   }
-  set cx [expr {$sx / $loads}]
-  set cy [expr {$sy / $loads}]
   lassign [$buffer getLocation] x0 y0
-
-  # Extraction at the old place, then the estimate along the line
   set spef_slew [clock_slew_worst_load $net]
   set spef_delay [expr {[get_property $probe arrival_max_rise] - [get_property $driver_input arrival_max_rise]}]
-  set spef_arrival [get_property $probe arrival_max_rise]
-  set_wire_rc -clock -layer $::env(CLOCK_SLEW_ESTIMATE_LAYER)
-  estimate_parasitics -placement
-  set est_slew [clock_slew_worst_load $net]
-  set est_delay [expr {[get_property $probe arrival_max_rise] - [get_property $driver_input arrival_max_rise]}]
-  set est_arrival [get_property $probe arrival_max_rise]
-  set slew_ratio [expr {$spef_slew / $est_slew}]
-  set delay_ratio [expr {$spef_delay / $est_delay}]
-  puts [format "Clock slew: %s at (%.1f, %.1f) um, loads' centroid (%.1f, %.1f) um; worst load slew %.1f ps extracted, %.1f ps estimated on %s" \
-    [$buffer getName] [expr {$x0 / double($clock_slew_dbu)}] [expr {$y0 / double($clock_slew_dbu)}] \
-    [expr {$cx / double($clock_slew_dbu)}] [expr {$cy / double($clock_slew_dbu)}] $spef_slew $est_slew $::env(CLOCK_SLEW_ESTIMATE_LAYER)]
-  set chosen ""
-  for {set step 1} {$step <= 20} {incr step} {
-    set t [expr {$step / 20.0}]
-    set x [expr {round($x0 + $t * ($cx - $x0))}]
-    set y [expr {round($y0 + $t * ($cy - $y0))}]
-    $buffer setLocation $x $y
-    estimate_parasitics -placement
-    set slew [expr {$slew_ratio * max([clock_slew_worst_load $net], [clock_slew_worst_load $in_net])}]
-    set shift [expr {$delay_ratio * ([get_property $probe arrival_max_rise] - $est_arrival)}]
-    puts [format "  %.2f of the way (%.1f, %.1f) um: predicted worst load slew %.1f ps, register clock shift %.1f ps" \
-      $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
-    if {$slew <= $clock_slew_target} {
-      set chosen [list $x $y $slew $shift]
-      break
+  # setup of paths into the subtree, which the shift takes from them
+  set d_pins {}
+  dict for {name iterm} $subtree {
+    foreach mterm {D SI} {
+      set d_iterm [[$iterm getInst] findITerm $mterm]
+      if {$d_iterm ne "NULL" && [$d_iterm getNet] ne "NULL"} {
+        lappend d_pins [clock_slew_sta_pin $d_iterm]
+      }
     }
   }
-  $buffer setLocation $x0 $y0
-  if {$chosen eq ""} {
-    utl::error FLW 445 "No place on the line from [$buffer getName] to its loads brings its slew to $clock_slew_target ps."
+  set setup_in inf
+  foreach path [find_timing_paths -path_delay max -to $d_pins -group_path_count 1 -endpoint_path_count 1] {
+    set setup_in [get_property $path slack]
   }
-  lappend clock_slew_moves [list $buffer $net $in_net $subtree {*}$chosen]
+  lappend clock_slew_candidates [dict create buffer $buffer net $net in_net $in_net subtree $subtree \
+    probe $probe driver_input $driver_input x0 $x0 y0 $y0 cx [expr {$sx / $loads}] cy [expr {$sy / $loads}] \
+    spef_slew $spef_slew spef_delay $spef_delay setup_in $setup_in]
+}
+
+# The estimate along the line, every net at once
+set clock_slew_moves {}
+if {[llength $clock_slew_candidates]} {
+  set_wire_rc -clock -layer $::env(CLOCK_SLEW_ESTIMATE_LAYER)
+  estimate_parasitics -placement
+  set updated {}
+  foreach c $clock_slew_candidates {
+    set net [dict get $c net]
+    dict set c est_slew [clock_slew_worst_load $net]
+    dict set c est_delay [expr {[get_property [dict get $c probe] arrival_max_rise] - [get_property [dict get $c driver_input] arrival_max_rise]}]
+    dict set c est_arrival [get_property [dict get $c probe] arrival_max_rise]
+    dict set c chosen ""
+    set dbu [expr {double($clock_slew_dbu)}]
+    puts [format "Clock slew: %s at (%.1f, %.1f) um, loads' centroid (%.1f, %.1f) um; worst load slew %.1f ps extracted, %.1f ps estimated on %s; setup into its registers %.1f ps" \
+      [[dict get $c buffer] getName] [expr {[dict get $c x0] / $dbu}] [expr {[dict get $c y0] / $dbu}] \
+      [expr {[dict get $c cx] / $dbu}] [expr {[dict get $c cy] / $dbu}] [dict get $c spef_slew] [dict get $c est_slew] \
+      $::env(CLOCK_SLEW_ESTIMATE_LAYER) [dict get $c setup_in]]
+    lappend updated $c
+  }
+  set clock_slew_candidates $updated
+  for {set step 1} {$step <= 20} {incr step} {
+    set t [expr {$step / 20.0}]
+    set open 0
+    foreach c $clock_slew_candidates {
+      if {[dict get $c chosen] eq ""} {
+        incr open
+        [dict get $c buffer] setLocation [expr {round([dict get $c x0] + $t * ([dict get $c cx] - [dict get $c x0]))}] \
+          [expr {round([dict get $c y0] + $t * ([dict get $c cy] - [dict get $c y0]))}]
+      }
+    }
+    if {!$open} {
+      break
+    }
+    estimate_parasitics -placement
+    set updated {}
+    foreach c $clock_slew_candidates {
+      if {[dict get $c chosen] eq ""} {
+        set net [dict get $c net]
+        set slew [expr {[dict get $c spef_slew] / [dict get $c est_slew] * max([clock_slew_worst_load $net], [clock_slew_worst_load [dict get $c in_net]])}]
+        set shift [expr {[dict get $c spef_delay] / [dict get $c est_delay] * ([get_property [dict get $c probe] arrival_max_rise] - [dict get $c est_arrival])}]
+        lassign [[dict get $c buffer] getLocation] x y
+        puts [format "  %s %.2f of the way (%.1f, %.1f) um: predicted worst load slew %.1f ps, register clock shift %.1f ps" \
+          [[dict get $c buffer] getName] $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
+        if {$slew <= $clock_slew_target} {
+          dict set c chosen [list $x $y $slew $shift]
+        }
+      }
+      lappend updated $c
+    }
+    set clock_slew_candidates $updated
+  }
+  foreach c $clock_slew_candidates {
+    set buffer [dict get $c buffer]
+    $buffer setLocation [dict get $c x0] [dict get $c y0]
+    if {[dict get $c chosen] eq ""} {
+      utl::error FLW 445 "No place on the line from [$buffer getName] to its loads brings its slew to $clock_slew_target ps."
+    }
+    lassign [dict get $c chosen] x y slew shift
+    if {[dict get $c setup_in] < -$shift + $clock_slew_setup_margin} {
+      utl::error FLW 449 "Setup into the registers of [[dict get $c net] getName] ([dict get $c setup_in] ps) does not allow a shift of $shift ps."
+    }
+    lappend clock_slew_moves [list $buffer [dict get $c net] [dict get $c in_net] [dict get $c subtree] {*}[dict get $c chosen]]
+  }
 }
 
 if {[llength $clock_slew_moves]} {

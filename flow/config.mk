@@ -169,19 +169,22 @@ export PRE_FILLCELL_TCL     = $(FLOW_SCRIPTS)/fill_blockages.tcl
 # routed again (flow/drc_repair.tcl): in run 13 the ECO's route left the router's 9 violations at
 # the same three places, between the access vias of pins of one cell.
 export DRC_REPAIR_TCL       = $(FLOW_SCRIPTS)/drc_repair.tcl
-# Clock nets with a load pin over this slew (ps) on the routed database's extraction have their
-# driving buffer moved toward their loads in the same repair (flow/clock_slew_repair.tcl), to the
-# first point where the slew predicted on an estimate with clock wires on CLOCK_SLEW_ESTIMATE_LAYER
-# is at most CLOCK_SLEW_TARGET (ps); hold endpoints that the moved subtree launches to get delay
-# cells up to the predicted shift plus CLOCK_SLEW_HOLD_MARGIN (ps). Run 14's sign-off read 0.3411 ns
-# at SS on leaf-buffer inputs of one gated tree against the 0.32 ns limit, and its port registers
-# 91.9 ps from the mean arrival against 55.5 ps; run 15 widened that net instead and its router
-# left 139 violations. The estimate on M3 matches run 14's extraction of that net (475.7 against
-# 474.4 ps at its worst leaf input); the tree stage's M5 estimate read 191 ps of slew there. The
-# target of 100 ps asks a shift of about 60 ps, so that the port registers come inside the window
-# even if the shift is a third smaller than predicted.
+# Level nets of the clock tree with a load pin over CLOCK_SLEW_LIMIT (ps) on the routed database's
+# extraction have their driving buffer moved toward their loads in the same repair
+# (flow/clock_slew_repair.tcl), to the first point where the slew predicted on an estimate with
+# clock wires on CLOCK_SLEW_ESTIMATE_LAYER is at most CLOCK_SLEW_TARGET (ps); hold endpoints that
+# a moved subtree launches to get delay cells up to the predicted shift plus
+# CLOCK_SLEW_HOLD_MARGIN (ps). Run 14's sign-off read 0.3411 ns at SS on leaf-buffer inputs of one
+# gated tree against the 0.32 ns limit, and its port registers 91.9 ps from the mean arrival
+# against 55.5 ps; run 15 widened that net instead and its router left 139 violations. Run 16
+# moved that one net's buffer (limit 300 ps), and the same net of the other park-queue entries
+# (211 to 248 ps on its final extraction) left port registers of entries 0 and 5 at 62.9 ps: the
+# limit of 200 ps takes them too. The estimate on M3 matches run 14's extraction of the first net
+# (475.7 against 474.4 ps at its worst leaf input); the tree stage's M5 estimate read 191 ps of
+# slew there. The target of 100 ps asks a shift of about 60 ps; run 16 predicted 61.9 ps and its
+# final extraction read 49 ps at the worst port register.
 export CLOCK_SLEW_REPAIR_TCL = $(FLOW_SCRIPTS)/clock_slew_repair.tcl
-export CLOCK_SLEW_LIMIT     = 300
+export CLOCK_SLEW_LIMIT     = 200
 export CLOCK_SLEW_TARGET    = 100
 export CLOCK_SLEW_ESTIMATE_LAYER = M3
 export CLOCK_SLEW_HOLD_MARGIN = 20
