@@ -4,15 +4,15 @@ moquegua_mct,bench_issue_gbps,57.6
 moquegua_mct,bench_issue_latency_cycles,5
 moquegua_mct,bench_line_latency_cycles,6
 moquegua_mct,bench_release_latency_cycles,5
-moquegua_mct,cell_area_um2,18735.4
+moquegua_mct,cell_area_um2,18646.8
 moquegua_mct,core_area_um2,48362.7
 moquegua_mct,die_area_um2,50307.9
 moquegua_mct,excepted_endpoints,0
 moquegua_mct,exceptions,2
-moquegua_mct,hold_slack_ns,0.007982
+moquegua_mct,hold_slack_ns,0.012733
 moquegua_mct,period_ns,1.111
-moquegua_mct,power_mw,125.741
-moquegua_mct,setup_slack_ns,0.012251
+moquegua_mct,power_mw,125.833
+moquegua_mct,setup_slack_ns,0.007617
 moquegua_mct,synth_cells,103363
 moquegua_mct,timed_endpoints,85658
-moquegua_mct,wire_length_um,1.16916e+06
+moquegua_mct,wire_length_um,1.30307e+06
