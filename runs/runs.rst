@@ -53,6 +53,9 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 14  run 13's routes, repair vt ECO   +7.6 (27)    0              +12.7 (27)   n/a        0 (27)    not read
 14                           sign-off +7.6         0              +12.7        n/a        0 (28)    18,613
 15  run 13's routes, widened fill     not read     not read       not read     n/a        139 (29)  not read
+16  run 13's routes, 1 moved vt ECO   +7.6 (30)    0              +12.7 (30)   n/a        0 (30)    not read
+17  run 13's routes, 7 moved vt ECO   +7.6 (31)    0              +12.7 (31)   n/a        0 (31)    not read
+17                           sign-off +7.6         0              +12.7        n/a        0 (32)    18,647
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -163,6 +166,17 @@ Run 15: run 13's routed database with the fill stage of commit fb62fbc, whose re
 the clock net of run 14's slew and skew misses a rule of double width and spacing; record
 ``013_seats_and_bus_layers.rst``. (29) The repair's router left 139 violations, 138 of them
 ``Rect Only`` on the widened net; the run was stopped and the repair left out of the flow.
+
+Run 16: run 13's routed database with the fill stage of commits ccc3ec7 and 2048df6, whose
+repair moves the level-3 buffer of entry 2's gated tree toward its leaves, with 43 hold delay
+cells; record ``016_level_net_buffers.rst``. (30) The threshold-voltage ECO's own timing after 12
+swaps, and the repair's router (389, 198, 196, 0). ``make report-clock`` failed on port registers
+of entries 0 and 5 (62.9 ps at SS); sign-off was stopped after 13 checks.
+
+Run 17: the same with the flow of commit a74e21f, which moves the level-3 buffers of all seven
+entries (329 hold delay cells); record ``016_level_net_buffers.rst``. (31) As (30); the router
+read 1,610, 225, 216 and 0. (32) ``make signoff SIGNOFF_ARGS="-j 8 --record"``: SIGNOFF PASS, 28
+checks passed (excerpt ``017_signoff_excerpt.txt``); the bus report misses 4 rows.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

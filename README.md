@@ -10,23 +10,20 @@ table macros, and the GPU holds 48 copies of it.
 
 <img src="doc/images/layout.png" width="160" alt="Run 14 final database, placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-**The block at this commit is not signed off.** Its flow seats the bus registers at their
-planned boxes and keeps the buses off the field's M3 (see the bus plan), and its last complete
-sign-off run, run 14 (`make signoff SIGNOFF_ARGS="-j 8 --record"`), gives `SIGNOFF FAIL
-moquegua_mct (not signed off): 25 passed; failed: clocks, electrical`. Both failures come from
-one clock net of the park queue's gated trees: 3 leaf-buffer inputs at 0.3411 ns of slew
-against 0.32 ns, and 3 port registers under them 91.9 ps from the mean clock arrival against
-55.5 ps (record `runs/013_seats_and_bus_layers.rst`). Run 15 gave that net a rule of double
-width and spacing in the fill stage (`flow/clock_slew_repair.tcl`), and its router left 139
-violations on the wide wires (`Rect Only` at their vias), so that repair is left out of the flow
-and the flow builds run 14. Both misses stay in `signoff/pending`, with the bus report. Run 14 was built from an empty build folder on this
-machine (synthesis to GDS in about 3 h 50 min of stages at 8 threads, the route stage peaking
-at 47.6 GB). Its fill stage and final database were built again from the flow at the head of
-these records (the clock slew repair left out) and came out byte for byte the same, and the
-project's own checks ran on that database: scan shift, four-state, utilization and Vt mix pass;
-`make report-clock` fails on the same port registers, and the bus report misses 4 rows.
+**Run 17 is signed off.** `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 17, built by the
+flow at commit a74e21f from run 13's routed database (fill stage onward), gives `SIGNOFF PASS
+moquegua_mct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(record `runs/016_level_net_buffers.rst`, excerpt `runs/017_signoff_excerpt.txt`). Runs 14 to 16
+failed clocks and electrical on the level-3 nets of the park queue's gated trees, whose buffers
+the tree builder left 40 to 70 um from their leaves; the fill stage's repair
+(`flow/clock_slew_repair.tcl`) now moves each such buffer toward its leaves and puts delay cells
+on the hold paths that the earlier subtree launches. The project's own checks on run 17 pass
+(scan shift, four-state, utilization, Vt mix, port-register skew) except the bus report, which
+misses 4 rows of its plan, listed in `signoff/pending`. Run 13, the routed database under run
+17, was built from an empty build folder on this machine (synthesis to GDS in about 3 h 50 min
+of stages at 8 threads); the fill stage of run 17 peaked at 46.0 GiB, the whole machine.
 
-The last signed-off design is run 10, built by the flow of commit 4498192 (records at commit
+The sign-off before it is run 10, built by the flow of commit 4498192 (records at commit
 c20cf20): `SIGNOFF PASS moquegua_mct: 28 passed`, with setup +12.3 ps at SS and hold +8.0 ps at
 FF, and the bus report missing its plan in 16 rows. Release 1.0 (tag `v1.0`) is run 9 of that
 flow. Run 12 rebuilt that flow from an empty build folder on this machine through global
@@ -36,36 +33,36 @@ route and repeated run 8's figures exactly; it was not routed in detail. The RTL
 
 ## Targets and results
 
-Measured figures are from run 14's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
-which failed), unless the source says otherwise; the last column gives run 10's signed-off
-figure. Figures that rest on the macros' typical-only timing views are estimates.
-`runs/signoff.csv` keeps run 10's recorded figures.
+Measured figures are from run 17's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
+SIGNOFF PASS) and the project's checks in the same target, unless the source says otherwise; the
+last column gives run 14's failed sign-off. Figures that rest on the macros' typical-only timing
+views are estimates. `runs/signoff.csv` holds run 17's recorded figures.
 
-| Target | Specification | Run 14 | Source | Run 10 |
+| Target | Specification | Run 17 | Source | Run 14 |
 |---|---|---|---|---|
 | Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` | 6 |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` | 5 |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` | 5 |
-| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 14 | 103,363 |
-| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 14, goals | the same |
-| Utilization at the end | reported | 66.2% with the macros, 53.5% less them, 131,528 cells | run 14, `make report-utilization` | 66.4%, 132,340 cells |
-| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +170.4, FF +245.5) | run 14 | +12.3 ps |
-| Hold | met at every corner | +12.7 ps at FF (SS +42.3, TT +29.5), both modes | run 14 | +8.0 ps at FF |
-| Detailed routing | no violation | 9 after the router and after the ECO's route; 0 after the fill stage's repair | run 13 route, run 14 | 0 |
-| DRC and LVS | clean | drc and lvs pass | run 14 | pass |
-| Flop clock-pin slew at TT | at most 60 ps | 56.0 ps | run 14 | 37.7 ps |
-| Signal slew | at most 0.32 ns | **0.3411 ns at SS on 3 leaf-buffer inputs (fail)** | run 14 | 0.3086 ns |
-| Port registers against the mean clock arrival | within 55.5 ps | **91.9 ps at SS on 3 registers (fail)**; 83.6 ps at FF, all on the west edge's registers | run 14, `make report-clock` | 49.5 ps |
-| SLVT share | at most 32% of cells | 0.71% of 131,528 cells | run 14, `make report-vt` | 0.83% |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.43% VSS at SS | run 14 | 2.52% |
-| Power, workload activity | reported | 125.9 mW at SS (estimate: typical-only macro views) | run 14 | 125.7 mW |
-| Scan shift | every chain | 16 chains, 19,991 flops pass | run 14, `make scan-shift` | 16 chains pass |
-| Four-state reset | no unknown control output | passes (9 outputs) | run 14, `make four-state` | passes |
-| Bus segments | the bus plan | every length row inside its plan; **4 rows miss the plan** (3 layer shares, 1 segment at -1.2 ps) | run 14, `make bus-report` | 16 rows miss |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 14 | the same |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 14 | the same |
+| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 17 | 103,363 |
+| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 17, goals | the same |
+| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 17, `make report-utilization` | 66.2%, 131,528 cells |
+| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.8, FF +247.1) | run 17 | +7.6 ps |
+| Hold | met at every corner | +12.7 ps at FF (SS +39.4, TT +26.4), both modes | run 17 | +12.7 ps at FF |
+| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 17 | 0 |
+| DRC and LVS | clean | drc and lvs pass | run 17 | pass |
+| Flop clock-pin slew at TT | at most 60 ps | 56.0 ps | run 17 | 56.0 ps |
+| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 17 | 0.3411 ns (fail) |
+| Port registers against the mean clock arrival | within 55.5 ps | 44.7 ps at SS, 41.9 ps at FF | run 17, and `make report-clock` | 91.9 ps (fail) |
+| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 17, `make report-vt` | 0.71% |
+| Static IR drop | at most 3% per rail | 2.41% VDD, 2.43% VSS at SS | run 17 | the same |
+| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 17 | 125.9 mW |
+| Scan shift | every chain | 16 chains, 19,991 flops pass | run 17, `make scan-shift` | pass |
+| Four-state reset | no unknown control output | passes (9 outputs) | run 17, `make four-state` | passes |
+| Bus segments | the bus plan | every length row inside its plan; **4 rows miss the plan** (3 layer shares, 1 segment at -1.2 ps), in `signoff/pending` | run 17, `make bus-report` | the same 4 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 17 | the same |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 17 | the same |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
 
@@ -105,11 +102,12 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
 
 Open:
 
-- Clock slew and port skew of run 14 (above): the tree stage reads the park queue's gated
-  trees on the placement estimate with clock wires on M5, where the router put one level-3
-  net's 247 um, 108 um of it on M4, and that buffer stands 73.8 um (Manhattan) from its nearest leaf.
-  One attempt failed (run 15: double width and spacing on the routed net, 139 router
-  violations). Not yet tried: double spacing at single width, and a fix in the tree stage.
+- Clock slew and port skew are closed by a repair after routing (runs 16 and 17). At the cause,
+  the tree stage estimates clock wires on M5 where the router puts the gated trees' level nets on
+  M4 and below (M3 matches the extraction), and it leaves level buffers 40 to 70 um from their
+  leaves; a tree-stage fix needs a rebuild from the tree and was not run.
+- The fill stage of run 17 peaked at 46.0 GiB (329 delay cells, 7 moved buffers), the whole of
+  the machine's memory.
 - Bus report: 4 rows (3 layer shares, and one segment at -1.2 ps that sign-off's timing meets);
   the global router has no layer range for a signal net. In `signoff/pending`.
 - The ECOs that route (the router session's, the fill stage's repair) rewrite the wires of
@@ -124,7 +122,7 @@ Open:
   are estimates.
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
 - The hand-off views were last written from run 10's database (below); they were not written
-  for run 14.
+  for runs 14 to 17.
 
 ## Hand-off views
 
