@@ -8,7 +8,7 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 14 final database, placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
+<img src="doc/images/layout.png" width="160" alt="Run 17 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
 **Run 17 is signed off.** `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 17, built by the
 flow at commit a74e21f from run 13's routed database (fill stage onward), gives `SIGNOFF PASS
