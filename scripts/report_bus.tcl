@@ -156,11 +156,11 @@ if {$guides} {
 }
 
 # Time routed wires from the extracted parasitics and placed cells from estimates
-# The port budgets count from the mean clock arrival, which the constraints measure on a built tree only when told.
-if {$routed} {
-  set ::clock_tree_built 1
-}
-read_sdc $sdc_file
+# The parasitics are read before the constraints: the port budgets count from the mean clock arrival,
+# which the constraints measure on a built tree only when told, at the moment they are read. Read
+# first, the constraints of run 17 measured that mean on wires without parasitics and took a
+# reference register whose arrival on the extracted wires was 9 ps later than the one that sign-off
+# takes, so the report read -1.2 ps on axi_rdata[375] where sign-off reads +7.6 ps at SS.
 source $platform/setRC.tcl
 if {$routed} {
   set spef_file [setting BUS_SPEF "[file rootname $odb_file].spef"]
@@ -180,6 +180,10 @@ if {$routed} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+if {$routed} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
 
 # Index instances and ports by name
 # STA names carry no escapes, so the plan's expressions read like the RTL.
@@ -281,7 +285,7 @@ proc format_range {values digits} {
 file mkdir $out_dir
 set detail_file $out_dir/bus_segments.csv
 set detail [open $detail_file w]
-puts $detail "bus,segment,driver,receiver,length_um,routed_um,layers,main_share,slack_ps"
+puts $detail "bus,segment,driver,receiver,length_um,routed_um,layers,main_share,slack_ps,nets"
 
 set summary {}
 set dbu [$block getDefUnits]
@@ -399,7 +403,7 @@ foreach row $plan {
     }
     lappend slacks $slack
     puts $detail [join [list $bus $segment [get_full_name $driver] [get_full_name $receiver] [format %.2f $length] \
-      $routed_text $layer_text $share_text [format %.1f $slack]] ,]
+      $routed_text $layer_text $share_text [format %.1f $slack] [join [lmap net $nets {$net getName}] " "]] ,]
   }
 
   # Compare with the plan
