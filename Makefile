@@ -138,7 +138,7 @@ route-eco:
 	  RUN_LOG_NAME_STEM=5_2_eco_session FLOW_SCRIPTS_ECO=$(CURDIR)/flow/eco.tcl
 
 $(STAMPS)/fill.md5: FORCE
-	$(call update_digest, cat flow/drc_repair.tcl flow/clock_slew_repair.tcl flow/fill_blockages.tcl flow/eco_vt.tcl constraints/moquegua_mct_func.sdc; $(call config_section,ECO Fill))
+	$(call update_digest, cat flow/drc_repair.tcl flow/clock_slew_repair.tcl flow/bus_layer_repair.tcl flow/fill_blockages.tcl flow/eco_vt.tcl scripts/report_bus.tcl scripts/bus_segments.csv constraints/moquegua_mct_func.sdc; $(call config_section,ECO Fill))
 
 # Liberty lists of the three corners, the extraction rules and the ECO's margins, as the flow sets them
 $(WORK_HOME)/kit.env: $(STAMPS)/fill.md5
@@ -162,6 +162,15 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5 $(WORK_HOME)
 	  $(OPENROAD) flow/eco_vt.tcl > $(LOGS)/5_3_clock_extract.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "^Wrote " $(LOGS)/5_3_clock_extract.log; then tail -20 $(LOGS)/5_3_clock_extract.log; rm -f $@; exit 1; fi
+	@echo "Reporting the bus segments of the routed database for the bus layer repair of the fill stage"
+	@rm -rf $(RESULTS)/bus_routed; mkdir -p $(RESULTS)/bus_routed; \
+	BUS_ODB=$(RESULTS)/5_2_route.odb BUS_SPEF=$(RESULTS)/5_2_route_clk.spef BUS_PLAN=$(BUS_PLAN) BUS_SDC=$(BUS_SDC) \
+	BUS_DIR=$(RESULTS)/bus_routed openroad -no_splash -threads $(BUS_THREADS) -exit scripts/report_bus.tcl \
+	  > $(LOGS)/5_3_bus_report.log 2>&1; \
+	status=$$?; \
+	if [ $$status -gt 1 ] || ! grep -q "^BUS REPORT \(PASS\|FAIL\)" $(LOGS)/5_3_bus_report.log || [ ! -s $(RESULTS)/bus_routed/bus_segments.csv ]; then \
+	  tail -20 $(LOGS)/5_3_bus_report.log; rm -f $@; exit 1; fi; \
+	grep -A40 "^Bus segments of" $(LOGS)/5_3_bus_report.log | grep -v "^Wrote"
 	@echo "Placing filler cells"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-5_3_fillcell do-5_route do-5_route.sdc
 	@echo "Swapping threshold voltages on the paths that miss setup"

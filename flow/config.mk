@@ -189,6 +189,18 @@ export CLOCK_SLEW_TARGET    = 100
 export CLOCK_SLEW_ESTIMATE_LAYER = M3
 export CLOCK_SLEW_HOLD_MARGIN = 20
 export CLOCK_SLEW_SPEF      = $(RESULTS_DIR)/5_2_route_clk.spef
+# Bus nets of the segments that the Bus plan document puts on M5 to M7 have their long M3 and M4
+# guides moved two layers up in the same repair (flow/bus_layer_repair.tcl), where the bus report of
+# the routed database (BUS_LAYER_REPAIR_CSV, written by make route before fill) reads a segment
+# below BUS_LAYER_REPAIR_SHARE on M5 to M7. Run 17 read 26 segments below half (worst 20%), from
+# vertical M3 runs of up to 86 um in the pin channels and staircases of M3 and M4 jogs of 1 to 3 um
+# where the channel is crowded: runs from BUS_LAYER_REPAIR_RUN_UM (um) up move. On run 17's
+# database a run limit of 10 um left a segment at an expected 54%, and 2 um 77% (198 runs, 71 nets).
+export BUS_LAYER_REPAIR_TCL = $(FLOW_SCRIPTS)/bus_layer_repair.tcl
+export BUS_LAYER_REPAIR_CSV = $(RESULTS_DIR)/bus_routed/bus_segments.csv
+export BUS_LAYER_REPAIR_PLAN = $(PROJECT_ROOT)/scripts/bus_segments.csv
+export BUS_LAYER_REPAIR_SHARE = 0.6
+export BUS_LAYER_REPAIR_RUN_UM = 2
 # Threshold-voltage ECO after fill (flow/eco_vt.tcl, run by make route): endpoints within the setup
 # margin, in ps, get cells of their worst path swapped to SLVT, while the hold slack through each
 # swapped cell stays at or above the hold margin at SS, TT and FF.

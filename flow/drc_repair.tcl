@@ -48,7 +48,12 @@ puts "DRC repair: [llength $repair_markers] violations in [expr {$repair_report 
 set clock_slew_nets [dict create]
 set clock_slew_repair [env_var_exists_and_non_empty CLOCK_SLEW_REPAIR_TCL]
 
-if {[llength $repair_markers] || $clock_slew_repair} {
+# Bus nets below their planned share of M5 to M7 get their long M3 and M4 guides moved up after the
+# incremental route (flow/bus_layer_repair.tcl)
+set ::bus_layer_nets [dict create]
+set bus_layer_repair [env_var_exists_and_non_empty BUS_LAYER_REPAIR_TCL]
+
+if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
   # Find the cells at each violation
   # A cell qualifies when it has a pin on one of the violation's nets and its outline lies within
   # 0.5 um of the marker. Where one cell has pins on two of the nets, that cell alone is mirrored.
@@ -160,6 +165,12 @@ if {[llength $repair_markers] || $clock_slew_repair} {
   puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $repair_nets] nets to route again"
   global_connect
   global_route -end_incremental
+
+  # Guides of the bus nets, which the detailed route below follows
+  if {$bus_layer_repair} {
+    source $::env(BUS_LAYER_REPAIR_TCL)
+    set repair_nets [dict merge $repair_nets $::bus_layer_nets]
+  }
 
   # The router starts every call from the global routes of all nets (see flow/eco.tcl), so this
   # costs a whole detailed route, stopped after the same iteration as the first.
