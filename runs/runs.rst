@@ -56,6 +56,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 16  run 13's routes, 1 moved vt ECO   +7.6 (30)    0              +12.7 (30)   n/a        0 (30)    not read
 17  run 13's routes, 7 moved vt ECO   +7.6 (31)    0              +12.7 (31)   n/a        0 (31)    not read
 17                           sign-off +7.6         0              +12.7        n/a        0 (32)    18,647
+18  run 13's routes, bus layers     not read (33) not read      not read     n/a        not read  not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -177,6 +178,16 @@ Run 17: the same with the flow of commit a74e21f, which moves the level-3 buffer
 entries (329 hold delay cells); record ``016_level_net_buffers.rst``. (31) As (30); the router
 read 1,610, 225, 216 and 0. (32) ``make signoff SIGNOFF_ARGS="-j 8 --record"``: SIGNOFF PASS, 28
 checks passed (excerpt ``017_signoff_excerpt.txt``); the bus report misses 4 rows.
+
+Run 17, bus report again: ``make bus-report`` on run 17's final database with the report of
+commit 4e49169, which reads the parasitics before the constraints (excerpt
+``017_bus_report_excerpt.txt``): 3 misses, the layer rows; pins to R from +22.9 ps (the earlier
+-1.2 ps was a fault of the report); record ``018_bus_layer_repair.rst``.
+
+Run 18: run 13's routed database with the fill stage of commit 41197e7, whose repair also moves
+the long M3 and M4 guides of bus nets below 60% on M5 to M7 two layers up; record
+``018_bus_layer_repair.rst``. (33) Started at 14:37 UTC on 2026-12-24; not finished when this
+table was written.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

@@ -1,0 +1,78 @@
+Run 18: bus nets moved to their planned layers, and the bus report's port timing
+=================================================================================
+
+Run 18 starts from run 13's routed database (``5_2_route.odb``, the router's session with its
+ECO), as runs 16 and 17 did, and redoes the fill stage, the threshold-voltage ECO, the final
+database and sign-off, with the fill stage's bus layer repair (``flow/bus_layer_repair.tcl``,
+commit 41197e7) added to run 17's flow.
+
+Run 17's bus report misses
+--------------------------
+
+Run 17 signed off (SIGNOFF PASS, 28 checks), but the project's bus report missed the Bus plan
+document in 4 rows: three rows with a segment under half of its routed length on M5 to M7 (station
+to row 0: 20%, station to row 1: 28%, row 2 to rf: 40%), and pins to R at -1.2 ps on
+``axi_rdata[375]``, where sign-off's timing met setup everywhere (+7.6 ps at SS).
+
+Pins to R: a fault of the report, not of the layout
+---------------------------------------------------
+
+The report read the constraints before the parasitics. The constraints take the port budgets from
+the mean clock arrival of the registers, measured when they are read (the sign-off command's
+``at_mean_arrival``, ``-reference_pin``), so the report measured that mean on wires without
+parasitics and took another reference register than sign-off does (sign-off's
+``timing/func/SS/sta.tsv`` names ``u_axi_master.g_queue[2].head_q[439]$_DFF_P_/CLK``). The
+same path read -1.2 ps in trial sessions on run 17's final database with the flow's
+``6_final.spef``, with the threshold-voltage ECO's ``5_route_vt.spef`` and with sign-off's
+``parasitics/SS.spef``, so the extraction was not the cause. Commit 4e49169 reads the parasitics
+first, as the threshold-voltage ECO and sign-off do. On run 17's database the report then reads
+pins to R from +22.9 ps, and head to pins from +184.8 ps (was +208.9 ps): every port path moved by
+the same 24 ps, with the reference. It still misses the three layer rows
+(``017_bus_report_excerpt.txt``). Which register the report now takes was not printed; that it is
+sign-off's is inferred from the reading order, not checked.
+
+The layer rows: cause
+---------------------
+
+Trial sessions on run 17's final database walked the nets of the worst segments (the register,
+the hold and placement buffers, the macro pins) and summed each net's wire by layer:
+
+- ``station_line_q[248]`` to row 0 of slice 3 (20%): 86.1 um of one buffer net runs on M3 down
+  the pin channel beside slice 3 (x = 72 um, y 224 to 138 um), and 34 um more on M3 in the logic
+  band above the field.
+- ``station_line_q[271]`` to row 1 (28%): 65.8 um on M3 from the band down to y = 215 um at
+  x = 90 um, in the channel between the row 2 macros.
+- ``station_line_q[81]`` to row 1 (46%): a staircase of M3 and M5 pieces of 1 to 3 um, joined by
+  M4 jogs, down the crowded channel (one net, 110 guides).
+- ``rd_out[10]`` of slice 7 to ``rf_data[458]`` (40%): runs on M3 and M4 after the half-select
+  gates in the channel.
+
+The global router has no layer range for a signal net, and ``flow/bus_layers.tcl`` takes 80% of
+M3 from it in the pin channels: the 20% left is where these bits went.
+
+The fix
+-------
+
+The fill stage runs the bus report on the routed database first (``5_3_bus_report.log``,
+``bus_routed/bus_segments.csv``, which now names each segment's nets). Inside the fill stage's
+incremental global route, after its end, the repair takes every segment of a class that the plan
+puts on M5 to M7 and that reads below ``BUS_LAYER_REPAIR_SHARE`` (0.6) there, and moves each of
+its nets' vertical M3 guides and horizontal M4 guides of at least ``BUS_LAYER_REPAIR_RUN_UM``
+(2 um) two layers up (M3 to M5, M4 to M6), with a via stack from the old layer to the new one
+wherever another guide of the net meets the run. M4 runs that reach over a macro stay: they are the
+crossings between two macros' M4 pins in a channel. The nets' wires are destroyed, and the
+stage's detailed route, which starts from the guides of all nets, routes them again.
+
+Judged on run 17's guides before any routing (a trial session on ``5_2_route.odb`` with run 17's
+segment list): a run limit of 10 um moved 51 runs of 45 nets and left a segment expected at 54%,
+since the staircases are made of short pieces; 2 um moves 198 runs of 71 nets, and the worst
+segment below 60% is expected at 77%, if the router keeps the moved lengths. 49 nets of run 17's
+list were not in that database (nets of the fill stage's own hold cells); in the flow the list
+comes from the same database.
+
+Result
+------
+
+Run 18 was started at 14:37 UTC on 2026-12-24 (``make gds``, then
+``make signoff SIGNOFF_ARGS="-j 8 --record"``). Its figures are not in this record: it had not
+finished when this record was written.

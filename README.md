@@ -19,7 +19,7 @@ the tree builder left 40 to 70 um from their leaves; the fill stage's repair
 (`flow/clock_slew_repair.tcl`) now moves each such buffer toward its leaves and puts delay cells
 on the hold paths that the earlier subtree launches. The project's own checks on run 17 pass
 (scan shift, four-state, utilization, Vt mix, port-register skew) except the bus report, which
-misses 4 rows of its plan, listed in `signoff/pending`. Run 13, the routed database under run
+misses 3 rows of its plan (run again with the report of commit 4e49169), listed in `signoff/pending`. Run 13, the routed database under run
 17, was built from an empty build folder on this machine (synthesis to GDS in about 3 h 50 min
 of stages at 8 threads); the fill stage of run 17 peaked at 46.0 GiB, the whole machine.
 
@@ -60,7 +60,7 @@ views are estimates. `runs/signoff.csv` holds run 17's recorded figures.
 | Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 17 | 125.9 mW |
 | Scan shift | every chain | 16 chains, 19,991 flops pass | run 17, `make scan-shift` | pass |
 | Four-state reset | no unknown control output | passes (9 outputs) | run 17, `make four-state` | passes |
-| Bus segments | the bus plan | every length row inside its plan; **4 rows miss the plan** (3 layer shares, 1 segment at -1.2 ps), in `signoff/pending` | run 17, `make bus-report` | the same 4 |
+| Bus segments | the bus plan | every length row inside its plan, every segment meets setup (pins to R from +22.9 ps); **3 rows miss the plan**: a segment under half on M5-M7 (worst 20%), in `signoff/pending` | run 17, `make bus-report` with the report of commit 4e49169 | 4 rows with the earlier report |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 17 | the same |
 | Coverage | 90% of lines and branches | 99.76% and 99.62% | run 17 | the same |
 
@@ -108,8 +108,15 @@ Open:
   leaves; a tree-stage fix needs a rebuild from the tree and was not run.
 - The fill stage of run 17 peaked at 46.0 GiB (329 delay cells, 7 moved buffers), the whole of
   the machine's memory.
-- Bus report: 4 rows (3 layer shares, and one segment at -1.2 ps that sign-off's timing meets);
-  the global router has no layer range for a signal net. In `signoff/pending`.
+- Bus report: 3 rows, each with a segment under half of its wire on M5 to M7 (worst 20%), in
+  `signoff/pending`. The global router has no layer range for a signal net, and the bits took
+  the M3 left in the pin channels. The fill stage's bus layer repair (commit 41197e7,
+  `flow/bus_layer_repair.tcl`) moves those nets' long M3 and M4 guides two layers up before its
+  detailed route; on run 17's guides it expects the worst such segment at 77%. Run 18 carries it
+  (record `runs/018_bus_layer_repair.rst`); it had not finished when this was written, so the
+  fix is not shown by a run. The fourth row of run 17's report, pins to R at -1.2 ps, was a fault
+  of the report (it read the constraints before the parasitics, so its port budgets counted from
+  another reference register than sign-off's), fixed in commit 4e49169.
 - The ECOs that route (the router session's, the fill stage's repair) rewrite the wires of
   nearly every net they do not touch (132,033 and 132,334 of about 132,100), each costing a
   whole detailed route; the cause is not established.
