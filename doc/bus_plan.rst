@@ -669,10 +669,21 @@ line tag rf to pins                   0 to 120      3.0 to 14.4       M2-M7     
   28%) and row 2 to ``rf_*`` (2 of 256, 40%). The issue register to the W queue, row 1 to
   ``rf_*`` and the tag pair to ``rf_*`` now keep every segment at half or more. Where the
   remaining segments put their lower-layer wire was not read.
-* One segment misses setup in this report: ``axi_rdata[375]`` to ``read_data_q[375]`` at
-  -1.2 ps, 4.4 um apart but with 119.5 um of wire on the nets of its path. Sign-off's timing
-  of the same database, on its own extraction, met setup at every corner (worst +7.6 ps at SS,
-  on another path); why the two differ on this path was not read, and the report's miss stands.
+* One segment missed setup in this report: ``axi_rdata[375]`` to ``read_data_q[375]`` at
+  -1.2 ps. That was a fault of the report: it read the constraints before the parasitics, and
+  the constraints measure the mean clock arrival, from which the port budgets count, when they
+  are read, so the report took another reference register than sign-off. The report of commit
+  4e49169 reads the parasitics first. On run 17's final database (same routes as run 14) it
+  reads pins to R from +22.9 ps and misses only the three layer rows
+  (``runs/017_bus_report_excerpt.txt``).
+* Where the three layer rows put their lower-layer wire was read on run 17's final database
+  (record ``runs/018_bus_layer_repair.rst``): vertical M3 runs of up to 86 um in the pin
+  channels and in the north band, and staircases of 1 to 3 um M3 and M4 pieces where a channel
+  is crowded. The fill stage's bus layer repair (``flow/bus_layer_repair.tcl``) moves those
+  guides two layers up before its detailed route, for every segment of an M5-to-M7 row that the
+  bus report of the routed database reads below 60% there. On run 17's guides it moves 198 runs
+  of 71 nets, and expects the worst such segment at 77%. Run 18 carries it; its figures are in
+  that record once the run has finished.
 
 Run 9's routed design, the signed-off state before the seats, missed the plan in 16 rows:
 lengths outside their ranges in ten rows (the ``rf_*`` register up to 246.2 um from its pins,
