@@ -74,5 +74,24 @@ Result
 ------
 
 Run 18 was started at 14:37 UTC on 2026-12-24 (``make gds``, then
-``make signoff SIGNOFF_ARGS="-j 8 --record"``). Its figures are not in this record: it had not
-finished when this record was written.
+``make signoff SIGNOFF_ARGS="-j 8 --record"``); ``make gds`` took 1 h 18 min (excerpt
+``018_fill_excerpt.txt``).
+
+- The repair found 64 segments below 60% in the bus report of ``5_2_route.odb`` and moved 198
+  runs of 71 nets, as on run 17's guides. 49 nets of the list were no longer in the database when
+  the repair ran (split by the clock slew repair's hold delay cells in the same session); their
+  runs were not moved.
+- The fill stage's router read 2,203, 230, 216 and 0 violations (run 17: 1,610, 225, 216 and 0),
+  with 0 left. The stage took 61.5 min (run 17: 55.9 min) and peaked at 47,573,180 KB
+  (45.4 GiB; run 17: 46.0 GiB), at the edge of the machine's memory. The router again rewrote
+  the wires of 131,948 untouched nets and kept 87.
+- The threshold-voltage ECO swapped the same 12 cells; its timing after them: setup +7.6 ps at
+  SS, +172.3 ps at TT, +246.4 ps at FF; hold +39.3, +26.6 and +10.7 ps (run 17: +12.7 ps at FF).
+- ``make bus-report`` on run 18's final database (excerpt ``018_bus_report_excerpt.txt``):
+  BUS REPORT PASS, 0 misses. The worst segment share on M5 to M7 is 60% in station to row 1,
+  row 1 to rf and row 2 to rf, 61% in station to row 0, 62% in issue to W queue and 78% in tag to
+  rf (run 17: 20%, 28%, 51%, 40%, 57% and 78%). The router did not keep the moved lengths that
+  the expectation of 77% assumed; why was not read. Every segment meets setup (pins to R from
+  +25.1 ps).
+- Sign-off of run 18 had not finished when this record was written (it started at about
+  15:55 UTC).

@@ -106,17 +106,18 @@ Open:
   the tree stage estimates clock wires on M5 where the router puts the gated trees' level nets on
   M4 and below (M3 matches the extraction), and it leaves level buffers 40 to 70 um from their
   leaves; a tree-stage fix needs a rebuild from the tree and was not run.
-- The fill stage of run 17 peaked at 46.0 GiB (329 delay cells, 7 moved buffers), the whole of
-  the machine's memory.
-- Bus report: 3 rows, each with a segment under half of its wire on M5 to M7 (worst 20%), in
-  `signoff/pending`. The global router has no layer range for a signal net, and the bits took
-  the M3 left in the pin channels. The fill stage's bus layer repair (commit 41197e7,
+- Bus report: run 17 misses 3 rows, each with a segment under half of its wire on M5 to M7
+  (worst 20%), in `signoff/pending`. The fill stage's bus layer repair (commit 41197e7,
   `flow/bus_layer_repair.tcl`) moves those nets' long M3 and M4 guides two layers up before its
-  detailed route; on run 17's guides it expects the worst such segment at 77%. Run 18 carries it
-  (record `runs/018_bus_layer_repair.rst`); it had not finished when this was written, so the
-  fix is not shown by a run. The fourth row of run 17's report, pins to R at -1.2 ps, was a fault
-  of the report (it read the constraints before the parasitics, so its port budgets counted from
-  another reference register than sign-off's), fixed in commit 4e49169.
+  detailed route. Run 18 carries it: its bus report passes with 0 misses (worst share 60%;
+  `runs/018_bus_report_excerpt.txt`), setup +7.6 ps at SS and hold +10.7 ps at FF by the flow's
+  own timing, 0 routing violations, but its sign-off had not finished when this was written, so
+  run 17 stays the signed-off run and the pending row stays. The fourth row of run 17's first
+  report, pins to R at -1.2 ps, was a fault of the report (it read the constraints before the
+  parasitics, so its port budgets counted from another reference register than sign-off's),
+  fixed in commit 4e49169. Record `runs/018_bus_layer_repair.rst`.
+- The fill stage peaked at 46.0 GiB in run 17 and 45.4 GiB in run 18, the whole of the
+  machine's memory.
 - The ECOs that route (the router session's, the fill stage's repair) rewrite the wires of
   nearly every net they do not touch (132,033 and 132,334 of about 132,100), each costing a
   whole detailed route; the cause is not established.
