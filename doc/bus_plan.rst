@@ -682,8 +682,10 @@ line tag rf to pins                   0 to 120      3.0 to 14.4       M2-M7     
   is crowded. The fill stage's bus layer repair (``flow/bus_layer_repair.tcl``) moves those
   guides two layers up before its detailed route, for every segment of an M5-to-M7 row that the
   bus report of the routed database reads below 60% there. On run 17's guides it moves 198 runs
-  of 71 nets, and expects the worst such segment at 77%. Run 18 carries it; its figures are in
-  that record once the run has finished.
+  of 71 nets, and expects the worst such segment at 77%. Run 18 carries it: its bus report
+  passes with 0 misses, and its worst M5-to-M7 segment is at 60% (station to row 1, row 1 and
+  row 2 to ``rf_*``), so the router kept less of the moved length than expected
+  (``runs/018_bus_report_excerpt.txt``).
 
 Run 9's routed design, the signed-off state before the seats, missed the plan in 16 rows:
 lengths outside their ranges in ten rows (the ``rf_*`` register up to 246.2 um from its pins,

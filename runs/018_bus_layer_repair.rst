@@ -93,5 +93,11 @@ Run 18 was started at 14:37 UTC on 2026-12-24 (``make gds``, then
   rf (run 17: 20%, 28%, 51%, 40%, 57% and 78%). The router did not keep the moved lengths that
   the expectation of 77% assumed; why was not read. Every segment meets setup (pins to R from
   +25.1 ps).
-- Sign-off of run 18 had not finished when this record was written (it started at about
-  15:55 UTC).
+- ``make signoff SIGNOFF_ARGS="-j 8 --record"`` (started at about 15:55 UTC, about 70 min):
+  SIGNOFF PASS moquegua_mct, 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record (excerpt ``018_signoff_excerpt.txt``). Setup +7.6 ps at SS (TT +173.9, FF
+  +247.0), hold +10.7 ps at FF (SS +41.4, TT +26.6), port registers 44.8 ps from the mean at
+  SS, clock pin slew 56.1 ps at TT, worst signal slew 0.3157 ns at SS, IR drop 2.42% and 2.43%,
+  125.8 mW, 1,303,103 um of wire. The project checks in the same target passed: scan shift (16
+  chains, 19,991 flops), four-state, utilization (66.2%), Vt mix (0.71% SLVT), port-register
+  skew and the bus report (0 misses). ``signoff/pending`` holds no row after this run.

@@ -57,6 +57,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 17  run 13's routes, 7 moved vt ECO   +7.6 (31)    0              +12.7 (31)   n/a        0 (31)    not read
 17                           sign-off +7.6         0              +12.7        n/a        0 (32)    18,647
 18  run 13's routes, bus layers vt ECO +7.6 (33) 0              +10.7 (33)   n/a        0 (33)    not read
+18                           sign-off +7.6         0              +10.7        n/a        0 (34)    18,647
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -188,8 +189,10 @@ Run 18: run 13's routed database with the fill stage of commit 41197e7, whose re
 the long M3 and M4 guides of bus nets below 60% on M5 to M7 two layers up; record
 ``018_bus_layer_repair.rst``. (33) The threshold-voltage ECO's own timing after 12 swaps, and
 the repair's router (2,203, 230, 216, 0); fill stage peak 45.4 GiB. ``make bus-report``: BUS
-REPORT PASS, 0 misses (excerpt ``018_bus_report_excerpt.txt``). Sign-off had not finished when
-this table was written.
+REPORT PASS, 0 misses (excerpt ``018_bus_report_excerpt.txt``). (34) ``make signoff
+SIGNOFF_ARGS="-j 8 --record"``: SIGNOFF PASS, 28 checks passed, and every project check in the
+target passed, the bus report among them (excerpt ``018_signoff_excerpt.txt``);
+``runs/signoff.csv`` holds run 18's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

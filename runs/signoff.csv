@@ -9,10 +9,10 @@ moquegua_mct,core_area_um2,48362.7
 moquegua_mct,die_area_um2,50307.9
 moquegua_mct,excepted_endpoints,0
 moquegua_mct,exceptions,2
-moquegua_mct,hold_slack_ns,0.012733
+moquegua_mct,hold_slack_ns,0.010681
 moquegua_mct,period_ns,1.111
-moquegua_mct,power_mw,125.833
-moquegua_mct,setup_slack_ns,0.007617
+moquegua_mct,power_mw,125.848
+moquegua_mct,setup_slack_ns,0.007556
 moquegua_mct,synth_cells,103363
 moquegua_mct,timed_endpoints,85658
-moquegua_mct,wire_length_um,1.30307e+06
+moquegua_mct,wire_length_um,1.3031e+06

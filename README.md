@@ -8,20 +8,23 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 17 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
+<img src="doc/images/layout.png" width="160" alt="Run 18 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-**Run 17 is signed off.** `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 17, built by the
-flow at commit a74e21f from run 13's routed database (fill stage onward), gives `SIGNOFF PASS
-moquegua_mct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
-(record `runs/016_level_net_buffers.rst`, excerpt `runs/017_signoff_excerpt.txt`). Runs 14 to 16
-failed clocks and electrical on the level-3 nets of the park queue's gated trees, whose buffers
-the tree builder left 40 to 70 um from their leaves; the fill stage's repair
-(`flow/clock_slew_repair.tcl`) now moves each such buffer toward its leaves and puts delay cells
-on the hold paths that the earlier subtree launches. The project's own checks on run 17 pass
-(scan shift, four-state, utilization, Vt mix, port-register skew) except the bus report, which
-misses 3 rows of its plan (run again with the report of commit 4e49169), listed in `signoff/pending`. Run 13, the routed database under run
-17, was built from an empty build folder on this machine (synthesis to GDS in about 3 h 50 min
-of stages at 8 threads); the fill stage of run 17 peaked at 46.0 GiB, the whole machine.
+**Run 18 is signed off.** `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the
+flow at commit 41197e7 from run 13's routed database (fill stage onward), gives `SIGNOFF PASS
+moquegua_mct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and
+every project check in the same target passes: scan shift (16 chains), four-state,
+utilization, Vt mix, port-register skew and the bus report (0 misses). `signoff/pending` holds no
+row (record `runs/018_bus_layer_repair.rst`, excerpt `runs/018_signoff_excerpt.txt`). Run 18 is
+run 17 with the fill stage's bus layer repair (`flow/bus_layer_repair.tcl`), which moves the
+long M3 and M4 guides of bus nets below 60% on their planned M5 to M7 two layers up before the
+stage's detailed route; run 17 missed the bus plan in 3 layer rows (worst segment 20% on M5 to
+M7), run 18's worst segment is at 60%. Run 17 (flow of commit a74e21f) signed off the same way
+with the bus report failing; runs 14 to 16 failed clocks and electrical on the level-3 nets of
+the park queue's gated trees, which the fill stage's clock slew repair
+(`flow/clock_slew_repair.tcl`) mends. Run 13, the routed database under runs 17 and 18, was
+built from an empty build folder on this machine (synthesis to GDS in about 3 h 50 min of
+stages at 8 threads); the fill stage of run 18 peaked at 45.4 GiB, the whole machine.
 
 The sign-off before it is run 10, built by the flow of commit 4498192 (records at commit
 c20cf20): `SIGNOFF PASS moquegua_mct: 28 passed`, with setup +12.3 ps at SS and hold +8.0 ps at
@@ -33,36 +36,36 @@ route and repeated run 8's figures exactly; it was not routed in detail. The RTL
 
 ## Targets and results
 
-Measured figures are from run 17's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
+Measured figures are from run 18's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
 SIGNOFF PASS) and the project's checks in the same target, unless the source says otherwise; the
-last column gives run 14's failed sign-off. Figures that rest on the macros' typical-only timing
-views are estimates. `runs/signoff.csv` holds run 17's recorded figures.
+last column gives run 17's sign-off. Figures that rest on the macros' typical-only timing
+views are estimates. `runs/signoff.csv` holds run 18's recorded figures.
 
-| Target | Specification | Run 17 | Source | Run 14 |
+| Target | Specification | Run 18 | Source | Run 17 |
 |---|---|---|---|---|
 | Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` | 6 |
 | Last response to release | at most 5 cycles | 5 | bench `+test=latency` | 5 |
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` | 5 |
-| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 17 | 103,363 |
-| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 17, goals | the same |
-| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 17, `make report-utilization` | 66.2%, 131,528 cells |
-| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.8, FF +247.1) | run 17 | +7.6 ps |
-| Hold | met at every corner | +12.7 ps at FF (SS +39.4, TT +26.4), both modes | run 17 | +12.7 ps at FF |
-| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 17 | 0 |
-| DRC and LVS | clean | drc and lvs pass | run 17 | pass |
-| Flop clock-pin slew at TT | at most 60 ps | 56.0 ps | run 17 | 56.0 ps |
-| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 17 | 0.3411 ns (fail) |
-| Port registers against the mean clock arrival | within 55.5 ps | 44.7 ps at SS, 41.9 ps at FF | run 17, and `make report-clock` | 91.9 ps (fail) |
-| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 17, `make report-vt` | 0.71% |
-| Static IR drop | at most 3% per rail | 2.41% VDD, 2.43% VSS at SS | run 17 | the same |
-| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 17 | 125.9 mW |
-| Scan shift | every chain | 16 chains, 19,991 flops pass | run 17, `make scan-shift` | pass |
-| Four-state reset | no unknown control output | passes (9 outputs) | run 17, `make four-state` | passes |
-| Bus segments | the bus plan | every length row inside its plan, every segment meets setup (pins to R from +22.9 ps); **3 rows miss the plan**: a segment under half on M5-M7 (worst 20%), in `signoff/pending` | run 17, `make bus-report` with the report of commit 4e49169 | 4 rows with the earlier report |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 17 | the same |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 17 | the same |
+| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 18 | 103,363 |
+| Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 18, goals | the same |
+| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | the same |
+| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +7.6 ps |
+| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | +12.7 ps at FF |
+| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | 0 |
+| DRC and LVS | clean | drc and lvs pass | run 18 | pass |
+| Flop clock-pin slew at TT | at most 60 ps | 56.1 ps | run 18 | 56.0 ps |
+| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | 0.3157 ns |
+| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | 44.7 ps, 41.9 ps |
+| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.71% |
+| Static IR drop | at most 3% per rail | 2.42% VDD, 2.43% VSS at SS | run 18 | 2.41%, 2.43% |
+| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.8 mW |
+| Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | pass |
+| Four-state reset | no unknown control output | passes (9 outputs) | run 18, `make four-state` | passes |
+| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | 3 rows miss (worst 20% on M5-M7), with the report of commit 4e49169 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 18 | the same |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 18 | the same |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
 
@@ -106,16 +109,9 @@ Open:
   the tree stage estimates clock wires on M5 where the router puts the gated trees' level nets on
   M4 and below (M3 matches the extraction), and it leaves level buffers 40 to 70 um from their
   leaves; a tree-stage fix needs a rebuild from the tree and was not run.
-- Bus report: run 17 misses 3 rows, each with a segment under half of its wire on M5 to M7
-  (worst 20%), in `signoff/pending`. The fill stage's bus layer repair (commit 41197e7,
-  `flow/bus_layer_repair.tcl`) moves those nets' long M3 and M4 guides two layers up before its
-  detailed route. Run 18 carries it: its bus report passes with 0 misses (worst share 60%;
-  `runs/018_bus_report_excerpt.txt`), setup +7.6 ps at SS and hold +10.7 ps at FF by the flow's
-  own timing, 0 routing violations, but its sign-off had not finished when this was written, so
-  run 17 stays the signed-off run and the pending row stays. The fourth row of run 17's first
-  report, pins to R at -1.2 ps, was a fault of the report (it read the constraints before the
-  parasitics, so its port budgets counted from another reference register than sign-off's),
-  fixed in commit 4e49169. Record `runs/018_bus_layer_repair.rst`.
+- Bus layers are closed by a repair in the fill stage (run 18): the global router still has no
+  layer range for a signal net, and the router kept less of the moved length than expected (worst
+  segment 60%, against an expected 77%); why was not read.
 - The fill stage peaked at 46.0 GiB in run 17 and 45.4 GiB in run 18, the whole of the
   machine's memory.
 - The ECOs that route (the router session's, the fill stage's repair) rewrite the wires of
@@ -130,7 +126,7 @@ Open:
   are estimates.
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
 - The hand-off views were last written from run 10's database (below); they were not written
-  for runs 14 to 17.
+  for runs 14 to 18.
 
 ## Hand-off views
 
