@@ -92,7 +92,7 @@ $(STAMPS)/cts.md5: FORCE
 	$(call update_digest, cat flow/clock.tcl flow/clock_repair.tcl flow/scan_restitch.tcl constraints/*.sdc; $(call config_section,Clock tree))
 
 $(STAMPS)/drt.md5: FORCE
-	$(call update_digest, cat flow/supply_vias.tcl flow/eco.tcl; $(call config_section,Detailed route ECO); echo "ECO=$(ECO) $(ROUTE_END_ITERATION)")
+	$(call update_digest, cat flow/supply_vias.tcl flow/eco.tcl flow/wire_geometry.tcl; $(call config_section,Detailed route ECO); echo "ECO=$(ECO) $(ROUTE_END_ITERATION)")
 
 $(STAMPS)/route.md5: FORCE
 	$(call update_digest, cat flow/global_route.tcl flow/bus_layers.tcl flow/final.tcl; $(call config_section,Routing))
@@ -138,7 +138,7 @@ route-eco:
 	  RUN_LOG_NAME_STEM=5_2_eco_session FLOW_SCRIPTS_ECO=$(CURDIR)/flow/eco.tcl
 
 $(STAMPS)/fill.md5: FORCE
-	$(call update_digest, cat flow/drc_repair.tcl flow/clock_slew_repair.tcl flow/bus_layer_repair.tcl flow/fill_blockages.tcl flow/eco_vt.tcl scripts/report_bus.tcl scripts/bus_segments.csv constraints/moquegua_mct_func.sdc; $(call config_section,ECO Fill))
+	$(call update_digest, cat flow/drc_repair.tcl flow/wire_geometry.tcl flow/clock_slew_repair.tcl flow/bus_layer_repair.tcl flow/fill_blockages.tcl flow/eco_vt.tcl scripts/report_bus.tcl scripts/bus_segments.csv constraints/moquegua_mct_func.sdc; $(call config_section,ECO Fill))
 
 # Liberty lists of the three corners, the extraction rules and the ECO's margins, as the flow sets them
 $(WORK_HOME)/kit.env: $(STAMPS)/fill.md5

@@ -258,6 +258,118 @@ foreach pin [all_registers -clock_pins] {
   set worst [expr {max($worst, [get_property $pin slew_max])}]
 }
 puts [format "Worst register clock pin slew at SS on the platform's estimate: %.1f ps; %d tree buffers added" $worst $::tree_buffers]
+
+# Move the drivers of slow level nets toward their loads
+# Runs 14 to 17 read 216 to 341 ps of slew at the routed extraction on the inputs of the leaf
+# buffers of the level-3 nets of the park queue's seven gated trees, whose level-3 buffers the tree
+# builder leaves at about (70, 67) um with their 15 leaf buffers around (18 to 28, 16 to 21) um.
+# Those nets route on M4 and below, not on the M5 of the flow's clock estimate (185 to 207 ps on
+# that estimate at run 13's tree); an estimate on M3 read 305 to 347 ps there, matched run 14's
+# extraction of entry 2's net (475.7 against 474.4 ps of arrival at its worst leaf input), and put
+# no other level net over 202 ps. Until run 18 the fill stage mended them on the routed database
+# (flow/clock_slew_repair.tcl). Here each level net (a tree buffer driving tree buffers only) whose
+# worst load pin reads over CTS_LEVEL_SLEW (ps) on an estimate with clock wires on
+# CTS_LEVEL_ESTIMATE_LAYER has its driving buffer moved along the line to its loads' centroid, in
+# steps of a twentieth, to the first point where the worst load pin of the net and of the buffer's
+# input net reads at most CTS_LEVEL_SLEW_TARGET (ps) on that estimate. The move is legalized with
+# the rest, and the port-register step and timing repair below see its clock shift.
+proc level_net {net} {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set level_bound $::env(CTS_LEVEL_SLEW)
+set level_target $::env(CTS_LEVEL_SLEW_TARGET)
+set_wire_rc -clock -layer $::env(CTS_LEVEL_ESTIMATE_LAYER)
+estimate_parasitics -placement
+set level_moves {}
+set level_count 0
+set level_worst 0.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![level_net $net]} {
+    continue
+  }
+  incr level_count
+  set slew [worst_load_slew $net]
+  set level_worst [expr {max($level_worst, $slew)}]
+  if {$slew <= $level_bound} {
+    continue
+  }
+  set buffer [[clock_driver $net] getInst]
+  set in_net [[$buffer findITerm A] getNet]
+  set sx 0.0
+  set sy 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr loads
+    }
+  }
+  lassign [$buffer getLocation] x0 y0
+  lappend level_moves [dict create buffer $buffer net $net in_net $in_net x0 $x0 y0 $y0 \
+    cx [expr {$sx / $loads}] cy [expr {$sy / $loads}] slew $slew chosen ""]
+}
+puts [format "%d level nets of the tree, worst load pin %.1f ps on the %s estimate; %d over %.0f ps" \
+  $level_count $level_worst $::env(CTS_LEVEL_ESTIMATE_LAYER) [llength $level_moves] $level_bound]
+for {set step 1} {$step <= 20 && [llength $level_moves]} {incr step} {
+  set t [expr {$step / 20.0}]
+  set open 0
+  foreach move $level_moves {
+    if {[dict get $move chosen] eq ""} {
+      incr open
+      [dict get $move buffer] setLocation [expr {round([dict get $move x0] + $t * ([dict get $move cx] - [dict get $move x0]))}] \
+        [expr {round([dict get $move y0] + $t * ([dict get $move cy] - [dict get $move y0]))}]
+    }
+  }
+  if {!$open} {
+    break
+  }
+  estimate_parasitics -placement
+  set updated {}
+  foreach move $level_moves {
+    if {[dict get $move chosen] eq ""} {
+      set slew [expr {max([worst_load_slew [dict get $move net]], [worst_load_slew [dict get $move in_net]])}]
+      if {$slew <= $level_target} {
+        dict set move chosen [list $t $slew]
+      }
+    }
+    lappend updated $move
+  }
+  set level_moves $updated
+}
+set dbu [expr {double([$block getDefUnits])}]
+foreach move $level_moves {
+  set buffer [dict get $move buffer]
+  if {[dict get $move chosen] eq ""} {
+    utl::error FLW 405 "No place on the line from [$buffer getName] to its loads brings its slew to $level_target ps."
+  }
+  lassign [dict get $move chosen] t slew
+  lassign [$buffer getLocation] x y
+  puts [format "  %s: %.1f ps, moved %.2f of the way from (%.1f, %.1f) to (%.1f, %.1f) um toward its loads, now %.1f ps" \
+    [$buffer getName] [dict get $move slew] $t [expr {[dict get $move x0] / $dbu}] [expr {[dict get $move y0] / $dbu}] \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] $slew]
+}
 set_wire_rc -clock -layer M5
 
 # Restitch the scan chains leaf by leaf

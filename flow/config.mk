@@ -100,6 +100,15 @@ export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
 # once the tree is built (flow/clock_repair.tcl): sign-off allows 60 ps at TT, and run 4's pins read
 # about 1.2 times slower at SS than at TT.
 export CTS_LEAF_SLEW        = 55
+# Level nets of the tree whose worst load pin reads over CTS_LEVEL_SLEW (ps) at SS on an estimate with
+# clock wires on CTS_LEVEL_ESTIMATE_LAYER have their driver moved toward their loads until both the
+# net and the driver's input net read at most CTS_LEVEL_SLEW_TARGET (ps) there (clock_repair.tcl).
+# The routed extraction of the park queue's level-3 nets read 0.66 to 1.06 times that estimate in
+# run 18's fill stage, so the target of 130 ps stands for about 85 to 140 ps routed, under sign-off's
+# 320 ps signal slew limit and the fill stage's 200 ps bound (CLOCK_SLEW_LIMIT).
+export CTS_LEVEL_SLEW       = 200
+export CTS_LEVEL_SLEW_TARGET = 130
+export CTS_LEVEL_ESTIMATE_LAYER = M3
 # Port registers further than this many ps from the mean flop clock arrival at SS, once the tree is
 # built, are moved (sign-off's window is 55.5 ps, 5% of the period). At 40 ps, run 8's tree moved
 # 119 registers, all of them within 46.2 ps, and left them at up to 49.7 ps.

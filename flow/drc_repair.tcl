@@ -102,13 +102,10 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     }
   }
 
-  # Record every signal net's wire, to count the nets that the route leaves as they were
+  # Record every signal net's wire geometry, to count the nets that the route leaves as they were
+  source [file join [file dirname [info script]] wire_geometry.tcl]
   proc repair_wire_signature {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      return none
-    }
-    return [list [$wire length] [$wire count] [$wire getLength]]
+    return [wire_geometry $net]
   }
   set repair_before [dict create]
   foreach net [$repair_block getNets] {

@@ -164,13 +164,10 @@ if {![llength $hold_misses] && !$setup_misses && ![dict size $drc_nets]
   return
 }
 
-# Record every signal net's wire, to show that the edits leave the untouched ones as they were
+# Record every signal net's wire geometry, to show that the edits leave the untouched ones as they were
+source [file join [file dirname [info script]] wire_geometry.tcl]
 proc eco_wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return none
-  }
-  return [list [$wire length] [$wire count] [$wire getLength]]
+  return [wire_geometry $net]
 }
 set wires_before [dict create]
 foreach net [$block getNets] {
