@@ -50,14 +50,16 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 13                           grt      +21.0        not read       not repaired none (24)  n/a       not read
 13                           route    -16.9 (25)   not read       -16.7 (25)   none       9 (25)    not read
 13                           vt ECO   +8.4 (26)    0              +13.1 (26)   n/a        n/a       not read
-14  run 13's routes, repair vt ECO   +7.6 (27)    0              +12.7 (27)   n/a        0 (27)    not read
+14  run 13's routes, repair  vt ECO   +7.6 (27)    0              +12.7 (27)   n/a        0 (27)    not read
 14                           sign-off +7.6         0              +12.7        n/a        0 (28)    18,613
 15  run 13's routes, widened fill     not read     not read       not read     n/a        139 (29)  not read
 16  run 13's routes, 1 moved vt ECO   +7.6 (30)    0              +12.7 (30)   n/a        0 (30)    not read
 17  run 13's routes, 7 moved vt ECO   +7.6 (31)    0              +12.7 (31)   n/a        0 (31)    not read
 17                           sign-off +7.6         0              +12.7        n/a        0 (32)    18,647
-18  run 13's routes, bus layers vt ECO +7.6 (33) 0              +10.7 (33)   n/a        0 (33)    not read
+18  run 13's routes, layers  vt ECO   +7.6 (33)    0              +10.7 (33)   n/a        0 (33)    not read
 18                           sign-off +7.6         0              +10.7        n/a        0 (34)    18,647
+19  level nets at the tree   cts      +12.9        not read       +15.7        n/a        n/a       not read
+19                           grt      +20.3        not read       not repaired none (35)  n/a       not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -193,6 +195,11 @@ REPORT PASS, 0 misses (excerpt ``018_bus_report_excerpt.txt``). (34) ``make sign
 SIGNOFF_ARGS="-j 8 --record"``: SIGNOFF PASS, 28 checks passed, and every project check in the
 target passed, the bus report among them (excerpt ``018_signoff_excerpt.txt``);
 ``runs/signoff.csv`` holds run 18's figures.
+
+Run 19: run 13's placement with the flow of commit 2319654, whose tree stage moves the drivers
+of level nets over 200 ps on an M3 clock estimate toward their loads (9 nets, to 117 to 128 ps),
+and whose routing ECOs count untouched nets by wire geometry; record ``019_tree_level_nets.rst``.
+(35) After 13 extra iterations (run 13: 19), 1,553,402 um of wire.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

@@ -105,18 +105,25 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
 
 Open:
 
-- Clock slew and port skew are closed by a repair after routing (runs 16 and 17). At the cause,
+- Clock slew and port skew are closed by a repair after routing (runs 16 to 18). At the cause,
   the tree stage estimates clock wires on M5 where the router puts the gated trees' level nets on
   M4 and below (M3 matches the extraction), and it leaves level buffers 40 to 70 um from their
-  leaves; a tree-stage fix needs a rebuild from the tree and was not run.
+  leaves. Since commit 2319654 the tree stage moves those buffers toward their leaves as the tree
+  is built; run 19, the first build with it, read no level net over 200 ps on the M3 estimate
+  after its tree (run 13: 9, worst 346.8 ps) and is not yet routed in detail (record
+  `runs/019_tree_level_nets.rst`).
 - Bus layers are closed by a repair in the fill stage (run 18): the global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
 - The fill stage peaked at 46.0 GiB in run 17 and 45.4 GiB in run 18, the whole of the
   machine's memory.
-- The ECOs that route (the router session's, the fill stage's repair) rewrite the wires of
-  nearly every net they do not touch (132,033 and 132,334 of about 132,100), each costing a
-  whole detailed route; the cause is not established.
+- The ECOs that route (the router session's, the fill stage's repair) each cost a whole
+  detailed route. Their count of untouched nets with rewritten wires (132,033 and 132,334 of
+  about 132,100 until run 18) was a fault of the count: its signature held `dbWire getLength`,
+  which in Tcl returns a new pointer at every call, so no wire ever matched. Compared by their
+  points and vias, 130,891 of run 13's 132,327 nets kept their geometry through the router
+  session's ECO and 131,919 of 132,436 through run 18's fill stage repair; the flow now counts
+  that way (`flow/wire_geometry.tcl`, record `runs/019_tree_level_nets.rst`).
 - The route stage peaked at 47.6 GB in run 13 (the ECO's route at 46.5 GB), at the edge of the
   machine's memory.
 - The router stops after iteration 5 by configuration (its stubborn-tile iterations outgrew the
@@ -125,8 +132,6 @@ Open:
 - The macro timing views are typical only, so every path that touches a macro, and power,
   are estimates.
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
-- The hand-off views were last written from run 10's database (below); they were not written
-  for runs 14 to 18.
 
 ## Hand-off views
 
@@ -140,7 +145,12 @@ abstract's own check passed (2,571 signal pins on the die edges: south 1,199, no
 west 110; supply straps on M9; the core obstructed on M1 to M7), and the functional models hold
 the arcs of all 2,499 ports that reach a register and the shift models those of all 2,500.
 Each model is written in a session of its own, one corner loaded, from an SDC without
-`set_driving_cell`. See
+`set_driving_cell`. Run 18's views were written the same way from the working checkout of
+commit 7209116 with its run 18 build (`make views -j 3`, 5 minutes 40 seconds): the abstract's
+check passed with the same 2,571 pins, the functional models hold the arcs of all 2,499 ports
+that reach a register and the shift models those of all 2,500, and the functional models'
+clock-to-output arcs span 453 to 683 ps at SS, 342 to 514 ps at TT and 277 to 417 ps at FF, so
+each corner's model carries its own delays. See
 [doc/integration.rst](doc/integration.rst).
 
 ## Required tools
