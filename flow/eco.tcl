@@ -11,6 +11,21 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 # Save the router's database before the edits
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
+# Record every signal net's wire geometry, to show that the edits leave the untouched ones as they were
+# Take it ahead of the extraction, which rewrites the wires in this session (run 9): run 19's
+# count, taken after it, read 131,789 nets as changed where its databases before and after the
+# ECO differ in 406.
+source [file join [file dirname [info script]] wire_geometry.tcl]
+proc eco_wire_signature {net} {
+  return [wire_geometry $net]
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set wires_before [$net getName] [eco_wire_signature $net]
+  }
+}
+
 # Extract the routed wires for each corner
 # One set of extraction rules serves both corners.
 define_process_corner -ext_model_index 0 X
@@ -164,17 +179,6 @@ if {![llength $hold_misses] && !$setup_misses && ![dict size $drc_nets]
   return
 }
 
-# Record every signal net's wire geometry, to show that the edits leave the untouched ones as they were
-source [file join [file dirname [info script]] wire_geometry.tcl]
-proc eco_wire_signature {net} {
-  return [wire_geometry $net]
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set wires_before [$net getName] [eco_wire_signature $net]
-  }
-}
 
 # Record every cell's master and place, to find what the edits touch
 set before [dict create]
