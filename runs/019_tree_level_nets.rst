@@ -57,6 +57,38 @@ Global route time, peak memory            28.0 min, 4.7 GB      22.1 min, 4.6 GB
 
 The level-net figures of run 19 are from the same probe on run 19's ``4_cts.odb``.
 
+Detailed route and the ECO
+--------------------------
+
+The router (8 threads, stopped after iteration 5 as configured) went from 34,885 violations
+after iteration 0 (run 13: 34,826) to 3,275, 2,252, 38 and 7, and its last iteration left the
+same 7. The ECO of the router's session read the extracted routes::
+
+  worst slack max -33.7
+  worst slack min -1.5
+  7 violations left by the router; 6 signal nets in them to route again
+  70 endpoints within the hold margin of 15 ps, 51 within the setup margin of 8 ps
+  Hold: 65 delay cells, 0 of them ahead of the endpoint on its path; 6 endpoints left without one for want of setup slack or a pin, 0 still inside the margin
+  [INFO RSZ-0051] Resized 9 instances: 1 up, 0 up match, 0 down, 8 VT
+  7 violations left by the ECO's router (report 5_2_eco_drc.rpt)
+  After the ECO (parasitics of the routed database before it):
+  worst slack max 9.0
+  worst slack min 10.4
+
+========================================  ====================  ====================
+Detailed route                            Run 13                Run 19
+========================================  ====================  ====================
+Violations after iterations 0 to 5        34,826 ... 30, 9, 9   34,885 ... 38, 7, 7
+Setup / hold on the extraction            -16.9 / -16.7 ps      -33.7 / -1.5 ps
+ECO delay cells                           109                   65
+Setup / hold after the ECO                +9.8 / +12.0 ps       +9.0 / +10.4 ps
+Stage time, peak memory                   2 h 0 min, 47.6 GB    2 h 13 min, 48.3 GB
+========================================  ====================  ====================
+
+Hold on the routed wires improved by 15 ps and the ECO needed 40% fewer delay cells, while setup
+before the ECO's repair read 17 ps worse. The stage's peak of 48.3 GB (the ECO's route) is about
+46 GiB of the machine's 47 GiB, with nothing else running.
+
 The ECOs' count of untouched nets
 ---------------------------------
 
@@ -75,7 +107,15 @@ Route                                     Nets before      Same geometry    Chan
 ========================================  ===============  ===============  ===============
 Run 13, router session ECO                132,327          130,891          1,436
 Run 18, fill stage repair                 132,436          131,919          517
+Run 19, router session ECO                131,983          131,577          406
 ========================================  ===============  ===============  ===============
+
+Run 19's ECO, with the new signature, still printed ``Untouched nets: 87 with their wires as
+before, 131789 changed by the router``, while the dump of its databases before and after the ECO
+(``5_2_route_drt.odb``, ``5_2_route.odb``) gives the row above. The ECO took its signatures after
+extracting the routed wires in the same session, and run 9's record shows that the extraction
+rewrites the wires there. Commit dc93b01 takes them before the extraction. That change has not
+been run, and that the extraction alone explains the difference was inferred, not tested.
 
 These counts take in the touched nets too: the ECO's 109 delay cells and its rerouted nets, and
 the repair's 71 bus nets, moved clock nets and 329 delay cells. Each route still costs a whole

@@ -60,6 +60,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 18                           sign-off +7.6         0              +10.7        n/a        0 (34)    18,647
 19  level nets at the tree   cts      +12.9        not read       +15.7        n/a        n/a       not read
 19                           grt      +20.3        not read       not repaired none (35)  n/a       not read
+19                           route    -33.7 (36)   not read       -1.5 (36)    none       7 (36)    not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -199,7 +200,10 @@ target passed, the bus report among them (excerpt ``018_signoff_excerpt.txt``);
 Run 19: run 13's placement with the flow of commit 2319654, whose tree stage moves the drivers
 of level nets over 200 ps on an M3 clock estimate toward their loads (9 nets, to 117 to 128 ps),
 and whose routing ECOs count untouched nets by wire geometry; record ``019_tree_level_nets.rst``.
-(35) After 13 extra iterations (run 13: 19), 1,553,402 um of wire.
+(35) After 13 extra iterations (run 13: 19), 1,553,402 um of wire. (36) Read by the ECO of the
+router's session on the extracted routes, before its 65 delay cells and 9 resized cells (after
+them +9.0 ps and +10.4 ps); the router and the ECO's route both left 7 violations; stage peak
+48.3 GB.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,
