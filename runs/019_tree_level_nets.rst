@@ -89,6 +89,40 @@ Hold on the routed wires improved by 15 ps and the ECO needed 40% fewer delay ce
 before the ECO's repair read 17 ps worse. The stage's peak of 48.3 GB (the ECO's route) is about
 46 GiB of the machine's 47 GiB, with nothing else running.
 
+Fill stage and the threshold-voltage ECO
+----------------------------------------
+
+The fill stage's clock slew repair reads the routed extraction of every clock net. On run 19
+it found nothing to move, where run 18's found the seven park-queue nets at 216 to 341 ps::
+
+  Clock slew: 0 level nets of the tree over 200 ps at any corner (worst load pin of any clock net 194.0 ps)
+  DRC repair: 4 cells mirrored, 0 nets of the clock slew repair, 16 nets to route again
+  Bus layer repair: 198 runs of 65 nets moved up, 39 nets of the list no longer in the database; worst share 19% before, about 58% expected
+  DRC repair: 0 violations left by the router (report 5_3_repair_drc.rpt)
+  DRC repair: untouched nets: 131761 with their wires as before, 206 changed by the router
+
+The worst segment that the bus layer repair expects (about 58%) is below the bus report's 60%
+on M5 to M7, so the bus report may miss one row. The 39 listed nets that were no longer in the
+database were not traced.
+
+========================================  ====================  ====================
+Fill stage and threshold-voltage ECO      Run 18                Run 19
+========================================  ====================  ====================
+Level nets over 200 ps, routed            7 (worst 341.1 ps)    0 (194.0 ps)
+Clock slew repair delay cells             329                   0
+Repair router, iterations 0 to 3          2,203, 230, 216, 0    805, 224, 226, 0
+Untouched nets kept, as printed           87 (faulty count)     131,761 of 131,967
+Setup at SS before the swaps              not recorded here     -3.2 ps
+SLVT swaps                                12                    2
+Setup at SS / hold at FF after them       +7.6 / +10.7 ps       +5.0 / +8.4 ps
+TT setup / hold                           +173.9 / +26.6 ps     +168.3 / +25.9 ps
+Fill stage time, peak memory              61.5 min, 47.6 GB     54.2 min, 46.2 GB
+========================================  ====================  ====================
+
+Run 18's TT figures are from its sign-off; run 19's are the threshold-voltage ECO's own.
+The fill stage's count now uses the geometric signature, and takes it in a session that reads
+the extraction from a file, so it counts as the database dumps do.
+
 The ECOs' count of untouched nets
 ---------------------------------
 

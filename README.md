@@ -109,9 +109,10 @@ Open:
   the tree stage estimates clock wires on M5 where the router puts the gated trees' level nets on
   M4 and below (M3 matches the extraction), and it leaves level buffers 40 to 70 um from their
   leaves. Since commit 2319654 the tree stage moves those buffers toward their leaves as the tree
-  is built; run 19, the first build with it, read no level net over 200 ps on the M3 estimate
-  after its tree (run 13: 9, worst 346.8 ps) and is not yet routed in detail (record
-  `runs/019_tree_level_nets.rst`).
+  is built. Run 19, the first build with it, read no level net over 200 ps on the M3 estimate
+  after its tree (run 13: 9, worst 346.8 ps) and none on its routed extraction (worst clock net
+  194.0 ps, run 18: 341.1 ps), so the fill stage's repair moved nothing; its sign-off is running
+  (record `runs/019_tree_level_nets.rst`).
 - Bus layers are closed by a repair in the fill stage (run 18): the global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
