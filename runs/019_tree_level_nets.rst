@@ -123,6 +123,38 @@ Run 18's TT figures are from its sign-off; run 19's are the threshold-voltage EC
 The fill stage's count now uses the geometric signature, and takes it in a session that reads
 the extraction from a file, so it counts as the database dumps do.
 
+Sign-off: signal slew on one net
+--------------------------------
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` on run 19 fails electrical on the 102 loads of one
+data net. Slack, drc, lvs and every other check that had finished when this was written pass::
+
+  FAIL  electrical   7 of 13 items passed, 1257 s
+          fail slew/func/SS: 81 pins over; worst _100851_/A 0.4369 ns (at most 0.32), _100847_/A 0.4369 ns (at most 0.32)
+          fail slew/func/FF: 81 pins over; worst _100851_/A 0.4677 ns (at most 0.32), _100847_/A 0.4677 ns (at most 0.32)
+
+The net is ``net25301``, driven by ``place25303``, a buffer of placement's repair that feeds 102
+NAND2 and OA21 inputs of the W queue's head selection (the router warns of it as DRT-0120 in
+both builds). Both runs share its netlist and loads (98.3 fF in all, 21.8 fF of it wire on
+sign-off's SS extraction). Timed on sign-off's SS parasitics in a probe session:
+
+========================================  ====================  ====================
+``net25301`` at SS                        Run 18                Run 19
+========================================  ====================  ====================
+Driver, place                             BUFx10, (33, 298) um  BUFx12, (34, 293) um
+Slew at the driver's output               112.6 ps              54.5 ps
+Wire delay to ``_100851_/A``              53.5 ps               137.9 ps
+Slew at ``_100851_/A``                    188.0 ps              417.8 ps
+========================================  ====================  ====================
+
+The slew is the wire's: run 19's route reaches the far loads through about 2.5 times the
+resistance of run 18's, with the same wire capacitance. The router session's ECO found the net
+at 350.3 ps and upsized its driver from BUFx10 to BUFx12, which sharpened the driver's edge but
+could not mend the wire, and its route of the net read worse afterwards. The fix is to split
+such a net rather than upsize its driver (a second buffer on the far loads in the ECO, or a
+fanout limit on placement's repair); neither was run, because a rerun of the route stage,
+fill and sign-off takes about 4.5 hours. Run 18 therefore stays the signed-off run.
+
 The ECOs' count of untouched nets
 ---------------------------------
 
