@@ -26,6 +26,15 @@ the park queue's gated trees, which the fill stage's clock slew repair
 built from an empty build folder on this machine (synthesis to GDS in about 3 h 50 min of
 stages at 8 threads); the fill stage of run 18 peaked at 45.4 GiB, the whole machine.
 
+To rebuild the signed-off design, check out commit 7209116 (the flow of 41197e7 with its
+records) and run `make signoff` into an empty build folder. Every stage digest of that commit
+(synthesis, floorplan, placement, tree, global route, detailed route and fill) was compared
+with the digests of run 13's and run 18's build folder and is the same, and runs 12 and 13
+repeated earlier runs' figures exactly through global route; the whole rebuild to sign-off from an empty
+folder was not run for that commit. Later commits carry run 19's flow, whose tree stage moves
+slow level nets of the clock tree as it is built: its sign-off fails electrical on one data net
+(below), so `make signoff` on the head of the branch is not expected to pass.
+
 The sign-off before it is run 10, built by the flow of commit 4498192 (records at commit
 c20cf20): `SIGNOFF PASS moquegua_mct: 28 passed`, with setup +12.3 ps at SS and hold +8.0 ps at
 FF, and the bus report missing its plan in 16 rows. Release 1.0 (tag `v1.0`) is run 9 of that
