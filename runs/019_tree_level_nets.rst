@@ -127,7 +127,8 @@ Sign-off: signal slew on one net
 --------------------------------
 
 ``make signoff SIGNOFF_ARGS="-j 8 --record"`` on run 19 fails electrical on the 102 loads of one
-data net. Slack, drc, lvs and every other check that had finished when this was written pass::
+data net (``SIGNOFF FAIL moquegua_mct (not signed off): 27 passed; failed: electrical``, excerpt
+``019_signoff_excerpt.txt``)::
 
   FAIL  electrical   7 of 13 items passed, 1257 s
           fail slew/func/SS: 81 pins over; worst _100851_/A 0.4369 ns (at most 0.32), _100847_/A 0.4369 ns (at most 0.32)
@@ -154,6 +155,30 @@ could not mend the wire, and its route of the net read worse afterwards. The fix
 such a net rather than upsize its driver (a second buffer on the far loads in the ECO, or a
 fanout limit on placement's repair); neither was run, because a rerun of the route stage,
 fill and sign-off takes about 4.5 hours. Run 18 therefore stays the signed-off run.
+
+Every other check of the sign-off command passed, and so did the project's own checks in the
+same target (scan shift through 16 chains, four-state, utilization, Vt mix, port-register skew
+and the bus report with 0 misses, worst M5 to M7 share 58%).
+
+========================================  ====================  ====================
+Sign-off                                  Run 18                Run 19
+========================================  ====================  ====================
+Result                                    PASS, 28 checks       FAIL, 27 passed
+Setup at SS (TT, FF)                      +7.6 (+173.9,         +5.0 (+167.1,
+                                          +247.0) ps            +249.0) ps
+Hold at FF (SS, TT)                       +10.7 (+41.4,         +8.4 (+38.3,
+                                          +26.6) ps             +25.0) ps
+Flop clock-pin slew at TT                 56.1 ps               53.3 ps
+Port registers off the mean, SS           44.8 ps               55.0 ps (limit 55.5)
+Signal slew at SS                         0.3157 ns             0.4369 ns (fail)
+Static IR drop VDD / VSS                  2.42% / 2.43%         2.45% / 2.41%
+Power, workload activity                  125.8 mW              125.7 mW
+Cells, utilization                        131,857, 66.2%        131,140, 66.1%
+========================================  ====================  ====================
+
+Moving the level-3 buffers at the tree left less room on the port-register window: the worst
+port register (``u_issue.input_q[87]``) is 55.0 ps after the mean at SS, 0.5 ps inside the
+limit, where run 18 read 44.8 ps. Why it moved was not read.
 
 The ECOs' count of untouched nets
 ---------------------------------

@@ -62,7 +62,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 19                           grt      +20.3        not read       not repaired none (35)  n/a       not read
 19                           route    -33.7 (36)   not read       -1.5 (36)    none       7 (36)    not read
 19                           vt ECO   +5.0 (37)    0              +8.4 (37)    n/a        0 (37)    not read
-19                           sign-off not read     not read       not read     n/a        0 (38)    not read
+19                           sign-off +5.0         0              +8.4         n/a        0 (38)    not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -208,9 +208,9 @@ them +9.0 ps and +10.4 ps); the router and the ECO's route both left 7 violation
 48.3 GB. (37) The threshold-voltage ECO's own timing at SS (setup) and FF (hold) after 2 swaps
 (-3.2 ps before them), and the fill stage's repair router (805, 224, 226, 0); its clock slew
 repair found no level net over 200 ps (run 18: 7); fill stage 54.2 min, peak 46.2 GB.
-(38) ``make signoff SIGNOFF_ARGS="-j 8 --record"``: electrical failed on 81 load pins of one net
-(0.4369 ns at SS); drc, lvs, slack and the other checks that had finished passed; the rest of
-the run was still going when this row was written.
+(38) ``make signoff SIGNOFF_ARGS="-j 8 --record"``: SIGNOFF FAIL, 27 checks passed, electrical
+failed on 81 load pins of one net (0.4369 ns at SS); every project check in the target passed
+(excerpt ``019_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run 18's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

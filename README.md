@@ -120,8 +120,9 @@ Open:
   leaves. Since commit 2319654 the tree stage moves those buffers toward their leaves as the tree
   is built. Run 19, the first build with it, read no level net over 200 ps on the M3 estimate
   after its tree (run 13: 9, worst 346.8 ps) and none on its routed extraction (worst clock net
-  194.0 ps, run 18: 341.1 ps), so the fill stage's repair moved nothing. Run 19's sign-off fails
-  electrical on the 102 loads of one data net (`net25301`, 0.4369 ns at SS against 0.32 ns),
+  194.0 ps, run 18: 341.1 ps), so the fill stage's repair moved nothing. Run 19's sign-off
+  (`SIGNOFF FAIL`, 27 passed, every project check passing) fails electrical on the 102 loads of
+  one data net (`net25301`, 0.4369 ns at SS against 0.32 ns),
   whose route in run 19 has 2.5 times the resistance of run 18's; the router session's ECO only
   upsizes a slow net's driver, which cannot mend a wire, and a split of such nets was not run
   (record `runs/019_tree_level_nets.rst`).
