@@ -114,7 +114,10 @@ module mct_delivery
     credit_in_q <= rf_credit;
   end
 
-  assign credit_available = (credit_count_q != '0) | credit_in_q;
+  // No line is read while the ports are held in reset: the ready bitmaps are cleared by the
+  // logic reset, which acts two edges after the credit counter is released, and a read decided
+  // from their old contents would take a credit and deliver nothing.
+  assign credit_available = ((credit_count_q != '0) | credit_in_q) & !reset_port;
 
   // choose the half to read
   assign write_due = read_valid_q;

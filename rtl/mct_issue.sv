@@ -510,7 +510,10 @@ module mct_issue #(
       end
     end
 
-    assign hold_wait = slot_valid_q[entry]
+    // An acquire's hold stops the loads, stores and acquires of its wavefront behind it. A
+    // fence or release sends nothing to the fabric and completes only when the acquire's epoch
+    // has drained, so it does not wait for the hold.
+    assign hold_wait = access_q[entry] && slot_valid_q[entry]
                        && (status_q[entry].hold || last_acquire_q[entry] || previous_acquire_q[entry]);
     assign quota_wait = access_q[entry] && slot_valid_q[entry] && quota_hit;
     assign epoch_wait = is_boundary_q[entry] && slot_valid_q[entry]
