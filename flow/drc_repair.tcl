@@ -53,6 +53,11 @@ set clock_slew_repair [env_var_exists_and_non_empty CLOCK_SLEW_REPAIR_TCL]
 set ::bus_layer_nets [dict create]
 set bus_layer_repair [env_var_exists_and_non_empty BUS_LAYER_REPAIR_TCL]
 
+# Signal nets over the data slew bound get their far loads split onto a new buffer inside the same
+# incremental route (flow/data_slew_repair.tcl), once the clock slew repair has read the extraction
+set data_slew_nets [dict create]
+set data_slew_repair [expr {$clock_slew_repair && [env_var_exists_and_non_empty DATA_SLEW_REPAIR_TCL]}]
+
 if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
   # Find the cells at each violation
   # A cell qualifies when it has a pin on one of the violation's nets and its outline lies within
@@ -121,6 +126,10 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     source $::env(CLOCK_SLEW_REPAIR_TCL)
     set repair_nets [dict merge $repair_nets $clock_slew_nets]
   }
+  if {$data_slew_repair} {
+    source $::env(DATA_SLEW_REPAIR_TCL)
+    set repair_nets [dict merge $repair_nets $data_slew_nets]
+  }
 
   # Mirror each cell in its own sites
   # DEF places a cell by the lower left corner of its outline, so the mirrored cell keeps its sites.
@@ -159,7 +168,7 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $repair_nets] nets to route again"
+  puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $data_slew_nets] of the data slew repair, [dict size $repair_nets] nets to route again"
   global_connect
   global_route -end_incremental
 
