@@ -173,15 +173,19 @@ Reset
 ``rst_n`` is active low and synchronous to ``clk``. The block registers it at the pin and does
 not synchronize it, so the chip must deliver it already synchronized to each copy's clock,
 within the 450 ps input budget. Hold ``rst_n`` low for at least two rising edges of ``clk``.
-The block's ports close from the second edge at which it samples ``rst_n`` low, and
-``req_ready`` rises within six edges after ``rst_n`` is sampled high.
+A transfer that completes at the first or the second edge at which ``rst_n`` is sampled 0 is
+discarded, as it is by the other side's own reset. From the next edge through the fifth edge
+at which ``rst_n`` is sampled 1, the block accepts and offers nothing, and ``req_ready`` is
+sampled 1 from the sixth.
 
 The AXI4 fabric port of each copy and its cluster's register-file write arbiter must be reset
 by the same ``rst_n``, at the same edges, and so must the coalescer port. The block forgets
 every transaction and every credit in reset, so a fabric or arbiter that kept running would
-answer transactions or hold credits that the block no longer knows. A reset of a copy alone,
-with the fabric left running, is not supported. The *Moquegua-MCT interface* document gives
-each port's state in reset (section Reset).
+answer transactions or hold credits that the block no longer knows. The block's AXI4 valids can
+still be 1 at the first two edges at which ``rst_n`` is sampled 0, and the fabric, reset at the
+same edges, ignores them. A reset of a copy alone, with the fabric left running, is not
+supported. The *Moquegua-MCT interface* document gives each port's state in reset (section
+Reset).
 
 Scan
 ----

@@ -57,8 +57,9 @@ Opcode      Name       Effect
 1           store      Writes the bytes of one line that ``req_strobe`` enables.
 2           fence      Opens a new epoch. Completes when every older epoch has drained.
 3           release    As fence. Its completion is reported with ``release_kind`` = 1.
-4           acquire    A load that also holds its wavefront's later requests until its
-                       own read data has been accepted from the fabric.
+4           acquire    A load that also holds its wavefront's later loads, stores and
+                       acquires until its own read data has been accepted from the
+                       fabric.
 5 to 7      reserved   Accepted and discarded. They have no effect on any port.
 =========== ========== ==============================================================
 
@@ -99,7 +100,8 @@ Release (south edge)
 ===================== ===== ====== ======================================================
 Port                  Dir   Width  Function
 ===================== ===== ====== ======================================================
-``release_valid``     out   1      A fence or release has completed in this cycle
+``release_valid``     out   1      The completion of a fence or release is reported in
+                                   this cycle
 ``release_wavefront`` out   7      Wavefront of the fence or release
 ``release_kind``      out   1      0 for a fence, 1 for a release
 ===================== ===== ====== ======================================================
@@ -112,8 +114,11 @@ access of its wavefront that was accepted before it has been answered by the fab
 or B response accepted). It does not wait for the delivery of the loaded lines on ``rf_*``, so
 ``release_valid`` can be seen before the lines of the drained epoch. Without contention,
 ``release_valid`` is sampled 5 cycles after the edge that accepts the last response of the
-drained epoch. Contention here means another completion waiting for the release port, or
-several epochs of the same wavefront completing together, which leave one per cycle.
+drained epoch, or 6 cycles after the edge that accepts the fence or release, whichever is
+later. Contention here means that the fence or release waits under the issue rules or behind
+an earlier fence or release of its wavefront that has not been reported, that another
+completion waits for the release port, or that several epochs of the same wavefront complete
+together, which leave one per cycle.
 
 AXI4 master (north edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -161,10 +166,11 @@ has been read out for delivery, and a store ID when its B response is accepted.
 A load or acquire that meets no contention completes its AR handshake at most 5 cycles after
 the edge that accepts it on the coalescer port. A store completes both its AW and its W
 handshake within the same 5 cycles. Contention here means that, before the accepting edge, an
-earlier load, acquire or store has not been sent, an earlier fence or release has not been
-reported, or an acquire of the same wavefront has not been answered. It also means a quota
-other than 0 or another reason to wait under the issue rules, no free ID, or a ready that the
-fabric holds at 0 at the fifth edge.
+earlier load, acquire or store has not been sent or an earlier fence or release has not been
+reported, or that an acquire of the same wavefront was answered less than two edges before
+the accepting edge, or not at all. It also means a quota other than 0 or another reason to
+wait under the issue rules, no free ID, or a ready that the fabric holds at 0 at the fifth
+edge.
 
 ``axi_rready`` and ``axi_bready`` are 1 outside reset. The block never has more loads
 outstanding than it has lines to hold them, so it never stalls the R channel. A response
@@ -201,29 +207,48 @@ low. A write takes effect for every request that issues after the edge at which
 ``cfg_acknowledge`` rises. ``cfg_read_data`` is 0 for a write and while ``cfg_acknowledge``
 is 0.
 
+The block performs an access at the edge after the first edge that samples ``cfg_request`` at
+1, and ``cfg_acknowledge`` is sampled 1 two edges after that. It is sampled 0 two edges after
+the first edge that samples ``cfg_request`` at 0. A status register is read as it stood just
+after the edge that performs the access.
+
 Registers
 ---------
 
-========= ======================= ====== ============ =========================================
-Address   Name                    Access Reset        Contents
-========= ======================= ====== ============ =========================================
-0 to 127  ``quota[w]``            RW     0            ``[9:0]``: most accesses that wavefront
-                                                      ``w`` may have outstanding, 0 for no
-                                                      limit. Bits ``[31:10]`` read 0.
-128       ``loads_outstanding``   RO     0            ``[9:0]``: load IDs in use
-129       ``stores_outstanding``  RO     0            ``[7:0]``: store IDs in use
-130       ``slots_in_use``        RO     0            ``[6:0]``: wavefront slots held
-131       ``load_errors``         RW     0            ``[15:0]``: lines delivered with
-                                                      ``rf_error``, saturating. Writing any
-                                                      value clears it.
-132       ``store_errors``        RW     0            ``[15:0]``: B responses other than OKAY,
-                                                      saturating. Writing any value clears it.
-133       ``parameters``          RO     see text     ``[6:0]``: ``WAVEFRONT_SLOTS``
-========= ======================= ====== ============ =========================================
+========= ======================= ====== ======== ==========================================================
+Address   Name                    Access Reset    Contents
+========= ======================= ====== ======== ==========================================================
+0 to 127  ``quota[w]``            RW     0        ``[9:0]``: most accesses that wavefront ``w`` may have
+                                                  issued and not yet answered, 0 for no limit. Bits
+                                                  ``[31:10]`` read 0.
+128       ``loads_outstanding``   RO     0        ``[9:0]``: load IDs in use. A load or acquire is counted
+                                                  from one or more edges before its AR handshake (the
+                                                  fourth edge after the edge that accepts it, without
+                                                  contention) until one edge after the receiver samples
+                                                  its ``rf_valid``.
+129       ``stores_outstanding``  RO     0        ``[7:0]``: store IDs in use. A store is counted from one
+                                                  or more edges before its AW and W handshakes (the fourth
+                                                  edge after the edge that accepts it, without contention)
+                                                  until three edges after its B handshake.
+130       ``slots_in_use``        RO     0        ``[6:0]``: wavefront slots held. A slot is counted from
+                                                  the fourth edge after the edge that accepts its
+                                                  wavefront's first request, without contention. At the
+                                                  earliest it is no longer counted seven edges after the
+                                                  wavefront's last R or B handshake, or three edges after
+                                                  the receiver samples ``release_valid`` for the
+                                                  wavefront's last fence or release, whichever is later.
+131       ``load_errors``         RW     0        ``[15:0]``: lines delivered with ``rf_error``,
+                                                  saturating. A line is counted at the edge at which the
+                                                  receiver samples its ``rf_valid``. Writing any value
+                                                  clears it.
+132       ``store_errors``        RW     0        ``[15:0]``: B responses other than OKAY, saturating. A
+                                                  response is counted two edges after its handshake.
+                                                  Writing any value clears it.
+133       ``parameters``          RO     see text ``[6:0]``: ``WAVEFRONT_SLOTS``
+========= ======================= ====== ======== ==========================================================
 
-Other addresses read 0 and ignore writes. A status register is read as it stood at the edge
-at which the block took the request. An error counted at the edge at which a clearing write
-takes effect is lost.
+Other addresses read 0 and ignore writes. An error counted at the edge at which a clearing
+write takes effect is lost.
 
 Issue rules
 -----------
@@ -239,11 +264,11 @@ each other.
 
 A request must wait when one of these holds:
 
-* Its wavefront has an acquire outstanding.
+* It is a load, acquire or store and its wavefront has an earlier acquire outstanding.
 * It is a load, acquire or store, its wavefront's quota is not 0, and the wavefront already
-  has ``quota[w]`` or more accesses outstanding.
-* It is a fence or release and its wavefront already has four epochs open, that is three
-  fences or releases not yet completed.
+  has ``quota[w]`` or more accesses issued and not yet answered.
+* It is a fence or release and its wavefront has three fences or releases not yet completed,
+  or four not yet reported.
 * Its wavefront holds no slot and all ``WAVEFRONT_SLOTS`` slots are held by other wavefronts.
 * An earlier request of its wavefront is waiting.
 
@@ -252,10 +277,11 @@ issuing. A parked request issues as soon as nothing above holds, before any newe
 four requests are parked and another must wait, that request stays at the head of the intake.
 The request right behind it still issues if it belongs to another wavefront and need not wait,
 and so does each later request once it comes right behind the waiting one. The intake stops and
-``req_ready`` falls when the request behind the waiting one must wait too, or when a load or
-store needs an ID and none is free. A quota of 1 or more that stays below what a wavefront has
-outstanding only delays it: its requests park and issue once enough accesses have been
-answered. A quota of 0 means no limit.
+``req_ready`` falls when the request behind the waiting one must wait too. A load or store that
+needs an ID when none is free waits at the head of the intake without parking, and requests of
+other wavefronts behind it still issue, as behind a waiting request when four are parked. A
+quota of 1 or more that stays below what a wavefront has outstanding only delays it: its
+requests park and issue once enough accesses have been answered. A quota of 0 means no limit.
 
 A wavefront takes a slot with its first request and gives it back when it has nothing
 outstanding, no epoch open but its current one, no fence or release whose completion has
@@ -293,12 +319,17 @@ Load ID or store ID reused                An ID is allocated again only after it
 Fence or release with accesses            Issues at once and opens a new epoch. Later accesses of the
 outstanding                               wavefront issue without waiting and count in the new epoch.
                                           Completion is reported after every older access is answered.
-Fence or release with nothing             Completes at once, 3 to 5 cycles after it issues.
-outstanding
+Fence or release with nothing             Completes at once. Without contention, ``release_valid`` is
+outstanding                               sampled 6 cycles after the edge that accepts it.
 Fifth epoch                               A fence or release that would open a fifth epoch waits in the
-                                          park queue until the oldest epoch completes.
-Acquire and later requests of its         Later requests of the wavefront, fences included, wait until
-wavefront                                 the acquire's R beat is accepted. Other wavefronts go on.
+                                          park queue until the oldest epoch completes, and, while four
+                                          fences or releases of the wavefront are unreported, until the
+                                          oldest of them is reported.
+Acquire and later requests of its         Later loads, stores and acquires of the wavefront wait until
+wavefront                                 the acquire's R beat is accepted. A later fence or release issues
+                                          without waiting for that beat and, without contention, is
+                                          reported 5 cycles after it (or 6 cycles after its own
+                                          acceptance, if that is later). Other wavefronts go on.
 Acquire with an error response            Completes as usual, releases its wavefront and delivers its
                                           line with ``rf_error`` set.
 Quota written while accesses are          Accesses already issued are not affected. The new quota is
@@ -333,22 +364,22 @@ Reset
 ``rst_n`` resets the whole block, and it is also the reset of the AXI4 interface, the
 coalescer port and the line-return receiver. Each must be reset with the block, because the
 block forgets every transaction and every credit. Hold ``rst_n`` low for at least two rising
-edges of ``clk``. The block registers ``rst_n`` at the pin, so its ports close one edge after
-it first samples ``rst_n`` low, and after a single low edge the other side would still see
-them open at the first edge after the reset.
+edges of ``clk``. The block registers ``rst_n`` at the pin, so its port flops are cleared only
+at the second edge at which ``rst_n`` is sampled 0, and after a single low edge the other side
+would still see them open at the first edge after the reset.
 
-``rst_n`` is registered at the pin, so the block sees a reset one edge after you drive it.
-A transfer that completes at the first edge at which ``rst_n`` is sampled 0 is discarded,
-as it is by the other side's own reset. From the second such edge, and for the cycles that
-the internal reset takes to clear the logic behind each port, the block accepts and offers
-nothing. The table gives each port's state. 
+A transfer that completes at the first or the second edge at which ``rst_n`` is sampled 0 is
+discarded, as it is by the other side's own reset. From the next edge through the fifth edge
+at which ``rst_n`` is sampled 1, the block accepts and offers nothing. The table gives each
+port's state.
 
 ============================ ============================================================
 Port                         In reset
 ============================ ============================================================
-``req_ready``                0 from the second edge at which ``rst_n`` is sampled 0. It
-                             stays 0 for the first four edges at which ``rst_n`` is
-                             sampled 1, and rises within six.
+``req_ready``                Sampled 0 from the third edge at which ``rst_n`` is sampled 0
+                             (after a two-edge reset, from the first edge at which it is
+                             sampled 1) through the fifth edge at which it is sampled 1,
+                             and sampled 1 from the sixth
 ``axi_awvalid``,             0 over the same edges. Any request queued before the reset
 ``axi_wvalid``,              is discarded and is never offered afterwards.
 ``axi_arvalid``
@@ -356,9 +387,11 @@ Port                         In reset
 ``axi_bready``
 ``rf_valid``                 0 over the same edges. Lines buffered before the reset are
                              discarded.
-``release_valid``            0 over the same edges. Uncompleted fences are discarded.
+``release_valid``            0 over the same edges. Fences and releases not yet reported
+                             are discarded.
 ``cfg_acknowledge``          0 over the same edges. A request held across the reset is
-                             performed once, after it.
+                             performed once after it, also when it was acknowledged
+                             before the reset.
 Credit counter               0. A credit sampled at the first edge at which ``rst_n`` is 1,
                              or later, is counted.
 Quota registers              0 (no limit)

@@ -186,8 +186,9 @@ These choices were needed to build the models and are what the models check.
 * The oldest completed boundary of a slot is found by searching from the oldest open epoch
   forward. A completed bit on the current epoch is left from the previous lap and is the
   oldest. All four bits can be set at once, with the oldest epoch equal to the current one.
-* The acquire hold is cleared in the issue unit by the R decrement token, at the edge t+3, so
-  the next request of the wavefront can be decided at t+4.
+* The acquire hold is cleared in the issue unit by the R decrement token, at the edge t+3. The
+  block decides the wavefront's next request from t+5, one of the edges that the model may
+  choose.
 * The wavefront field of a slot is written only by an allocating token and is not read while
   the slot is free.
 * The quota check does not subtract the decrements in flight. It can only delay a request.

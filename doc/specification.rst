@@ -46,6 +46,22 @@ Last response to release at the pins    5 cycles         Pipeline below, no stat
 Latency counts rising edges from the edge that accepts the input to the edge at which the
 receiver samples the output.
 
+Both rates are measured by the bench's ``workload`` run (``make bench-workload``, seeds 1 and
+2): 1.0 request issued per cycle over a mixed window of 6,000 cycles, and 1.0 line delivered
+per cycle over a read stream of 3,000 cycles, each 57.6 GB/s at 64 bytes and 900 MHz. The bench
+offers a request in every cycle and spreads the requests over 40 wavefronts, so at most 40
+wavefronts have accesses in flight. In the mixed window it draws 64.5% loads, 25% stores, 4%
+fences, 3% releases, 3% acquires and 0.5% reserved opcodes. Each acquire is followed by a load
+or store of its own wavefront, and wavefronts are picked so that at most four requests can park
+at once (the request after each of at most two unanswered acquires, and one of each wavefront
+with a quota). Up to three wavefronts have quotas of 3 to 6, and 0.2% of the answers are
+errors. The bench's fabric answers each access 30 to 50 cycles after its address handshake,
+drawn uniformly, in random order among the answers that are due, and holds every ready at 1.
+The read stream sends loads alone, each answered 40 cycles after its handshake. The receiver
+holds 32 credits and returns each one a cycle after its line. The slot count does not change
+these rates as long as no more wavefronts have accesses in flight than there are slots, as in
+this run (40 wavefronts, 48 slots).
+
 Units
 -----
 
@@ -265,8 +281,9 @@ because it changes them at the decision. The scoreboard's copies lag by one edge
 unit adds the token in flight to the scoreboard's total when it checks a quota, and does
 not subtract decrements still in flight, so a stale total can only delay a request. A fence
 behind a fence of the same slot that is still in flight is parked, which is rare and only
-costs a cycle or two. The acquire hold is cleared at t+3 by the R decrement token, so the
-wavefront's next request can issue from t+4.
+costs a cycle or two. The acquire hold stops the wavefront's loads, stores and acquires, but
+not its fences and releases. It is cleared at t+3 by the R decrement token and reaches the
+slot status of the pool entries at t+4, so the wavefront's next request can issue from t+5.
 
 A slot is given back by the issue unit when the scoreboard reports it idle, no token in
 flight names it, the wavefront has no request in the pool, and the decision does not use it.
@@ -328,8 +345,10 @@ flop. The logic reset is the second stage, replicated four times for the regions
 floorplan. The port flops therefore stay in reset for one edge after the logic behind them
 is released, whatever the length of the pin reset, and no request queued before the reset
 can reach the fabric after it. The credit counter is cleared by the pin register alone, so
-that a credit in the first cycle after reset is counted. Every flop has a synchronous reset
-or none.
+that a credit in the first cycle after reset is counted. The delivery scheduler reads no line
+while the port reset holds, because the ready bitmaps are cleared only by the logic reset and
+a read decided from their old contents would take a credit and deliver nothing. Every flop has
+a synchronous reset or none.
 
 Floorplan
 ---------
@@ -428,14 +447,33 @@ hold are then repaired at the slow and the fast corner. Hold repair may use the 
 cells, which the platform otherwise bars.
 
 After detailed routing an ECO (``flow/eco.tcl``) runs in the router's own session. It
-extracts the routed wires, reads them for each corner, and mends what is left: delay cells on
-each hold miss within 8 ps, one at a time and only as setup allows; resizing on setup misses
-within 8 ps; a larger tree buffer (BUFx16f) on each leaf whose flop clock pins exceed 70 ps
-of slew at SS, for sign-off's 60 ps at TT; and the next stronger cell on the driver of any
-data pin over 300 ps at SS. Only new and resized cells move, unless they find no room among
-the others. The router then runs again. It starts every call from the global routes of all
-nets, so the ECO's route costs a whole detailed route, and with nothing to mend the ECO
-leaves the routed database as it is.
+extracts the routed wires, reads them for each corner, and mends what is left. The driver of
+each net with a data pin over 300 ps of slew at SS is upsized once, to the next stronger cell
+of its function. Each endpoint within 15 ps of a hold miss gets up to six delay cells, one at a
+time, on the endpoint or on earlier pins of its worst hold path, and a cell is kept only while
+the setup slack at its pin stays at 8 ps or more. Endpoints within 8 ps of a setup miss are
+resized, without new buffers. Flip-flop clock pins over 70 ps of slew at SS are reported and
+not edited. Only new and resized cells move, unless they find no room among the others. The
+router then runs again. It starts every call from the global routes of all nets, so the ECO's
+route costs a whole detailed route, and with nothing to mend the ECO leaves the routed database
+as it is.
+
+At the start of the fill stage the routed database is extracted again, and four repairs run
+before one detailed route of the nets that they touch (``flow/drc_repair.tcl``). The cells at
+the router's last violations are mirrored in their own sites. Each level net of the clock tree
+with a load pin over 200 ps of slew at any corner has its driving buffer moved toward its loads
+until the predicted slew is 100 ps or less, as far as the paths into its subtree keep 8 ps of
+setup slack. Before the move, each endpoint outside the subtree whose hold slack from it is
+below the predicted clock shift plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``).
+Each signal net with a load pin over 300 ps of slew at SS gets a BUFx12f that drives the
+farther half of its loads, placed at their centroid (``flow/data_slew_repair.tcl``). The bus
+nets of each segment planned on M5 to M7 that has less than 60% of its length there have their
+vertical M3 and horizontal M4 runs of 2 um or more moved two layers up
+(``flow/bus_layer_repair.tcl``). After the filler cells, a threshold-voltage ECO
+(``flow/eco_vt.tcl``) swaps cells on the worst path of each endpoint within 5 ps of a setup
+miss to their SLVT twins, in up to four passes, leaving the clock tree alone. A swap is kept
+only if it raises the endpoint's setup slack and leaves the hold slack through the cell at 2 ps
+or more at SS, TT and FF, or no lower than before. It moves no cell and changes no wire.
 
 The detailed router stops after iteration 5, its last guide-tile iteration: in run 5 its
 stubborn-tile iteration 6 grew past the machine's memory with 50 violations left, all on M3
