@@ -47,6 +47,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reset",
+      "+test=power_up",
       "+test=ordering",
       "+test=park_full",
       "+test=axi_random",

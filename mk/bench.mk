@@ -68,6 +68,11 @@ bench: $(BENCH_PROGRAM)
 # compiled out in this build only, since at the first edges they would judge registers that
 # the reset has not yet reached; the normal bench keeps them.
 STARTS_DIR := build/bench_starts
+STARTS := ones seed1 seed2 seed3
+
+# The power_up run meets the random state at its own two-edge reset alone, and only about one
+# start in ten leaves a line ready in the return buffer through that reset, so it runs from 64.
+POWER_UP_STARTS := ones $(addprefix seed,$(shell seq 1 64))
 
 .PHONY: bench-starts
 bench-starts:
@@ -75,7 +80,9 @@ bench-starts:
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 		entry=$$(jq -r --arg name "$$run" '.bench.plusargs[] | select(($(BENCH_NAME)) == $$name)' design.json); \
-		for start in ones seed1 seed2 seed3; do \
+		starts="$(STARTS)"; \
+		if [ $$run = power_up ]; then starts="$(POWER_UP_STARTS)"; fi; \
+		for start in $$starts; do \
 			case $$start in ones) flags="+verilator+seed+1 +verilator+rand+reset+1";; \
 				*) flags="+verilator+seed+$${start#seed} +verilator+rand+reset+2";; esac; \
 			log=$(STARTS_DIR)/$$run.$$start.log; \

@@ -40,7 +40,7 @@ proc run {step log seconds args} {
 run "Compiling with Icarus" $out/compile.log 1800 iverilog -g2012 -o $out/four_state.vvp -s four_state_tb \
   $root/tests/gate/four_state_tb.sv $root/macros/fakeram_256x64.sv $root/macros/fakeregfile_128x64.sv \
   $cells $netlist
-run "Simulating reset and idle cycles" $out/four_state.log 1800 vvp -n $out/four_state.vvp
+run "Simulating a two-edge reset and one load" $out/four_state.log 1800 vvp -n $out/four_state.vvp
 
 # Judge from the second edge at which rst_n is sampled low
 # The pin register delays the reset by one edge, so the port flops are cleared at the second low edge.
@@ -48,6 +48,8 @@ set low_edges 0
 set judged 0
 set released 0
 set done 0
+set delivered {}
+array set load {}
 foreach name $control_outputs {
   set unknown($name) {}
 }
@@ -55,6 +57,10 @@ set log [open $out/four_state.log]
 while {[gets $log line] >= 0} {
   if {$line eq "RESET DONE"} {
     set done 1
+    continue
+  }
+  if {[regexp {^LOAD (ACCEPTED|SENT|ANSWERED) (\d+)} $line -> step edge]} {
+    set load($step) $edge
     continue
   }
   if {![regexp {^EDGE (\d+) rst_n=([01]) (.*)$} $line -> edge rst_n values]} {
@@ -75,6 +81,9 @@ while {[gets $log line] >= 0} {
       exit 1
     }
     set last($name) $value
+    if {$name eq "rf_valid" && $value eq "1" && $delivered eq ""} {
+      set delivered $edge
+    }
     if {![regexp {^[01]+$} $value]} {
       lappend unknown($name) [list $edge $value]
     }
@@ -98,8 +107,26 @@ foreach name $control_outputs {
     lappend failed $name
   }
 }
+
+# The load must have passed every port, or the outputs were judged with no line to deliver
+foreach step {ACCEPTED SENT ANSWERED} {
+  if {[info exists load($step)]} {
+    puts [format "  load %-14s at edge %d" [string tolower $step] $load($step)]
+  } else {
+    puts "  load never [string tolower $step]"
+    lappend failed "load [string tolower $step]"
+  }
+}
+# rf_valid printed after an edge is sampled by the receiver at the next one
+if {$delivered ne "" && [info exists load(ANSWERED)] && $delivered >= $load(ANSWERED)} {
+  puts [format "  line delivered at edge %d, %d edges after the R beat" [expr {$delivered + 1}] [expr {$delivered + 1 - $load(ANSWERED)}]]
+} else {
+  puts "  line never delivered"
+  lappend failed "line delivery"
+}
+
 if {[llength $failed]} {
-  puts "FOUR STATE FAIL: unknown after reset: [join $failed ", "]"
+  puts "FOUR STATE FAIL: unknown after reset or missing: [join $failed ", "]"
   exit 1
 }
-puts "FOUR STATE PASS: [llength $control_outputs] control outputs known from the second reset edge on"
+puts "FOUR STATE PASS: [llength $control_outputs] control outputs known from the second reset edge on, and the load's line delivered"

@@ -172,6 +172,15 @@ module moquegua_mct_tb;
   int    busy_until[$];
   int    received = 0;
 
+  // reset and transfer times, for the timing checks
+  int    low_edges = 0;
+  int    last_low_edge = -100;
+  int    first_credit_edge = -1;
+  logic [47:0] read_address_of[512];
+  int    read_sent_at[logic [47:0]];
+  int    read_answered_at[logic [47:0]];
+  int    line_delivered_at[logic [15:0]];
+
   // register driver
   access_t cfg_queue[$];
   access_t post_reset_accesses[$];
@@ -384,6 +393,28 @@ module moquegua_mct_tb;
       owed--;
     end else begin
       rf_credit <= 1'b0;
+    end
+  end
+
+  // time the resets, credits and transfers
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (cycle != last_low_edge + 1)
+        low_edges = 0;
+      low_edges++;
+      last_low_edge = cycle;
+      first_credit_edge = -1;
+    end else begin
+      if (rf_credit && first_credit_edge < 0)
+        first_credit_edge = cycle;
+      if (axi_arvalid && axi_arready) begin
+        read_address_of[axi_arid] = axi_araddr;
+        read_sent_at[axi_araddr] = cycle;
+      end
+      if (axi_rvalid && axi_rready)
+        read_answered_at[read_address_of[axi_rid]] = cycle;
+      if (rf_valid)
+        line_delivered_at[rf_dest] = cycle;
     end
   end
 
@@ -665,6 +696,49 @@ module moquegua_mct_tb;
     wait_cycles(8);
   endtask
 
+  // The receiver has one entry and granted its credit at the first edge after a two-edge reset, so the load's line meets
+  // no contention and must leave within the line latency.
+  task automatic check_line_on_first_credit(request_t load);
+    int start = cycle;
+    while (!line_delivered_at.exists(load.dest) && cycle - start < 400)
+      @(posedge clk);
+    expect_equal("edges of the last reset with rst_n sampled 0", low_edges, 2);
+    expect_equal("edges from the last low edge to the first credit", first_credit_edge - last_low_edge, 1);
+    checks++;
+    if (!read_answered_at.exists(load.address))
+      fail($sformatf("load of dest %h after the reset not answered within %0d cycles", load.dest, cycle - start));
+    else if (!line_delivered_at.exists(load.dest))
+      fail($sformatf("line of dest %h after the reset not delivered %0d cycles after its R beat", load.dest,
+                     cycle - read_answered_at[load.address]));
+    else if (line_delivered_at[load.dest] - read_answered_at[load.address] > 6)
+      fail($sformatf("line of dest %h after the reset delivered %0d cycles after its R beat, expected at most 6", load.dest,
+                     line_delivered_at[load.dest] - read_answered_at[load.address]));
+    else
+      $display("line of dest %h after the reset delivered %0d cycles after its R beat", load.dest,
+               line_delivered_at[load.dest] - read_answered_at[load.address]);
+  endtask
+
+  // A credit lost in a reset shows here as a line short, however many entries the receiver has.
+  task automatic check_credits_held(int expected, int w);
+    int start;
+    int delivered;
+    wait_idle(2000);
+    start = cycle;
+    while ((owed > 0 || busy_until.size() > 0) && cycle - start < 200)
+      @(posedge clk);
+    wait_cycles(4);
+    credit_stop = 1'b1;
+    delivered = reference.lines_delivered;
+    for (int index = 0; index <= expected; index++)
+      send(LOAD, w, 10);
+    wait_answered(1000);
+    wait_cycles(20);
+    $display("%0d of %0d loads delivered on the credits held at the block", reference.lines_delivered - delivered, expected + 1);
+    expect_equal("lines delivered on the credits held at the block", reference.lines_delivered - delivered, expected);
+    credit_stop = 1'b0;
+    wait_idle(2000);
+  endtask
+
   // accesses without contention
   task automatic test_latency();
     logic [47:0] fence_address;
@@ -757,6 +831,35 @@ module moquegua_mct_tb;
     else
       $display("lone fence reported %0d cycles after its acceptance", reference.completed_at[fence_address] - fence_accept);
 
+    // The fence or release does not wait for the acquire's R beat, which is the last response of the epoch that it drains
+    // and comes long after its own acceptance, so the report is due 5 cycles after that beat.
+    phase("latency: a fence and a release accepted right behind an acquire");
+    for (int kind = 0; kind < 2; kind++) begin
+      logic [47:0] acquire_address;
+      logic [47:0] boundary_address;
+      string name = kind == 0 ? "fence" : "release";
+      wait_idle(400);
+      wait_cycles(64);
+      send(ACQUIRE, 50 + kind, 24);
+      acquire_address = last_address();
+      send(kind == 0 ? FENCE : RELEASE, 50 + kind, 0);
+      boundary_address = last_address();
+      wait_idle(400);
+      checks++;
+      if (!read_answered_at.exists(acquire_address))
+        fail($sformatf("acquire ahead of the %s never answered", name));
+      else if (!reference.completed_at.exists(boundary_address))
+        fail($sformatf("%s behind an acquire never reported", name));
+      else begin
+        int answer = read_answered_at[acquire_address];
+        expect_equal($sformatf("edges from the acquire's acceptance to the %s's", name),
+                     accepted_at[boundary_address] - accepted_at[acquire_address], 1);
+        expect_equal("edges from the acquire's AR handshake to its R beat", answer - read_sent_at[acquire_address], 25);
+        expect_equal($sformatf("edges from the acquire's R beat to the %s's report", name), reference.completed_at[boundary_address] - answer, 5);
+        $display("%s behind an acquire reported %0d cycles after the acquire's R beat", name, reference.completed_at[boundary_address] - answer);
+      end
+    end
+
     $display("FIGURE line_latency_cycles %0d", reference.worst_line_latency);
     $display("FIGURE release_latency_cycles %0d", reference.worst_release_latency);
     $display("issue latency timed on %0d accesses that met no contention", reference.alone_accesses);
@@ -770,6 +873,7 @@ module moquegua_mct_tb;
   task automatic test_reset();
     logic [31:0] value;
     int delivered;
+    request_t probe;
     junk_in_reset = 1'b1;
     fabric.junk_in_reset = 1'b1;
     use_wavefronts(5, 32, 7);
@@ -799,6 +903,7 @@ module moquegua_mct_tb;
     wait_idle(2000);
     cfg_read_register(9, value);
     expect_equal("quota[9] written across the reset", value, 5);
+    check_credits_held(32, 2);
 
     phase("reset: two-edge reset, the shortest allowed, in mid-traffic");
     set_mix(600, 250, 60, 40, 30);
@@ -820,6 +925,7 @@ module moquegua_mct_tb;
     wait_idle(2000);
     cfg_read_register(3, value);
     expect_equal("quota[3] written in the first cycle after reset", value, 7);
+    check_credits_held(32, 2);
 
     phase("reset: the first credit after reset is counted");
     generate_enable = 1'b1;
@@ -834,8 +940,66 @@ module moquegua_mct_tb;
     receiver_capacity = 32;
     owed += 31;
 
+    // The receiver stops granting, so answered lines wait in the return buffer when rst_n falls. The stop is lifted
+    // while rst_n_next is low, so that the receiver's one credit comes at the first edge after the reset.
+    phase("reset: two-edge reset with lines waiting for credits and a one-entry receiver");
+    set_mix(600, 250, 60, 40, 30);
+    generate_enable = 1'b1;
+    wait_cycles(200);
+    credit_stop = 1'b1;
+    wait_cycles(100);
+    delivered = reference.lines_delivered;
+    wait_cycles(20);
+    checks++;
+    if (reference.lines_delivered != delivered || reference.line_by_dest.size() == 0)
+      fail($sformatf("%0d lines delivered and %0d waiting in the last 20 cycles before the reset, expected none delivered",
+                     reference.lines_delivered - delivered, reference.line_by_dest.size()));
+    else
+      $display("%0d lines wait for credits before the reset", reference.line_by_dest.size());
+    stop_traffic();
+    receiver_capacity = 1;
+    probe = make_request(LOAD, 6, 30, OKAY, 1'b0);
+    line_delivered_at.delete(probe.dest);
+    post_reset_requests.push_back(probe);
+    reset_request = 2;
+    while (rst_n_next)
+      @(posedge clk);
+    credit_stop = 1'b0;
+    while (rst_n)
+      @(posedge clk);
+    while (!rst_n)
+      @(posedge clk);
+    check_line_on_first_credit(probe);
+    receiver_capacity = 32;
+    owed += 31;
+    check_credits_held(32, 2);
+
     phase("reset: traffic after the last reset");
     set_mix(700, 200, 40, 30, 30);
+    generate_enable = 1'b1;
+    wait_cycles(600);
+    stop_traffic();
+  endtask
+
+  // two-edge reset from power-up, with a one-entry receiver
+  task automatic test_power_up();
+    request_t probe;
+    phase("power_up: one load on the credit granted at the first edge after the reset");
+    probe = make_request(LOAD, 6, 30, OKAY, 1'b0);
+    line_delivered_at.delete(probe.dest);
+    request_queue.push_back(probe);
+    check_line_on_first_credit(probe);
+
+    phase("power_up: credits held at the block with 32 entries");
+    receiver_capacity = 32;
+    owed += 31;
+    check_credits_held(32, 2);
+
+    phase("power_up: traffic");
+    use_wavefronts(5, 32, 7);
+    set_mix(600, 250, 60, 40, 30);
+    latency_low = 20;
+    latency_high = 60;
     generate_enable = 1'b1;
     wait_cycles(600);
     stop_traffic();
@@ -1637,6 +1801,11 @@ module moquegua_mct_tb;
     random_state = random_state ^ (seed * 32'h9E37_79B9);
     fabric.random_state = 32'h1234_5678 ^ (seed * 32'h85EB_CA6B);
     $display("PHASE %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    // rst_n starts low, so a request of 0 holds it low for two edges
+    if (test_name == "power_up") begin
+      reset_request = 0;
+      receiver_capacity = 1;
+    end
 
     while (!rst_n_next)
       @(posedge clk);
@@ -1652,6 +1821,7 @@ module moquegua_mct_tb;
       "workload": test_workload();
       "latency": test_latency();
       "reset": test_reset();
+      "power_up": test_power_up();
       "ordering": test_ordering();
       "park_full": test_park_full();
       "axi_random": test_axi_random();
