@@ -62,6 +62,21 @@ holds 32 credits and returns each one a cycle after its line. The slot count doe
 these rates as long as no more wavefronts have accesses in flight than there are slots, as in
 this run (40 wavefronts, 48 slots).
 
+Past that, a request of a wavefront without a slot waits for one, and the intake stops once
+four are parked. The table gives the same run with more wavefronts (``+wavefronts=N``, seed 1),
+at 48 slots and in a bench built with ``BENCH_EXTRA_FLAGS=-GSLOTS=64``. Requests are the mixed
+window's rate and lines the read stream's.
+
+========== ============ ================ ================
+Slots      Wavefronts   Requests (GB/s)  Lines (GB/s)
+========== ============ ================ ================
+48         64           57.600           57.600
+48         96           57.072           56.102
+48         128          49.142           50.458
+64         96           57.600           57.600
+64         128          57.091           57.466
+========== ============ ================ ================
+
 Units
 -----
 

@@ -1,6 +1,8 @@
 // Moquegua-MCT testbench
 
-module moquegua_mct_tb;
+module moquegua_mct_tb #(
+  parameter int SLOTS = 48
+);
 
   localparam logic [2:0] LOAD = 3'd0;
   localparam logic [2:0] STORE = 3'd1;
@@ -101,7 +103,7 @@ module moquegua_mct_tb;
   logic         cfg_acknowledge;
   logic [31:0]  cfg_read_data;
 
-  moquegua_mct dut (.*);
+  moquegua_mct #(.WAVEFRONT_SLOTS(SLOTS)) dut (.*);
 
   mct_fabric fabric (
     .clk, .rst_n, .rst_n_next, .cycle,
@@ -626,6 +628,7 @@ module moquegua_mct_tb;
 
   // sustained mix, then a read stream
   task automatic test_workload();
+    int wavefront_count;
     int start_cycle;
     int start_accepted;
     int start_received;
@@ -636,8 +639,11 @@ module moquegua_mct_tb;
     real stream_issue_rate;
     real delivery_rate;
 
-    phase("workload: quotas and warm-up");
-    use_wavefronts(11, 40, 37);
+    // a +wavefronts count other than 40 measures the rates past the slots that the block has
+    wavefront_count = 40;
+    void'($value$plusargs("wavefronts=%d", wavefront_count));
+    phase($sformatf("workload: quotas and warm-up, %0d wavefronts", wavefront_count));
+    use_wavefronts(11, wavefront_count, 37);
     set_mix(645, 250, 40, 30, 30);
     error_permille = 2;
     latency_low = 30;
