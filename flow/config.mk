@@ -128,6 +128,12 @@ export SCAN_RESTITCH_TCL    = $(FLOW_SCRIPTS)/scan_restitch.tcl
 # Routing
 # The platform has no metal fill rules, so the only fill is filler cells.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# Run 20's global route stopped at 55 overflow after 30 extra iterations (56 after 15), all but 7
+# in the south-west corner at x 2 to 33 um, y 7 to 10 um, one track over 26 per GCell on the
+# vertical layers, where 439 HB4 hold cells of the tree stage sit among the intake's port
+# registers. The route goes on with that overflow, so that the repair on the global routes runs
+# and the detailed router resolves the corner.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Hold margin of the repair on the global routes, in ps (the tree's is HOLD_SLACK_MARGIN). The repair
 # puts its hold buffers on the endpoint's own pin, which on the issue register lies after the
 # multiplexer where the park queue's short data paths meet the long select paths. In run 8, at 35 ps
