@@ -119,6 +119,9 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     }
   }
 
+  # The global routes may keep overflow (GLOBAL_ROUTE_ARGS), which a new session's incremental
+  # route would otherwise stop on
+  grt::set_allow_congestion 1
   global_route -start_incremental
 
   # Edits of the clock slew repair, which the incremental route then sees

@@ -186,6 +186,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The global routes may keep overflow (GLOBAL_ROUTE_ARGS), which a new session's incremental
+# route would otherwise stop on
+grt::set_allow_congestion 1
 global_route -start_incremental
 
 # Data slew: upsize each slow net's driver to the next stronger cell of the same function and Vt
