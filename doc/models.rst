@@ -19,8 +19,8 @@ The target is not run in CI.
 ================ ============ ============ ============= =========== ========
 Model            States       Rules fired  Run time      State size  Threads
 ================ ============ ============ ============= =========== ========
-``messages.m``   3,271,782    16,731,235   74 to 96 s    187 bits    4
-``scoreboard.m`` 1,687,976    15,005,522   169 to 199 s  206 bits    4
+``messages.m``   4,104,508    20,875,050   124 s         187 bits    2
+``scoreboard.m`` 1,697,436    15,036,698   223 s         206 bits    2
 ================ ============ ============ ============= =========== ========
 
 The whole target takes five to six minutes, of which about half a minute is spent generating
@@ -71,8 +71,10 @@ Boundaries of a wavefront report in order     Each report is the oldest unreport
                                               its wavefront, with its kind
 Requests of a wavefront issue in order        Each request carries the number of older requests
                                               of its wavefront still waiting, which must be zero
-Nothing issues behind an acquire              No request of a wavefront issues while its
-                                              acquire is unanswered
+No access issues behind an acquire            No load, store or acquire of a wavefront issues
+                                              while its acquire is unanswered, and a fence and
+                                              a release each do (a cover, which fails when
+                                              never reached)
 Every request issues, every boundary reports  The coalescer may stop at any step. A stopped model
                                               must drain, with every request issued, every
                                               transaction answered and every boundary reported,
@@ -132,8 +134,11 @@ Counter range            0 to 9      Three outstanding accesses and six response
                                      pipelines, whose IDs are already free
 ======================== =========== ==========================================================
 
-Wavefront 0 has a quota of one access and sends loads, stores and acquires. Wavefront 1 has
-no quota and sends loads, stores, fences and releases. A response may come at any edge after
+Wavefront 0 has a quota of one access and sends loads, stores, acquires, fences and releases.
+Wavefront 1 has no quota and sends loads, stores, fences and releases. A fence or release of
+wavefront 0 can therefore issue behind its unanswered acquire, which a cover requires. The
+model's check that no access issues behind an acquire cannot fire, because the quota of
+wavefront 0 already holds its next access until the hold is cleared. A response may come at any edge after
 its issue decision.
 
 ============================================== ====================================================

@@ -165,7 +165,10 @@ begin
     return !slot_free_for(oldest_waiter);
   end;
   s := slot_map[r.wavefront].slot;
-  if slots[s].hold then
+
+  -- A boundary sends nothing to the fabric and drains with the acquire's epoch, so only
+  -- accesses wait for the hold.
+  if is_access(r.opcode) & slots[s].hold then
     return true;
   end;
   if is_access(r.opcode) & r.wavefront = LIMITED_WAVEFRONT & slots[s].total >= 1 then
@@ -282,7 +285,12 @@ begin
 
   -- check order
   assert r.ahead = 0 "request issued ahead of an older request of its wavefront";
-  assert !expect[w].acquire_pending "request issued while its wavefront's acquire is outstanding";
+  assert !(is_access(r.opcode) & expect[w].acquire_pending)
+    "access issued while its wavefront's acquire is outstanding";
+  cover "fence issued while its wavefront's acquire is outstanding"
+    r.opcode = FENCE & expect[w].acquire_pending;
+  cover "release issued while its wavefront's acquire is outstanding"
+    r.opcode = RELEASE & expect[w].acquire_pending;
   lower_ahead(w);
 
   -- count bypasses of the oldest slot waiter

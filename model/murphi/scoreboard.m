@@ -128,14 +128,11 @@ var
 
 -- Requests
 
--- Let wavefront 1 mix fences and releases and give wavefront 0, which has the quota, the
--- acquires. Wavefront 0 still takes the slot over from wavefront 1, which is where the
--- slot state is at risk.
+-- Give wavefront 0, which has the quota, the acquires, and let both wavefronts mix fences
+-- and releases, so that a boundary can issue behind an unanswered acquire. Wavefront 0 still
+-- takes the slot over from wavefront 1, which is where the slot state is at risk.
 function sends(w: wavefront_t; op: opcode_t): boolean;
 begin
-  if op = FENCE | op = RELEASE then
-    return w = 1;
-  end;
   if op = ACQUIRE then
     return w = 0;
   end;
@@ -219,7 +216,10 @@ begin
   if s = SLOTS then
     return false;
   end;
-  if issue_slots[s].hold then
+
+  -- A boundary sends nothing to the fabric and drains with the acquire's epoch, so only
+  -- accesses wait for the hold.
+  if is_access(op) & issue_slots[s].hold then
     return false;
   end;
   if (op = LOAD | op = ACQUIRE) & !free_read() then
@@ -627,7 +627,12 @@ ruleset w: wavefront_t; op: opcode_t; read_pick: load_pick_t; write_pick: store_
     token.valid := false;
     fence_oldest := false;
     if op != IDLE then
-      assert !expect[w].acquire_pending "request issued before its wavefront's acquire was answered";
+      assert !(is_access(op) & expect[w].acquire_pending)
+        "access issued before its wavefront's acquire was answered";
+      cover "fence issued before its wavefront's acquire was answered"
+        op = FENCE & expect[w].acquire_pending;
+      cover "release issued before its wavefront's acquire was answered"
+        op = RELEASE & expect[w].acquire_pending;
       token.valid := true;
       token.allocate := !slot_map[w].valid;
       if !slot_map[w].valid then

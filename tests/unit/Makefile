@@ -15,6 +15,15 @@ ISSUE_FILES := $(RTL)/mct_clock_gate.sv $(RTL)/mct_free_list.sv $(RTL)/mct_park_
 
 .PHONY: all lint scoreboard issue register_port
 
+# A run passes only when it exits 0 and its last line before the simulator's report is PASS
+define run_unit
+@$(BUILD)/$(1)/V$(2) +seed=$(SEED) > $(BUILD)/$(1).run.log 2>&1; code=$$?; \
+	cat $(BUILD)/$(1).run.log; \
+	last=$$(grep -v -E '^- |^ *$$' $(BUILD)/$(1).run.log | tail -1); \
+	if [ $$code -ne 0 ] || [ "$$last" != "PASS" ]; then echo "UNIT FAIL $(2)"; exit 1; fi; \
+	echo "UNIT PASS $(2)"
+endef
+
 all: lint scoreboard issue register_port
 
 lint:
@@ -29,14 +38,14 @@ scoreboard:
 	@echo "build mct_scoreboard_tb"
 	@$(VERILATOR_SIM) --top-module mct_scoreboard_tb -Mdir $(BUILD)/scoreboard \
 	  $(PACKAGE) $(RTL)/mct_scoreboard.sv $(UNIT)/mct_scoreboard_tb.sv > $(BUILD)/scoreboard.log 2>&1
-	$(BUILD)/scoreboard/Vmct_scoreboard_tb +seed=$(SEED)
+	$(call run_unit,scoreboard,mct_scoreboard_tb)
 
 issue:
 	@mkdir -p $(BUILD)
 	@echo "build mct_issue_tb"
 	@$(VERILATOR_SIM) --top-module mct_issue_tb -Mdir $(BUILD)/issue \
 	  $(PACKAGE) $(ISSUE_FILES) $(RTL)/mct_scoreboard.sv $(CELL_MODEL) $(UNIT)/mct_issue_tb.sv > $(BUILD)/issue.log 2>&1
-	$(BUILD)/issue/Vmct_issue_tb +seed=$(SEED)
+	$(call run_unit,issue,mct_issue_tb)
 
 register_port:
 	@mkdir -p $(BUILD)
@@ -44,4 +53,4 @@ register_port:
 	@$(VERILATOR_SIM) --top-module mct_register_port_tb -Mdir $(BUILD)/register_port \
 	  $(PACKAGE) $(RTL)/mct_reset.sv $(RTL)/mct_register_port.sv $(UNIT)/mct_register_port_tb.sv \
 	  > $(BUILD)/register_port.log 2>&1
-	$(BUILD)/register_port/Vmct_register_port_tb +seed=$(SEED)
+	$(call run_unit,register_port,mct_register_port_tb)

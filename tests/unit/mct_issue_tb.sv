@@ -151,6 +151,7 @@ module mct_issue_tb;
   int       answered[WAVEFRONTS];
   int       issued_accesses[WAVEFRONTS];
   int       releases = 0;
+  int       boundaries_past_acquire = 0;
   int       issued_serials[int];
   bit       load_id_used[LOAD_IDS];
   bit       store_id_used[STORE_IDS];
@@ -232,8 +233,13 @@ module mct_issue_tb;
         if (token_allocate_q) begin
           epoch_offset[wavefront] = (int'(token_epoch_q) - issued_epoch[wavefront]) & 3;
         end
+        // a fence or release may pass its wavefront's open acquire, an access may not
         if (acquire_open[wavefront] != 0) begin
-          fail($sformatf("wavefront %0d issued serial %0d while its acquire is open", wavefront, request.serial));
+          if (request.opcode == OPCODE_FENCE || request.opcode == OPCODE_RELEASE) begin
+            boundaries_past_acquire++;
+          end else begin
+            fail($sformatf("wavefront %0d issued serial %0d while its acquire is open", wavefront, request.serial));
+          end
         end
         if (request.opcode == OPCODE_FENCE || request.opcode == OPCODE_RELEASE) begin
           if (token_kind_q != ((request.opcode == OPCODE_FENCE) ? TOKEN_FENCE : TOKEN_RELEASE)) begin
@@ -532,6 +538,7 @@ module mct_issue_tb;
   // acquire holds its own wavefront only
   task automatic test_hold();
     int others;
+    int passed;
     $display("test: acquire hold");
     stimulus.push_back(make(OPCODE_ACQUIRE, 5, 150));
     stimulus.push_back(make(OPCODE_LOAD, 5, 20));
@@ -545,6 +552,18 @@ module mct_issue_tb;
     wait_drained(1000);
     if (issued - others != 105) begin
       fail($sformatf("%0d of 105 requests issued", issued - others));
+    end
+
+    // a fence and a release right behind an acquire issue before its R beat
+    passed = boundaries_past_acquire;
+    stimulus.push_back(make(OPCODE_ACQUIRE, 6, 150));
+    stimulus.push_back(make(OPCODE_FENCE, 6, 0));
+    stimulus.push_back(make(OPCODE_RELEASE, 6, 0));
+    stimulus.push_back(make(OPCODE_LOAD, 6, 20));
+    wait_drained(1000);
+    if (boundaries_past_acquire - passed != 2) begin
+      fail($sformatf("%0d of 2 boundaries issued while the acquire ahead of them was open",
+                     boundaries_past_acquire - passed));
     end
   endtask
 
