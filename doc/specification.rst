@@ -28,6 +28,12 @@ Changes after the freeze:
   starts. Run 5 synthesized 26,780 um2 of cells (Liberty area) against run 4's 26,744; by
   footprint the cells grew from 13,811 to 13,846 um2, which put run 4's outline at 56.02%,
   so the outline was derived again (see Floorplan).
+* Commit dc6b83d, delivery and issue. No line is read while the port reset holds, so that a
+  credit granted at the first edge after a two-edge reset is kept. Fences and releases no
+  longer wait for an acquire's hold, so that one right behind an acquire is reported 5 cycles
+  after the acquire's R beat. Reason: at the two-edge minimum the block lost that credit for
+  good, and such a fence was reported after 8 cycles. Run 20 synthesized 26,762.6 um2 of cells
+  (Liberty area, 103,283 cells) at the same outline.
 
 Throughput and latency
 ----------------------
