@@ -47,7 +47,6 @@
       "+test=workload",
       "+test=latency",
       "+test=reset",
-      "+test=power_up",
       "+test=ordering",
       "+test=park_full",
       "+test=axi_random",

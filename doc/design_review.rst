@@ -37,7 +37,7 @@ First review
      - Inputs sampled one or two edges after ``rst_n`` falls are accepted and then erased, and a credit returned in the first cycle after reset is lost, halving delivery for good.
      - serious
      - Handshake flops take the stretched port reset. The credit counter is cleared by the pin register alone, and no line is read while the port reset holds. Readies stay low until the logic behind them is out of reset.
-     - ``reset`` (the credits held at the block are counted after each reset, and after a two-edge reset in mid-traffic with lines waiting for credits, a one-entry receiver's credit at the first edge after it must carry the next line out within 6 cycles of its R beat), ``power_up`` (the one-entry case from power-up, 64 random starts in ``make bench-starts``), ``make four-state`` (that credit and one load after a two-edge reset, with every control output known).
+     - ``reset`` (the credits held at the block are counted after each reset, and after a two-edge reset in mid-traffic with lines waiting for credits, a one-entry receiver's credit at the first edge after it must carry the next line out within 6 cycles of its R beat), the same one-entry case after the two-edge power-up reset that opens the run (64 random starts in ``make bench-starts``), ``make four-state`` (that credit and one load after a two-edge reset, with every control output known).
    * - 5
      - After a reset of the block alone, a new load reuses ID 0 and receives the old beat of ID 0, which releases a fence early.
      - serious
@@ -102,4 +102,4 @@ the last column.
      - Whether the line-return credit counter starts at the receiver's depth or at zero is not stated, so both sides may supply the credits, or neither.
      - moderate
      - The counter resets to zero. The receiver is reset by ``rst_n`` and grants one credit per free entry after it.
-     - ``reset`` and ``power_up`` (a one-entry receiver's credit at the first edge after a two-edge reset delivers a line, and a 32-entry receiver's credits deliver exactly 32 lines).
+     - ``reset`` (from power-up and in mid-traffic, a one-entry receiver's credit at the first edge after a two-edge reset delivers a line, and a 32-entry receiver's credits deliver exactly 32 lines).

@@ -69,9 +69,9 @@ these rates as long as no more wavefronts have accesses in flight than there are
 this run (40 wavefronts, 48 slots).
 
 Past that, a request of a wavefront without a slot waits for one, and the intake stops once
-four are parked. The table gives the same run with more wavefronts (``+wavefronts=N``, seed 1),
-at 48 slots and in a bench built with ``BENCH_EXTRA_FLAGS=-GSLOTS=64``. Requests are the mixed
-window's rate and lines the read stream's.
+four are parked. The table gives the same run with more wavefronts (``+wavefronts=N``, seed 1)
+at 48 slots and at 64 (``make workload-slots``). Requests are the mixed window's rate and lines
+the read stream's.
 
 ========== ============ ================ ================
 Slots      Wavefronts   Requests (GB/s)  Lines (GB/s)

@@ -70,9 +70,9 @@ bench: $(BENCH_PROGRAM)
 STARTS_DIR := build/bench_starts
 STARTS := ones seed1 seed2 seed3
 
-# The power_up run meets the random state at its own two-edge reset alone, and only about one
-# start in ten leaves a line ready in the return buffer through that reset, so it runs from 64.
-POWER_UP_STARTS := ones $(addprefix seed,$(shell seq 1 64))
+# The reset run meets the random state at its own two-edge power-up reset, and only about one
+# start in eight leaves a line ready in the return buffer through it, so it runs from 64.
+RESET_STARTS := ones $(addprefix seed,$(shell seq 1 64))
 
 .PHONY: bench-starts
 bench-starts:
@@ -81,7 +81,7 @@ bench-starts:
 	for run in $(BENCH_RUNS); do \
 		entry=$$(jq -r --arg name "$$run" '.bench.plusargs[] | select(($(BENCH_NAME)) == $$name)' design.json); \
 		starts="$(STARTS)"; \
-		if [ $$run = power_up ]; then starts="$(POWER_UP_STARTS)"; fi; \
+		if [ $$run = reset ]; then starts="$(RESET_STARTS)"; fi; \
 		for start in $$starts; do \
 			case $$start in ones) flags="+verilator+seed+1 +verilator+rand+reset+1";; \
 				*) flags="+verilator+seed+$${start#seed} +verilator+rand+reset+2";; esac; \
@@ -100,3 +100,29 @@ bench-starts:
 	done; \
 	echo "bench-starts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Workload rates past the slot count
+# The bench may not override the design's parameters, so the 64-slot bench is built from a copy
+# of the top with its default changed. Each line gives slots, wavefronts and the two rates.
+SLOTS_DIR := build/bench_slots
+SLOTS_TOP := $(filter %/moquegua_mct.sv,$(BENCH_SOURCES))
+
+.PHONY: workload-slots
+workload-slots: $(BENCH_PROGRAM)
+	@mkdir -p $(SLOTS_DIR)
+	@sed 's/parameter int WAVEFRONT_SLOTS = 48/parameter int WAVEFRONT_SLOTS = 64/' $(SLOTS_TOP) > $(SLOTS_DIR)/moquegua_mct.sv
+	@grep -q 'WAVEFRONT_SLOTS = 64' $(SLOTS_DIR)/moquegua_mct.sv || { echo "The top's slot default was not found"; exit 1; }
+	@echo "building the 64-slot bench in $(SLOTS_DIR)"
+	@verilator $(BENCH_FLAGS) --Mdir $(SLOTS_DIR)/obj $(BENCH_CELLS) $(filter-out $(SLOTS_TOP),$(BENCH_SOURCES)) \
+		$(SLOTS_DIR)/moquegua_mct.sv > $(SLOTS_DIR)/build.log 2>&1 || { grep -m5 '%Error' $(SLOTS_DIR)/build.log; exit 1; }
+	@for slots in 48 64; do \
+		program=$(BENCH_PROGRAM); [ $$slots = 64 ] && program=$(SLOTS_DIR)/obj/bench; \
+		for wavefronts in 40 64 96 128; do \
+			log=$(SLOTS_DIR)/workload_$${slots}_$$wavefronts.log; \
+			$$program +verilator+seed+1 +test=workload +wavefronts=$$wavefronts +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+			grep -q "WAVEFRONT_SLOTS reads $$slots" $$log && [ "$$(grep -v -E "^- |^FIGURE |^ *$$" $$log | tail -1)" = "BENCH PASS" ] \
+				|| { echo "FAIL $$slots slots, $$wavefronts wavefronts, see $$log"; exit 1; }; \
+			printf '%3d slots %4d wavefronts  requests %s GB/s  lines %s GB/s\n' $$slots $$wavefronts \
+				$$(grep '^FIGURE issue_gbps' $$log | cut -d' ' -f3) $$(grep '^FIGURE delivery_gbps' $$log | cut -d' ' -f3); \
+		done; \
+	done

@@ -1,8 +1,6 @@
 // Moquegua-MCT testbench
 
-module moquegua_mct_tb #(
-  parameter int SLOTS = 48
-);
+module moquegua_mct_tb;
 
   localparam logic [2:0] LOAD = 3'd0;
   localparam logic [2:0] STORE = 3'd1;
@@ -103,7 +101,7 @@ module moquegua_mct_tb #(
   logic         cfg_acknowledge;
   logic [31:0]  cfg_read_data;
 
-  moquegua_mct #(.WAVEFRONT_SLOTS(SLOTS)) dut (.*);
+  moquegua_mct dut (.*);
 
   mct_fabric fabric (
     .clk, .rst_n, .rst_n_next, .cycle,
@@ -880,6 +878,7 @@ module moquegua_mct_tb #(
     logic [31:0] value;
     int delivered;
     request_t probe;
+    test_power_up();
     junk_in_reset = 1'b1;
     fabric.junk_in_reset = 1'b1;
     use_wavefronts(5, 32, 7);
@@ -990,18 +989,18 @@ module moquegua_mct_tb #(
   // two-edge reset from power-up, with a one-entry receiver
   task automatic test_power_up();
     request_t probe;
-    phase("power_up: one load on the credit granted at the first edge after the reset");
+    phase("reset: power-up, one load on the credit granted at the first edge after the reset");
     probe = make_request(LOAD, 6, 30, OKAY, 1'b0);
     line_delivered_at.delete(probe.dest);
     request_queue.push_back(probe);
     check_line_on_first_credit(probe);
 
-    phase("power_up: credits held at the block with 32 entries");
+    phase("reset: power-up, credits held at the block with 32 entries");
     receiver_capacity = 32;
     owed += 31;
     check_credits_held(32, 2);
 
-    phase("power_up: traffic");
+    phase("reset: power-up, traffic");
     use_wavefronts(5, 32, 7);
     set_mix(600, 250, 60, 40, 30);
     latency_low = 20;
@@ -1009,6 +1008,7 @@ module moquegua_mct_tb #(
     generate_enable = 1'b1;
     wait_cycles(600);
     stop_traffic();
+    wait_idle(3000);
   endtask
 
   // per-wavefront order, epochs and quotas
@@ -1808,7 +1808,7 @@ module moquegua_mct_tb #(
     fabric.random_state = 32'h1234_5678 ^ (seed * 32'h85EB_CA6B);
     $display("PHASE %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     // rst_n starts low, so a request of 0 holds it low for two edges
-    if (test_name == "power_up") begin
+    if (test_name == "reset") begin
       reset_request = 0;
       receiver_capacity = 1;
     end
@@ -1827,7 +1827,6 @@ module moquegua_mct_tb #(
       "workload": test_workload();
       "latency": test_latency();
       "reset": test_reset();
-      "power_up": test_power_up();
       "ordering": test_ordering();
       "park_full": test_park_full();
       "axi_random": test_axi_random();
