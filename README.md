@@ -189,7 +189,8 @@ make ci
 ```
 
 It runs `signoff run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage`,
-`make bench-starts` (every bench run from all ones and three random starts), the flow
+`make bench-starts` (every bench run from all ones and three random starts, the `reset` run
+from 64), the flow
 through placement with its gate (unconstrained endpoints, unmatched constraint names, illegal
 macros, open supplies), the floorplan and scan target check, and `signoff run --early` on the
 placed database. It prints `N passed, M failed`. On a clean checkout of commit f23214b the
@@ -203,7 +204,8 @@ about 20 minutes.
 | Target | What it does |
 |---|---|
 | `make bench` | All bench runs in Verilator, `make bench-<run>` one of them |
-| `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables, RTL assertions compiled out (2 minutes) |
+| `make bench-starts` | Every bench run from all ones and from three random starts of registers, memories and the bench's variables (the `reset` run, which opens with a two-edge power-up reset, from 64), RTL assertions compiled out (about 2 minutes) |
+| `make workload-slots` | The `workload` run from 40 to 128 wavefronts at 48 slots and at 64, for the rates past the slot count in the specification |
 | `make model` | Both Murphi models, outside CI |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow up to each stage, restarted where the inputs' content changed; `route` runs detailed routing with the timing ECO in the router's session (`flow/eco.tcl`), fill, and the threshold-voltage ECO (`flow/eco_vt.tcl`); `ROUTE_END_ITERATION=N` stops the router after iteration N for a trial layout; `ECO=0` leaves the router-session ECO out |
 | `make views` | The hand-off views from the final database |
