@@ -12,13 +12,6 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
-# In run 20 the vertical layers of the south-west corner (x 2 to 33 um, y 7 to 10 um) ran one
-# track over in 40 GCells after 30 extra iterations, among 439 HB4 hold cells of the tree stage
-# at the intake's port registers, and the incremental route after the repair then ran over 27
-# minutes without ending. The corner gets back most of the vertical capacity held for pin access.
-set_global_routing_region_adjustment {0 0 40 16} -layer M3 -adjustment 0.15
-set_global_routing_region_adjustment {0 0 40 16} -layer M5 -adjustment 0.0
-set_global_routing_region_adjustment {0 0 40 16} -layer M7 -adjustment 0.0
 # The bus layer settings (flow/bus_layers.tcl) are applied only when BUS_LAYERS_TCL names them.
 if {[env_var_exists_and_non_empty BUS_LAYERS_TCL]} {
   source $::env(BUS_LAYERS_TCL)
