@@ -131,9 +131,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # Run 20's global route stopped at 55 overflow after 30 extra iterations (56 after 15), all but 7
 # in the south-west corner at x 2 to 33 um, y 7 to 10 um, one track over 26 per GCell on the
 # vertical layers, where 439 HB4 hold cells of the tree stage sit among the intake's port
-# registers. The route goes on with that overflow, so that the repair on the global routes runs
-# and the detailed router resolves the corner.
+# registers. The route goes on with that overflow, and the detailed router resolves the corner.
+# The repair on the global routes is skipped: with the overflow allowed, the incremental route
+# after its repair_design (462 buffers on 187 nets) ran 27 minutes without ending. The tree
+# stage's repair and the router session's ECO stand in for it.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 # Hold margin of the repair on the global routes, in ps (the tree's is HOLD_SLACK_MARGIN). The repair
 # puts its hold buffers on the endpoint's own pin, which on the issue register lies after the
 # multiplexer where the park queue's short data paths meet the long select paths. In run 8, at 35 ps
