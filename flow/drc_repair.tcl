@@ -119,9 +119,6 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     }
   }
 
-  # The global routes may keep overflow (GLOBAL_ROUTE_ARGS), which a new session's incremental
-  # route would otherwise stop on
-  grt::set_allow_congestion 1
   global_route -start_incremental
 
   # Edits of the clock slew repair, which the incremental route then sees
@@ -173,7 +170,7 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
   }
   puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $data_slew_nets] of the data slew repair, [dict size $repair_nets] nets to route again"
   global_connect
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   # Guides of the bus nets, which the detailed route below follows
   if {$bus_layer_repair} {

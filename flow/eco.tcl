@@ -186,9 +186,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The global routes may keep overflow (GLOBAL_ROUTE_ARGS), which a new session's incremental
-# route would otherwise stop on
-grt::set_allow_congestion 1
 global_route -start_incremental
 
 # Data slew: upsize each slow net's driver to the next stronger cell of the same function and Vt
@@ -370,7 +367,7 @@ if {[env_var_exists_and_non_empty ECO_STOP_BEFORE_ROUTE]} {
   exit
 }
 global_connect
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Route the change in detail
 # This router starts every call from the global routes of all nets, in the same session as well

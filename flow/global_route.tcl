@@ -12,6 +12,18 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+# The global routes may keep overflow (GLOBAL_ROUTE_ARGS, -allow_congestion). Each incremental
+# route after them checks overflow again and stops the stage unless it allows it too.
+if {![llength [info commands ::global_route_stock]]} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::global_route_stock {*}$args]
+  }
+}
+
 # The bus layer settings (flow/bus_layers.tcl) are applied only when BUS_LAYERS_TCL names them.
 if {[env_var_exists_and_non_empty BUS_LAYERS_TCL]} {
   source $::env(BUS_LAYERS_TCL)
