@@ -12,13 +12,16 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
-# The global routes may keep overflow (GLOBAL_ROUTE_ARGS, -allow_congestion). Each incremental
-# route after them checks overflow again and stops the stage unless it allows it too.
+# The global routes may keep overflow (GLOBAL_ROUTE_ARGS, -allow_congestion). An incremental route
+# after them then stops the stage (GRT-0116), and with -allow_congestion it leaves no routes for
+# the parasitics estimate (EST-0005, run 20). Without the repair nothing changes between the
+# stage's incremental calls, so they are skipped.
 if {![llength [info commands ::global_route_stock]]} {
   rename ::global_route ::global_route_stock
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {$::env(SKIP_INCREMENTAL_REPAIR) && ("-start_incremental" in $args || "-end_incremental" in $args)} {
+      puts "Skipped global_route $args: nothing has changed since the global route"
+      return
     }
     uplevel 1 [list ::global_route_stock {*}$args]
   }
