@@ -137,6 +137,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # stage's repair and the router session's ECO stand in for it.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+# With the overflow kept, the stage's antenna repair leaves no routes for the parasitics estimate
+# after it (EST-0005, run 20). It finds nothing here: the platform has no diode cell.
+export SKIP_ANTENNA_REPAIR  = 1
 # Hold margin of the repair on the global routes, in ps (the tree's is HOLD_SLACK_MARGIN). The repair
 # puts its hold buffers on the endpoint's own pin, which on the issue register lies after the
 # multiplexer where the park queue's short data paths meet the long select paths. In run 8, at 35 ps

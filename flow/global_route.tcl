@@ -13,8 +13,7 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 # The global routes may keep overflow (GLOBAL_ROUTE_ARGS, -allow_congestion). An incremental route
-# after them then stops the stage (GRT-0116), and with -allow_congestion it leaves no routes for
-# the parasitics estimate (EST-0005, run 20). Without the repair nothing changes between the
+# after them then stops the stage (GRT-0116). Without the repair nothing changes between the
 # stage's incremental calls, so they are skipped.
 if {![llength [info commands ::global_route_stock]]} {
   rename ::global_route ::global_route_stock
