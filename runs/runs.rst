@@ -63,6 +63,9 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 19                           route    -33.7 (36)   not read       -1.5 (36)    none       7 (36)    not read
 19                           vt ECO   +5.0 (37)    0              +8.4 (37)    n/a        0 (37)    not read
 19                           sign-off +5.0         0              +8.4         n/a        0 (38)    not read
+20  RTL of dc6b83d, empty    synth    not timed    not timed      not timed    n/a        n/a       26,763 (39)
+20                           cts      +0.5         not read       -7.6         n/a        n/a       not read
+20                           grt      -37.0 (40)   -882 (40)      -93.0 (40)   58 (41)    n/a       not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -211,6 +214,13 @@ repair found no level net over 200 ps (run 18: 7); fill stage 54.2 min, peak 46.
 (38) ``make signoff SIGNOFF_ARGS="-j 8 --record"``: SIGNOFF FAIL, 27 checks passed, electrical
 failed on 81 load pins of one net (0.4369 ns at SS); every project check in the target passed
 (excerpt ``019_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run 18's figures.
+
+Run 20: the RTL of commit dc6b83d from an empty build folder, with the head flow; record
+``020_rtl_fixes.rst``. (39) Liberty area of 103,283 cells. (40) Not repaired on the global
+routes; read on placement parasitics in a probe session on ``5_1_grt.odb`` (worst setup at the
+return buffer's free bitmap with 126 ps of clock skew against it, worst hold at the issue
+register from the park queue). (41) Kept with ``-allow_congestion`` after 30 extra iterations,
+48 of it in the south-west corner.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

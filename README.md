@@ -10,53 +10,58 @@ table macros, and the GPU holds 48 copies of it.
 
 <img src="doc/images/layout.png" width="160" alt="Run 18 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-**Run 18 is signed off.** `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the
-flow at commit 41197e7 from run 13's routed database (fill stage onward), gives `SIGNOFF PASS
-moquegua_mct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and
-every project check in the same target passes: scan shift (16 chains), four-state,
-utilization, Vt mix, port-register skew and the bus report (0 misses). `signoff/pending` holds no
-row (record `runs/018_bus_layer_repair.rst`, excerpt `runs/018_signoff_excerpt.txt`). Run 18 is
-run 17 with the fill stage's bus layer repair (`flow/bus_layer_repair.tcl`), which moves the
-long M3 and M4 guides of bus nets below 60% on their planned M5 to M7 two layers up before the
-stage's detailed route; run 17 missed the bus plan in 3 layer rows (worst segment 20% on M5 to
-M7), run 18's worst segment is at 60%. Run 17 (flow of commit a74e21f) signed off the same way
-with the bus report failing; runs 14 to 16 failed clocks and electrical on the level-3 nets of
-the park queue's gated trees, which the fill stage's clock slew repair
-(`flow/clock_slew_repair.tcl`) mends. Run 13, the routed database under runs 17 and 18, was
-built from an empty build folder on this machine (synthesis to GDS in about 3 h 50 min of
-stages at 8 threads); the fill stage of run 18 peaked at 45.4 GiB, the whole machine.
+**The RTL at the head of the branch has no signed-off layout yet.** Commit dc6b83d mends two
+defects of the RTL that run 18 signed off: a reset of the two-edge minimum lost the first
+line-return credit granted after it, for good, and a fence or release right behind an acquire was
+reported 8 cycles after the acquire's R beat instead of 5 (specification, changes after the
+freeze). Every bench run (`make bench`, 12 of 12, and `make bench-starts`, 109 of 109), the
+four-state check on a synthesized netlist, both ordering models and the function checks of
+sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
+empty build folder with the flow at the head. When this was written it had passed global
+route, with 58 overflow kept in the south-west corner and setup at -37.0 ps and hold at -93.0 ps
+unrepaired (placement parasitics), and its detailed route had not finished (record
+`runs/020_rtl_fixes.rst`). `make signoff` on the head is not known to pass.
 
-To rebuild the signed-off design, check out commit 7209116 (the flow of 41197e7 with its
-records) and run `make signoff` into an empty build folder. Every stage digest of that commit
-(synthesis, floorplan, placement, tree, global route, detailed route and fill) was compared
-with the digests of run 13's and run 18's build folder and is the same, and runs 12 and 13
-repeated earlier runs' figures exactly through global route; the whole rebuild to sign-off from an empty
-folder was not run for that commit. Later commits carry run 19's flow, whose tree stage moves
-slow level nets of the clock tree as it is built: its sign-off fails electrical on one data net
-(below), so `make signoff` on the head of the branch is not expected to pass.
+**Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
+defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
+41197e7 from run 13's routed database (fill stage onward), gives `SIGNOFF PASS moquegua_mct: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every project
+check in the same target passes: scan shift (16 chains), four-state (the check of that time, a
+four-edge reset with no traffic), utilization, Vt mix, port-register skew and the bus report (0
+misses) (record `runs/018_bus_layer_repair.rst`, excerpt `runs/018_signoff_excerpt.txt`). To
+rebuild it, check out commit 7209116 (the flow of 41197e7 with its records) and run `make
+signoff` into an empty build folder. Every stage digest of that commit was compared with the
+digests of run 13's and run 18's build folder and is the same; the whole rebuild to sign-off from
+an empty folder was not run for that commit. Run 18 is run 17 with the fill stage's bus layer
+repair (`flow/bus_layer_repair.tcl`); runs 14 to 16 failed clocks and electrical on the level-3
+nets of the park queue's gated trees, which the fill stage's clock slew repair
+(`flow/clock_slew_repair.tcl`) mends, and run 19 (run 13's placement, the tree stage moving slow
+level nets as it is built) failed electrical on one data net of 102 loads, which the fill
+stage's data slew repair (`flow/data_slew_repair.tcl`) now splits. No ECO script or patch of an
+earlier layout is carried: every repair above is a stage of the flow.
 
-The sign-off before it is run 10, built by the flow of commit 4498192 (records at commit
+The sign-off before run 17 is run 10, built by the flow of commit 4498192 (records at commit
 c20cf20): `SIGNOFF PASS moquegua_mct: 28 passed`, with setup +12.3 ps at SS and hold +8.0 ps at
 FF, and the bus report missing its plan in 16 rows. Release 1.0 (tag `v1.0`) is run 9 of that
-flow. Run 12 rebuilt that flow from an empty build folder on this machine through global
-route and repeated run 8's figures exactly; it was not routed in detail. The RTL is frozen
-(commit 3256ff3 with one later fix, listed in the specification), and the outline of 158.6 x
-317.2 um is the die-area goal of the locked limits.
+flow. The RTL was frozen at commit 3256ff3 and has two later changes, listed in the
+specification, and the outline of 158.6 x 317.2 um is the die-area goal of the locked limits.
 
 ## Targets and results
 
-Measured figures are from run 18's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
-SIGNOFF PASS) and the project's checks in the same target, unless the source says otherwise; the
-last column gives run 17's sign-off. Figures that rest on the macros' typical-only timing
-views are estimates. `runs/signoff.csv` holds run 18's recorded figures.
+The bench, mutant and coverage rows are measured on the head's RTL (`make bench` and `signoff
+run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage` at commit af855af, all
+passing). Every layout row is run 18's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
+SIGNOFF PASS) and the project's checks in the same target, on the RTL before commit dc6b83d; the
+last column gives run 17's sign-off. Figures that rest on the macros' typical-only timing views
+are estimates. `runs/signoff.csv` holds run 18's recorded figures.
 
 | Target | Specification | Run 18 | Source | Run 17 |
 |---|---|---|---|---|
-| Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
-| Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
-| Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` | 6 |
-| Last response to release | at most 5 cycles | 5 | bench `+test=latency` | 5 |
-| Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` | 5 |
+| Requests issued | at least 57.6 GB/s | 57.600 GB/s | head RTL, bench `+test=workload` | 57.600 GB/s |
+| Lines delivered | at least 57.6 GB/s | 57.600 GB/s | head RTL, bench `+test=workload` | 57.600 GB/s |
+| Read beat to line at the pins | at most 6 cycles | 6 | head RTL, bench `+test=latency` | 6 |
+| Last response to release | at most 5 cycles | 5, also for a fence or release right behind an acquire | head RTL, bench `+test=latency` | 5, 8 behind an acquire |
+| Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | head RTL, bench `+test=latency` | 5 |
 | Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 18 | 103,363 |
 | Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 18, goals | the same |
 | Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | the same |
@@ -71,10 +76,10 @@ views are estimates. `runs/signoff.csv` holds run 18's recorded figures.
 | Static IR drop | at most 3% per rail | 2.42% VDD, 2.43% VSS at SS | run 18 | 2.41%, 2.43% |
 | Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.8 mW |
 | Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | pass |
-| Four-state reset | no unknown control output | passes (9 outputs) | run 18, `make four-state` | passes |
+| Four-state reset | no unknown control output | passes (9 outputs) with the check of that time; the present check (two-edge reset, credit and a load after it) passes on the head's synthesized netlist | run 18, `make four-state` | passes |
 | Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | 3 rows miss (worst 20% on M5-M7), with the report of commit 4e49169 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 18 | the same |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 18 | the same |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | head RTL | the same |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | head RTL | the same |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
 
