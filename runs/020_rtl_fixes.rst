@@ -72,3 +72,39 @@ the incremental route, so the antenna repair, not the incremental route, drops t
 stage now keeps the overflow, skips the repair on the global routes (``SKIP_INCREMENTAL_REPAIR``),
 its empty incremental route and its antenna repair (``SKIP_ANTENNA_REPAIR``), and the ECO's and
 the fill stage's incremental routes pass ``-allow_congestion``.
+
+Detailed route and the ECO
+--------------------------
+
+The router (8 threads, stopped after iteration 5) went from 32,413 violations after iteration 0
+(run 19: 34,885) to 3,297, 1,954, 41, 7 and 5. The ECO of the router's session read the
+extracted routes::
+
+  worst slack max -163.9
+  worst slack min -53.6
+  tns max -47894.7
+  927 endpoints within the hold margin of 15 ps, 818 within the setup margin of 8 ps
+  100 nets with a data pin over 300 ps of slew at SS
+  Data slew: 7 drivers upsized
+  Hold: 1288 delay cells, 402 of them ahead of the endpoint on its path; 92 endpoints left without one for want of setup slack or a pin, 74 still inside the margin
+  [INFO RSZ-0051] Resized 36 instances: 7 up, 0 up match, 0 down, 29 VT
+
+The worst hold endpoints are the issue register's strobe and data bits behind the park queue's
+multiplexer (``u_issue.issue_strobe_q[37]`` at -53.6 ps). Most of the 100 slow nets are driven
+by scan flops of the response unit's store contexts and the scoreboard (worst 583.4 ps), whose
+buffering the skipped repair on the global routes would have done (``repair_design`` placed 462
+buffers on 187 nets in the stopped attempt). The ECO's route started at 17,420 violations after
+its iteration 0. The stage peaked at the machine's whole memory (46 of 47 GiB in use, none
+available, during the ECO's route).
+
+The ECO's route went from 17,420 violations after its iteration 0 to 1,307, 891, 74, 9 and 5.
+Its own reading after the edits, on the parasitics of the routed database before them::
+
+  5 violations left by the ECO's router (report 5_2_eco_drc.rpt)
+  After the ECO (parasitics of the routed database before it):
+  worst slack max 8.0
+  worst slack min -18.8
+
+The route stage took 1 h 54 min at a peak of 48,032,632 KB (run 19: 2 h 13 min, 48.3 GB).
+Before the fill stage's repairs, the bus report of the routed database read 4 misses, and the
+clock slew repair found 1 level net over 200 ps (worst clock net 229.1 ps).

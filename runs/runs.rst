@@ -66,6 +66,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 20  RTL of dc6b83d, empty    synth    not timed    not timed      not timed    n/a        n/a       26,763 (39)
 20                           cts      +0.5         not read       -7.6         n/a        n/a       not read
 20                           grt      -37.0 (40)   -882 (40)      -93.0 (40)   58 (41)    n/a       not read
+20                           route    -163.9 (42)  -47,895 (42)   -53.6 (42)   58         5 (42)    not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -220,7 +221,10 @@ Run 20: the RTL of commit dc6b83d from an empty build folder, with the head flow
 routes; read on placement parasitics in a probe session on ``5_1_grt.odb`` (worst setup at the
 return buffer's free bitmap with 126 ps of clock skew against it, worst hold at the issue
 register from the park queue). (41) Kept with ``-allow_congestion`` after 30 extra iterations,
-48 of it in the south-west corner.
+48 of it in the south-west corner. (42) Read by the ECO of the router's session on the
+extracted routes, before its 1,288 delay cells and 36 resized cells (after them +8.0 ps and
+-18.8 ps on the parasitics before them); the router and the ECO's route both left 5
+violations; stage 1 h 54 min, peak 48.0 GB.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

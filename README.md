@@ -17,10 +17,10 @@ reported 8 cycles after the acquire's R beat instead of 5 (specification, change
 freeze). Every bench run (`make bench`, 12 of 12, and `make bench-starts`, 109 of 109), the
 four-state check on a synthesized netlist, both ordering models and the function checks of
 sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
-empty build folder with the flow at the head. When this was written it had passed global
-route, with 58 overflow kept in the south-west corner and setup at -37.0 ps and hold at -93.0 ps
-unrepaired (placement parasitics), and its detailed route had not finished (record
-`runs/020_rtl_fixes.rst`). `make signoff` on the head is not known to pass.
+empty build folder with the flow at the head. When this was written its route stage had
+finished (5 router violations; setup +8.0 ps and hold -18.8 ps at the ECO's own reading after
+its edits, from -163.9 ps and -53.6 ps on the extracted routes) and its fill stage was running,
+so `make signoff` on the head is not known to pass (record `runs/020_rtl_fixes.rst`).
 
 **Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
@@ -119,18 +119,22 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
 
 Open:
 
-- Clock slew and port skew are closed by a repair after routing (runs 16 to 18). At the cause,
-  the tree stage estimates clock wires on M5 where the router puts the gated trees' level nets on
-  M4 and below (M3 matches the extraction), and it leaves level buffers 40 to 70 um from their
-  leaves. Since commit 2319654 the tree stage moves those buffers toward their leaves as the tree
-  is built. Run 19, the first build with it, read no level net over 200 ps on the M3 estimate
-  after its tree (run 13: 9, worst 346.8 ps) and none on its routed extraction (worst clock net
-  194.0 ps, run 18: 341.1 ps), so the fill stage's repair moved nothing. Run 19's sign-off
-  (`SIGNOFF FAIL`, 27 passed, every project check passing) fails electrical on the 102 loads of
-  one data net (`net25301`, 0.4369 ns at SS against 0.32 ns),
-  whose route in run 19 has 2.5 times the resistance of run 18's; the router session's ECO only
-  upsizes a slow net's driver, which cannot mend a wire, and a split of such nets was not run
-  (record `runs/019_tree_level_nets.rst`).
+- The head's RTL has no signed-off layout. Run 20, its rebuild from an empty build folder,
+  had reached its fill stage when this was written (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup
+  and left +0.5 ps and hold at -7.6 ps with 317 endpoints it could not pad (run 13: +10.4,
+  +15.0 and 114), and 2,676 hold cells, 439 of them among the intake's port registers in the
+  south-west corner. The global route there stayed one track over in 42 GCells after 30 extra
+  iterations; the flow now keeps that overflow and skips the repair on the global routes, whose
+  incremental route could not finish with it, so the router session met 100 nets over 300 ps of
+  slew, setup at -163.9 ps and hold at -53.6 ps on the extracted routes. The cause in the tree
+  (126 ps of skew inside the return buffer's free bitmap, 196 ps between the park queue's gated
+  trees and the issue register at FF) was not traced further.
+- Slow level nets of the clock tree are moved toward their leaves as the tree is built (commit
+  2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`);
+  run 19 read no level net over 200 ps after its tree or on its routed extraction. Run 19's
+  sign-off failed electrical on the 102 loads of one data net (0.4369 ns at SS), which the
+  router session's ECO can only upsize; the fill stage now splits the far loads of such nets
+  onto a new buffer (`flow/data_slew_repair.tcl`, tried on the kit's gcd example only).
 - Bus layers are closed by a repair in the fill stage (run 18): the global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
@@ -151,6 +155,15 @@ Open:
 - The macro timing views are typical only, so every path that touches a macro, and power,
   are estimates.
 - The grid script asks for M8 straps that pdngen does not lay (specification, Power grid).
+- Weaknesses of the checks, found while writing the tests for commit dc6b83d and not mended:
+  the reference model does not check the limit of 6 cycles from a fence's acceptance to its
+  report, and counts as contention only an acquire answered at the same edge, where the
+  interface counts one of the same wavefront answered less than two edges before; the scoreboard
+  model's check that no access issues behind an acquire cannot fire, because wavefront 0's quota
+  already holds its next access; `tests/unit/Makefile` does not run `mct_axi_master_tb`,
+  `mct_context_table_tb` or `mct_delivery_tb` (each passed when built by hand); the power-up case
+  of the `reset` run catches the lost credit from only about one random start in eight, so
+  `make bench-starts` runs it from 64, while its mid-traffic case catches it from every start.
 
 ## Hand-off views
 
