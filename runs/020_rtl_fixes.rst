@@ -108,3 +108,33 @@ Its own reading after the edits, on the parasitics of the routed database before
 The route stage took 1 h 54 min at a peak of 48,032,632 KB (run 19: 2 h 13 min, 48.3 GB).
 Before the fill stage's repairs, the bus report of the routed database read 4 misses, and the
 clock slew repair found 1 level net over 200 ps (worst clock net 229.1 ps).
+
+Fill stage and the threshold-voltage ECO
+----------------------------------------
+
+From the fill stage's log::
+
+  Clock slew: 1 level nets of the tree over 200 ps at any corner (worst load pin of any clock net 229.1 ps)
+  Clock slew: 92 delay cells on 88 endpoints; 0 endpoints still under the shift plus the margin, 0 under the shift
+  Data slew: 89 signal nets over 300 ps at SS (worst load pin of any signal net 668.9 ps)
+  Data slew: 89 buffers added, 178 nets to route again
+  DRC repair: 2 cells mirrored, 181 nets of the clock slew repair, 178 of the data slew repair, 368 nets to route again
+  Bus layer repair: 202 runs of 53 nets moved up, 50 nets of the list no longer in the database; worst share 27% before, about 63% expected
+  DRC repair: 0 violations left by the router (report 5_3_repair_drc.rpt)
+  DRC repair: untouched nets: 132360 with their wires as before, 125 changed by the router
+
+The repair router went from 3,477 violations to 267, 194 and 0. Why 50 nets of the bus list were
+no longer found by name was not read. The stage took 55.4 min at a peak of 47,938,792 KB. The
+threshold-voltage ECO then read, and swapped 19 cells to SLVT (1 swap undone for hold)::
+
+  Routed database:
+    SS  setup   -37.2 ps (149 endpoints below 0, TNS -1499.4 ps), hold    45.0 ps
+    FF  setup   249.7 ps (0 endpoints below 0, TNS 0.0 ps), hold   -10.6 ps
+  After the swaps:
+    SS  setup     6.4 ps (0 endpoints below 0, TNS 0.0 ps), hold    45.0 ps
+    TT  setup   178.0 ps (0 endpoints below 0, TNS 0.0 ps), hold    27.9 ps
+    FF  setup   249.7 ps (0 endpoints below 0, TNS 0.0 ps), hold   -10.6 ps
+
+Hold at FF stays 10.6 ps short: the router session's ECO left 92 endpoints without delay cells
+for want of setup slack or a pin, and no later stage adds delay cells for hold outside the clock
+slew repair's subtrees.

@@ -67,6 +67,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 20                           cts      +0.5         not read       -7.6         n/a        n/a       not read
 20                           grt      -37.0 (40)   -882 (40)      -93.0 (40)   58 (41)    n/a       not read
 20                           route    -163.9 (42)  -47,895 (42)   -53.6 (42)   58         5 (42)    not read
+20                           vt ECO   +6.4 (43)    0              -10.6 (43)   n/a        0 (43)    not read
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -224,7 +225,10 @@ register from the park queue). (41) Kept with ``-allow_congestion`` after 30 ext
 48 of it in the south-west corner. (42) Read by the ECO of the router's session on the
 extracted routes, before its 1,288 delay cells and 36 resized cells (after them +8.0 ps and
 -18.8 ps on the parasitics before them); the router and the ECO's route both left 5
-violations; stage 1 h 54 min, peak 48.0 GB.
+violations; stage 1 h 54 min, peak 48.0 GB. (43) The threshold-voltage ECO's own timing at SS
+(setup) and FF (hold) after 19 swaps (-37.2 ps before them); the fill stage's data slew repair
+split 89 nets (worst 668.9 ps), its clock slew repair moved 1 level net with 92 delay cells, and
+its repair router went from 3,477 violations to 0; fill stage 55.4 min, peak 47.9 GB.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

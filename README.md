@@ -17,10 +17,11 @@ reported 8 cycles after the acquire's R beat instead of 5 (specification, change
 freeze). Every bench run (`make bench`, 12 of 12, and `make bench-starts`, 109 of 109), the
 four-state check on a synthesized netlist, both ordering models and the function checks of
 sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
-empty build folder with the flow at the head. When this was written its route stage had
-finished (5 router violations; setup +8.0 ps and hold -18.8 ps at the ECO's own reading after
-its edits, from -163.9 ps and -53.6 ps on the extracted routes) and its fill stage was running,
-so `make signoff` on the head is not known to pass (record `runs/020_rtl_fixes.rst`).
+empty build folder with the flow at the head, to GDS. Its threshold-voltage ECO reads setup
++6.4 ps at SS and hold -10.6 ps at FF, and its fill stage's repair router left 0 violations.
+When this was written its sign-off (`make signoff SIGNOFF_ARGS="-j 12 --record"`) was running;
+with hold short at FF, `make signoff` on the head is not expected to pass (record
+`runs/020_rtl_fixes.rst`).
 
 **Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
@@ -120,7 +121,7 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
 Open:
 
 - The head's RTL has no signed-off layout. Run 20, its rebuild from an empty build folder,
-  had reached its fill stage when this was written (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup
+  reached GDS with hold 10.6 ps short at FF (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup
   and left +0.5 ps and hold at -7.6 ps with 317 endpoints it could not pad (run 13: +10.4,
   +15.0 and 114), and 2,676 hold cells, 439 of them among the intake's port registers in the
   south-west corner. The global route there stayed one track over in 42 GCells after 30 extra
