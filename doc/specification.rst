@@ -486,8 +486,10 @@ with a load pin over 200 ps of slew at any corner has its driving buffer moved t
 until the predicted slew is 100 ps or less, as far as the paths into its subtree keep 8 ps of
 setup slack. Before the move, each endpoint outside the subtree whose hold slack from it is
 below the predicted clock shift plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``).
-Each signal net with a load pin over 300 ps of slew at SS gets a BUFx12f that drives the
-farther half of its loads, placed at their centroid (``flow/data_slew_repair.tcl``). The bus
+Each signal net with a load pin over 300 ps of slew at SS gets a BUFx12f
+(``flow/data_slew_repair.tcl``). Behind a register or a gate weaker than x4 the buffer stands
+beside the driver and takes every load, and behind a stronger driver it takes the farther half
+of the loads from their centroid. The bus
 nets of each segment planned on M5 to M7 that has less than 60% of its length there have their
 vertical M3 and horizontal M4 runs of 2 um or more moved two layers up
 (``flow/bus_layer_repair.tcl``). After the filler cells, a threshold-voltage ECO

@@ -210,9 +210,10 @@ export CLOCK_SLEW_TARGET    = 100
 export CLOCK_SLEW_ESTIMATE_LAYER = M3
 export CLOCK_SLEW_HOLD_MARGIN = 20
 export CLOCK_SLEW_SPEF      = $(RESULTS_DIR)/5_2_route_clk.spef
-# Signal nets with a load pin over ECO_DATA_SLEW at SS on the same extraction get a BUFx12f for the
-# farther half of their loads, at their centroid (flow/data_slew_repair.tcl). Run 19's sign-off read
-# 0.4369 ns on a net of 102 loads whose driver the router session's ECO had already upsized.
+# Signal nets with a load pin over ECO_DATA_SLEW at SS on the same extraction get a BUFx12f
+# (flow/data_slew_repair.tcl): beside a weak driver for all loads, else for the farther half of the
+# loads at their centroid. Run 19's sign-off read 0.4369 ns on a net of 102 loads whose driver the
+# router session's ECO had already upsized.
 export DATA_SLEW_REPAIR_TCL = $(FLOW_SCRIPTS)/data_slew_repair.tcl
 # Bus nets of the segments that the Bus plan document puts on M5 to M7 have their long M3 and M4
 # guides moved two layers up in the same repair (flow/bus_layer_repair.tcl), where the bus report of

@@ -6,7 +6,8 @@
 # times the resistance of the same net in run 18, and the router session's ECO, which only upsizes
 # a slow net's driver, cannot mend a wire. Each signal net with a load pin over ECO_DATA_SLEW (ps)
 # at SS gets a buffer driving the farther half of its loads, placed at their centroid (a single
-# load's halfway along) and legalized with every other cell locked.
+# load's halfway along), or, behind a weak driver, a buffer beside the driver for all its loads.
+# The buffers are legalized with every other cell locked.
 # Output: data_slew_nets, a dict of net name to net, whose wires the caller destroys and routes.
 set data_slew_nets [dict create]
 set data_slew_limit $::env(ECO_DATA_SLEW)
@@ -70,6 +71,18 @@ if {[llength $data_slew_found]} {
     }
     set ranked [lsort -real -decreasing -index 0 $ranked]
     set far [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]]
+
+    # A weak driver (a register, or a gate under x4) takes every load onto a buffer beside it,
+    # since it would still drive the long wire to a buffer at the far loads. In run 20, 31 of
+    # the 90 pins over the limit at sign-off were the inputs of such far buffers behind flops.
+    set driver_master [[[$driver getInst] getMaster] getName]
+    set weak [expr {[[$driver getInst] findITerm CLK] ne "NULL"}]
+    if {[regexp {x(\d+)(?:p\d+)?f?_ASAP7} $driver_master -> strength] && $strength < 4} {
+      set weak 1
+    }
+    if {$weak} {
+      set far $ranked
+    }
     set sx 0.0
     set sy 0.0
     set pins {}
@@ -81,12 +94,14 @@ if {[llength $data_slew_found]} {
     }
     set cx [expr {$sx / [llength $far]}]
     set cy [expr {$sy / [llength $far]}]
-    # a single load gets its buffer halfway along
-    if {[llength $loads] == 1} {
+    # a single load gets its buffer halfway along, a weak driver's beside it
+    if {$weak} {
+      set cx $dx
+      set cy $dy
+    } elseif {[llength $loads] == 1} {
       set cx [expr {($cx + $dx) / 2.0}]
       set cy [expr {($cy + $dy) / 2.0}]
     }
-    set driver_master [[[$driver getInst] getMaster] getName]
     set vt L
     regexp {_ASAP7_75t_(\w+)$} $driver_master -> vt
     set name [get_full_name [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -load_pins $pins \
@@ -95,7 +110,7 @@ if {[llength $data_slew_found]} {
     lappend placements [list $buffer [expr {round($cx)}] [expr {round($cy)}]]
     dict set data_slew_nets [$net getName] $net
     set dbu [expr {double([$data_slew_block getDefUnits])}]
-    puts [format "Data slew: %s (driver %s, %s), %d loads, worst load pin %.1f ps: %d far loads to %s at (%.1f, %.1f) um" \
+    puts [format "Data slew: %s (driver %s, %s), %d loads, worst load pin %.1f ps: %d loads to %s at (%.1f, %.1f) um" \
       [$net getName] [[$driver getInst] getName] $driver_master [llength $loads] $worst [llength $far] $name \
       [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
   }
