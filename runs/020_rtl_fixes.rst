@@ -138,3 +138,41 @@ threshold-voltage ECO then read, and swapped 19 cells to SLVT (1 swap undone for
 Hold at FF stays 10.6 ps short: the router session's ECO left 92 endpoints without delay cells
 for want of setup slack or a pin, and no later stage adds delay cells for hold outside the clock
 slew repair's subtrees.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS="-j 12 --record"`` in the run's worktree (commit bc1baa2 with the
+bench and documents of the head), from 14:59 UTC. Its failing checks::
+
+  FAIL  electrical   9 of 13 items passed, 1029 s
+          fail slew/func/SS: 90 pins over; worst data_slew_split_53256/A 0.4882 ns (at most 0.32), data_slew_split_53253/A 0.4792 ns (at most 0.32)
+          fail slew/func/TT: 4 pins over; worst data_slew_split_53256/A 0.3616 ns (at most 0.32), data_slew_split_53253/A 0.3391 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed, 1032 s
+          fail hold/func/FF: -0.010633 ns (at least 0), u_issue.u_park_queue.g_entry[1].data[378]$_DFF_P_/QN to u_issue.issue_data_q[378]$_DFF_P_/D; 17 of 41556 endpoints miss, by 0.09723 ns in all
+  FAIL  clocks       7 of 10 items passed, 2380 s
+          fail port_skew/func/SS/clk: 0.056984 ns (at most 0.05555), u_axi_master.g_queue[2].head_q[107]$_DFF_P_/CLK at 0.4983, mean 0.4413; 5 of 2516 port registers over
+          fail port_skew/func/TT/clk: 0.064728 ns (at most 0.05555), u_axi_master.g_queue[2].head_q[107]$_DFF_P_/CLK at 0.4011, mean 0.3363; 91 of 2516 port registers over
+          fail port_skew/func/FF/clk: 0.069967 ns (at most 0.05555), u_axi_master.g_queue[2].head_q[107]$_DFF_P_/CLK at 0.3473, mean 0.2773; 100 of 2516 port registers over
+
+The shift mode fails the same slew and hold items. Of the 90 pins over the slew limit at SS, 31
+are the inputs of the data slew repair's own buffers, which stood at the far loads' centroid
+while a scan flop still drove the long wire to them, 29 are flop outputs and 30 are other pins.
+The repair now puts a buffer beside a weak driver (commit 3954d29), which was not run on the
+design. lock, size, structure, design, bench, grid, coverage, equiv, gatesim, lvs, placement,
+crossings, mutants, macros, drc, parasitics, corners, power, rtl, exceptions, constrained, sdc
+and ir passed.
+
+========================================  ====================  ====================
+Sign-off                                  Run 18                Run 20
+========================================  ====================  ====================
+Setup at SS (VT ECO's reading)            +7.6 ps               +6.4 ps
+Hold at FF                                +10.7 ps              -10.6 ps
+Worst signal slew at SS                   0.3157 ns             0.4882 ns
+Port registers off the mean, SS           44.8 ps               57.0 ps
+Router violations before the fill repair  9                     5
+========================================  ====================  ====================
+
+What was not done: a second fill stage with the changed data slew repair, any hold repair after
+the router session's ECO, and a trace of the tree's skew at the port registers and the issue
+register.

@@ -17,11 +17,14 @@ reported 8 cycles after the acquire's R beat instead of 5 (specification, change
 freeze). Every bench run (`make bench`, 12 of 12, and `make bench-starts`, 109 of 109), the
 four-state check on a synthesized netlist, both ordering models and the function checks of
 sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
-empty build folder with the flow at the head, to GDS. Its threshold-voltage ECO reads setup
-+6.4 ps at SS and hold -10.6 ps at FF, and its fill stage's repair router left 0 violations.
-When this was written its sign-off (`make signoff SIGNOFF_ARGS="-j 12 --record"`) was running;
-with hold short at FF, `make signoff` on the head is not expected to pass (record
-`runs/020_rtl_fixes.rst`).
+empty build folder with the flow of commit bc1baa2 (record `runs/020_rtl_fixes.rst`, excerpt
+`runs/020_signoff_excerpt.txt`). Its sign-off, `make signoff SIGNOFF_ARGS="-j 12 --record"`,
+had not finished its routing check when this was written, and fails three checks, each a row in `signoff/pending`: slack (hold 10.6 ps short
+at FF on 17 endpoints of the issue register; setup passes), electrical (90 pins over 0.32 ns of
+slew at SS, worst 0.4882 ns) and clocks (port registers 57.0 ps from the mean arrival at SS
+against 55.55 ps). Every other check of the command passes, drc, lvs, gatesim, equiv, mutants
+and coverage among them. Commit 3954d29 changes the fill stage's data slew repair for the
+electrical miss and was not run on the design.
 
 **Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
