@@ -160,8 +160,19 @@ are the inputs of the data slew repair's own buffers, which stood at the far loa
 while a scan flop still drove the long wire to them, 29 are flop outputs and 30 are other pins.
 The repair now puts a buffer beside a weak driver (commit 3954d29), which was not run on the
 design. lock, size, structure, design, bench, grid, coverage, equiv, gatesim, lvs, placement,
-crossings, mutants, macros, drc, parasitics, corners, power, rtl, exceptions, constrained, sdc
-and ir passed.
+crossings, mutants, macros, drc, parasitics, corners, power, rtl, exceptions, constrained, sdc,
+ir, routing and goals passed::
+
+  SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Of the project's checks in the same target, ``make scan-shift`` passed (16 chains, 19,991
+flops), and ``make four-state``, now with a two-edge reset, the receiver's credit at the first
+edge after it and a load answered after it, passed on the routed netlist::
+
+  FOUR STATE PASS: 9 control outputs known from the second reset edge on, and the load's line delivered
+
+``make report-utilization`` read 66.1% with the macros and 53.4% without, 131,899 cells, and
+``make report-vt`` 0.70% SLVT.
 
 ========================================  ====================  ====================
 Sign-off                                  Run 18                Run 20

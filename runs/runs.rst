@@ -68,6 +68,7 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 20                           grt      -37.0 (40)   -882 (40)      -93.0 (40)   58 (41)    n/a       not read
 20                           route    -163.9 (42)  -47,895 (42)   -53.6 (42)   58         5 (42)    not read
 20                           vt ECO   +6.4 (43)    0              -10.6 (43)   n/a        0 (43)    not read
+20                           sign-off +6.4         0              -10.6        n/a        0 (44)    18,592
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -229,6 +230,11 @@ violations; stage 1 h 54 min, peak 48.0 GB. (43) The threshold-voltage ECO's own
 (setup) and FF (hold) after 19 swaps (-37.2 ps before them); the fill stage's data slew repair
 split 89 nets (worst 668.9 ps), its clock slew repair moved 1 level net with 92 delay cells, and
 its repair router went from 3,477 violations to 0; fill stage 55.4 min, peak 47.9 GB.
+(44) ``make signoff SIGNOFF_ARGS="-j 12 --record"``: SIGNOFF FAIL, 25 checks passed; slack
+failed hold at FF (17 endpoints), electrical failed slew (90 pins at SS, worst 0.4882 ns) and
+clocks failed port skew (57.0 ps at SS, 70.0 ps at FF against 55.55 ps); scan shift and the
+four-state check passed (excerpt ``020_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run
+18's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

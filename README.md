@@ -19,7 +19,7 @@ four-state check on a synthesized netlist, both ordering models and the function
 sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
 empty build folder with the flow of commit bc1baa2 (record `runs/020_rtl_fixes.rst`, excerpt
 `runs/020_signoff_excerpt.txt`). Its sign-off, `make signoff SIGNOFF_ARGS="-j 12 --record"`,
-had not finished its routing check when this was written, and fails three checks, each a row in `signoff/pending`: slack (hold 10.6 ps short
+gives `SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, clocks, electrical`, each miss a row in `signoff/pending`: slack (hold 10.6 ps short
 at FF on 17 endpoints of the issue register; setup passes), electrical (90 pins over 0.32 ns of
 slew at SS, worst 0.4882 ns) and clocks (port registers 57.0 ps from the mean arrival at SS
 against 55.55 ps). Every other check of the command passes, drc, lvs, gatesim, equiv, mutants
@@ -52,38 +52,38 @@ specification, and the outline of 158.6 x 317.2 um is the die-area goal of the l
 
 ## Targets and results
 
-The bench, mutant and coverage rows are measured on the head's RTL (`make bench` and `signoff
-run signoff/moquegua_mct.toml --only lock,design,bench,mutants,coverage` at commit af855af, all
-passing). Every layout row is run 18's sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`,
-SIGNOFF PASS) and the project's checks in the same target, on the RTL before commit dc6b83d; the
-last column gives run 17's sign-off. Figures that rest on the macros' typical-only timing views
-are estimates. `runs/signoff.csv` holds run 18's recorded figures.
+Each column's bench rows are from its own RTL (`make bench`). The Run 18 column is run 18's
+sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`, SIGNOFF PASS) and the project's checks in the
+same target, on the RTL before commit dc6b83d. The last column is run 20's sign-off of the head's
+RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF FAIL); its misses are in bold and in
+`signoff/pending`. Figures that rest on the macros' typical-only timing views are estimates.
+`runs/signoff.csv` holds run 18's recorded figures.
 
-| Target | Specification | Run 18 | Source | Run 17 |
+| Target | Specification | Run 18 | Source | Run 20 (head RTL, not signed off) |
 |---|---|---|---|---|
-| Requests issued | at least 57.6 GB/s | 57.600 GB/s | head RTL, bench `+test=workload` | 57.600 GB/s |
-| Lines delivered | at least 57.6 GB/s | 57.600 GB/s | head RTL, bench `+test=workload` | 57.600 GB/s |
-| Read beat to line at the pins | at most 6 cycles | 6 | head RTL, bench `+test=latency` | 6 |
-| Last response to release | at most 5 cycles | 5, also for a fence or release right behind an acquire | head RTL, bench `+test=latency` | 5, 8 behind an acquire |
-| Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | head RTL, bench `+test=latency` | 5 |
-| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 18 | 103,363 |
+| Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
+| Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
+| Read beat to line at the pins | at most 6 cycles | 6 | bench `+test=latency` | 6 |
+| Last response to release | at most 5 cycles | 5, but 8 for a fence or release right behind an acquire | bench `+test=latency` | 5, also behind an acquire |
+| Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` | 5 |
+| Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 18 | 103,263 (size check passes) |
 | Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 18, goals | the same |
-| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | the same |
-| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +7.6 ps |
-| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | +12.7 ps at FF |
-| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | 0 |
+| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | 66.1%, 53.4%, 131,899 cells |
+| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +6.4 ps (TT +178.0, FF +248.1) |
+| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | **-10.6 ps at FF**, 17 endpoints (SS +45.0, TT +27.9) |
+| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | 0 (5 after its router and ECO) |
 | DRC and LVS | clean | drc and lvs pass | run 18 | pass |
-| Flop clock-pin slew at TT | at most 60 ps | 56.1 ps | run 18 | 56.0 ps |
-| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | 0.3157 ns |
-| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | 44.7 ps, 41.9 ps |
-| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.71% |
-| Static IR drop | at most 3% per rail | 2.42% VDD, 2.43% VSS at SS | run 18 | 2.41%, 2.43% |
-| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.8 mW |
-| Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | pass |
-| Four-state reset | no unknown control output | passes (9 outputs) with the check of that time; the present check (two-edge reset, credit and a load after it) passes on the head's synthesized netlist | run 18, `make four-state` | passes |
+| Flop clock-pin slew at TT | at most 60 ps | 56.1 ps | run 18 | 49.0 ps |
+| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | **0.4882 ns at SS**, 90 pins over |
+| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | **57.0 ps at SS, 70.0 ps at FF** |
+| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.70% |
+| Static IR drop | at most 3% per rail | 2.42% VDD, 2.43% VSS at SS | run 18 | 2.34% |
+| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.9 mW |
+| Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | 16 chains, 19,991 flops pass |
+| Four-state reset | no unknown control output | passes (9 outputs) with the check of that time (four-edge reset, no traffic) | run 18, `make four-state` | the present check (two-edge reset, the credit at the first edge after it and a load answered after it) passes, 9 outputs, line delivered |
 | Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | 3 rows miss (worst 20% on M5-M7), with the report of commit 4e49169 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | head RTL | the same |
-| Coverage | 90% of lines and branches | 99.76% and 99.62% | head RTL | the same |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 18 | 27 of 30, 19 of 20 |
+| Coverage | 90% of lines and branches | 99.76% and 99.62% | run 18 | 99.76% and 99.62% |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with a short record.
 
@@ -124,7 +124,8 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
 Open:
 
 - The head's RTL has no signed-off layout. Run 20, its rebuild from an empty build folder,
-  reached GDS with hold 10.6 ps short at FF (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup
+  fails sign-off on hold (-10.6 ps at FF), signal slew (0.4882 ns) and port skew (57.0 ps at
+  SS), each a row of `signoff/pending` (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup
   and left +0.5 ps and hold at -7.6 ps with 317 endpoints it could not pad (run 13: +10.4,
   +15.0 and 114), and 2,676 hold cells, 439 of them among the intake's port registers in the
   south-west corner. The global route there stayed one track over in 42 GCells after 30 extra
