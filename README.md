@@ -19,11 +19,14 @@ four-state check on a synthesized netlist, both ordering models and the function
 sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
 empty build folder with the flow of commit bc1baa2 (record `runs/020_rtl_fixes.rst`, excerpt
 `runs/020_signoff_excerpt.txt`). Its sign-off, `make signoff SIGNOFF_ARGS="-j 12 --record"`,
-gives `SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, clocks, electrical`, each miss a row in `signoff/pending`: slack (hold 10.6 ps short
-at FF on 17 endpoints of the issue register; setup passes), electrical (90 pins over 0.32 ns of
+gives `SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, clocks,
+electrical`, each miss a row in `signoff/pending`: slack (hold 10.6 ps short at FF on 17 endpoints of the issue register; setup passes), electrical (90 pins over 0.32 ns of
 slew at SS, worst 0.4882 ns) and clocks (port registers 57.0 ps from the mean arrival at SS
 against 55.55 ps). Every other check of the command passes, drc, lvs, gatesim, equiv, mutants
-and coverage among them. Commit 3954d29 changes the fill stage's data slew repair for the
+and coverage among them. Of the project's checks, scan shift, four-state (now a two-edge reset
+with the credit and a load after it), utilization and Vt mix pass, and the port-register report
+and the bus report (one segment at 37% on M5 to M7) fail, also rows in `signoff/pending`.
+Commit 3954d29 changes the fill stage's data slew repair for the
 electrical miss and was not run on the design.
 
 **Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
@@ -81,7 +84,7 @@ RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF FAIL); its misses are
 | Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.9 mW |
 | Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | 16 chains, 19,991 flops pass |
 | Four-state reset | no unknown control output | passes (9 outputs) with the check of that time (four-edge reset, no traffic) | run 18, `make four-state` | the present check (two-edge reset, the credit at the first edge after it and a load answered after it) passes, 9 outputs, line delivered |
-| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | 3 rows miss (worst 20% on M5-M7), with the report of commit 4e49169 |
+| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | **1 miss**: one segment of line station to row 1 at 37% on M5-M7 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 18 | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 99.76% and 99.62% | run 18 | 99.76% and 99.62% |
 
