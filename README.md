@@ -27,7 +27,8 @@ and coverage among them. Of the project's checks, scan shift, four-state (now a 
 with the credit and a load after it), utilization and Vt mix pass, and the port-register report
 and the bus report (one segment at 37% on M5 to M7) fail, also rows in `signoff/pending`.
 Commit 3954d29 changes the fill stage's data slew repair for the
-electrical miss and was not run on the design.
+electrical miss and was not run on the design. Its final database in the same view as the picture above is
+`doc/images/layout_run20.png`, written by `flow/picture.tcl` and resized as `make picture` does.
 
 **Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
