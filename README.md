@@ -142,8 +142,10 @@ Open:
   2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`);
   run 19 read no level net over 200 ps after its tree or on its routed extraction. Run 19's
   sign-off failed electrical on the 102 loads of one data net (0.4369 ns at SS), which the
-  router session's ECO can only upsize; the fill stage now splits the far loads of such nets
-  onto a new buffer (`flow/data_slew_repair.tcl`, tried on the kit's gcd example only).
+  router session's ECO can only upsize. The fill stage's data slew repair
+  (`flow/data_slew_repair.tcl`) split 89 nets in run 20 by a buffer at the far loads, which left
+  31 of those buffers' inputs over the limit behind scan flops; since commit 3954d29 a weak
+  driver gets its buffer beside it, which was tried on the kit's gcd example only.
 - Bus layers are closed by a repair in the fill stage (run 18): the global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
