@@ -208,9 +208,11 @@ low. A write takes effect for every request that issues after the edge at which
 is 0.
 
 The block performs an access at the edge after the first edge that samples ``cfg_request`` at
-1, and ``cfg_acknowledge`` is sampled 1 two edges after that. It is sampled 0 two edges after
-the first edge that samples ``cfg_request`` at 0. A status register is read as it stood just
-after the edge that performs the access.
+1, and ``cfg_acknowledge`` is sampled 1 two edges after that. A request first sampled at one of
+the first three edges at which ``rst_n`` is sampled 1, or held across the reset, is performed at
+the fifth such edge, and ``cfg_acknowledge`` is sampled 1 at the seventh. It is sampled 0 two
+edges after the first edge that samples ``cfg_request`` at 0. A status register is read as it
+stood just after the edge that performs the access.
 
 Registers
 ---------
