@@ -138,7 +138,7 @@ route-eco:
 	  RUN_LOG_NAME_STEM=5_2_eco_session FLOW_SCRIPTS_ECO=$(CURDIR)/flow/eco.tcl
 
 $(STAMPS)/fill.md5: FORCE
-	$(call update_digest, cat flow/drc_repair.tcl flow/wire_geometry.tcl flow/clock_slew_repair.tcl flow/data_slew_repair.tcl flow/bus_layer_repair.tcl flow/fill_blockages.tcl flow/eco_vt.tcl scripts/report_bus.tcl scripts/bus_segments.csv constraints/moquegua_mct_func.sdc; $(call config_section,ECO Fill))
+	$(call update_digest, cat flow/drc_repair.tcl flow/wire_geometry.tcl flow/clock_slew_repair.tcl flow/hold_repair.tcl flow/data_slew_repair.tcl flow/bus_layer_repair.tcl flow/fill_blockages.tcl flow/eco_vt.tcl scripts/report_bus.tcl scripts/bus_segments.csv constraints/moquegua_mct_func.sdc; $(call config_section,ECO Fill))
 
 # Liberty lists of the three corners, the extraction rules and the ECO's margins, as the flow sets them
 $(WORK_HOME)/kit.env: $(STAMPS)/fill.md5

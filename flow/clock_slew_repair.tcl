@@ -14,9 +14,12 @@
 # at 62.9 ps from the mean.
 #
 # This step reads the routed database's extraction (CLOCK_SLEW_SPEF, written by a session of its
-# own) and finds every level net of the tree (driven by a tree buffer, with only tree buffers as
-# loads) with a load pin over CLOCK_SLEW_LIMIT (ps) at any corner; other clock nets over it are
-# listed and left alone. For each, it moves the net's driving buffer along the line to the
+# own) and finds every level net of the tree (driven by a tree buffer, with only tree buffers and
+# clock gates as loads) with a load pin over CLOCK_SLEW_LIMIT (ps) at any corner; other clock nets
+# over it are listed and left alone. Run 20 left one such net with gates as loads: a buffer that
+# the repair on the placement had put on the root tree at (77.7, 163.6) um drove the W queue's
+# head and tail gates at y 300 to 311 um, 229.1 ps of slew at their clock pins, and the head
+# register's port registers clocked 57.0 ps after the mean at SS (70.0 ps at FF) at sign-off. For each, it moves the net's driving buffer along the line to the
 # centroid of its loads, to the first point (in steps of a twentieth) where the worst load slew on
 # the estimate with clock wires on CLOCK_SLEW_ESTIMATE_LAYER, scaled by the extraction's ratio to
 # that estimate at the old place, is at most CLOCK_SLEW_TARGET (ps); all nets are stepped on one
@@ -82,15 +85,19 @@ proc clock_slew_sta_pin {iterm} {
   return $pin
 }
 
-# A level net of the tree: a clock net driven by a tree buffer whose loads are all tree buffers
+# A level net of the tree: a clock net driven by a tree buffer whose loads are all tree buffers or
+# clock gates
 proc clock_slew_level_net {net} {
   set driver [clock_slew_driver $net]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
+    if {[$iterm isInputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        return 0
+      }
     }
   }
   return 1
@@ -118,12 +125,14 @@ foreach net [$clock_slew_block getNets] {
 puts [format "Clock slew: %d level nets of the tree over %.0f ps at any corner (worst load pin of any clock net %.1f ps)" \
   [llength $found] $clock_slew_limit $worst]
 
-# Each net: its buffer, the registers of its subtree, the loads' centroid and the extraction's figures
+# Each net: its buffer, the registers of its subtree (through its clock gates), the loads' centroid
+# and the extraction's figures
 set clock_slew_candidates {}
 foreach net $found {
   set buffer [[clock_slew_driver $net] getInst]
   set in_net [[$buffer findITerm A] getNet]
   set subtree [dict create]
+  set gates [dict create]
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending branch]
@@ -135,6 +144,12 @@ foreach net $found {
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
         set out [$inst findITerm Y]
+        if {[$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      } elseif {[string match ICG* $master]} {
+        dict set gates [$inst getName] $inst
+        set out [$inst findITerm GCLK]
         if {[$out getNet] ne "NULL"} {
           lappend pending [$out getNet]
         }
@@ -162,12 +177,21 @@ foreach net $found {
   lassign [$buffer getLocation] x0 y0
   set spef_slew [clock_slew_worst_load $net]
   set spef_delay [expr {[get_property $probe arrival_max_rise] - [get_property $driver_input arrival_max_rise]}]
-  # setup of paths into the subtree, which the shift takes from them
+  # setup of paths into the subtree, which the shift takes from them: its registers' data and scan
+  # inputs and its clock gates' enables
   set d_pins {}
   dict for {name iterm} $subtree {
     foreach mterm {D SI} {
       set d_iterm [[$iterm getInst] findITerm $mterm]
       if {$d_iterm ne "NULL" && [$d_iterm getNet] ne "NULL"} {
+        lappend d_pins [clock_slew_sta_pin $d_iterm]
+      }
+    }
+  }
+  dict for {name inst} $gates {
+    foreach mterm {ENA SE} {
+      set d_iterm [$inst findITerm $mterm]
+      if {$d_iterm ne "NULL" && [$d_iterm getNet] ne "NULL" && ![[$d_iterm getNet] isSpecial]} {
         lappend d_pins [clock_slew_sta_pin $d_iterm]
       }
     }
@@ -226,6 +250,8 @@ if {[llength $clock_slew_candidates]} {
           [[dict get $c buffer] getName] $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
         if {$slew <= $clock_slew_target} {
           dict set c chosen [list $x $y $slew $shift]
+        } elseif {![dict exists $c best] || $slew < [lindex [dict get $c best] 2]} {
+          dict set c best [list $x $y $slew $shift]
         }
       }
       lappend updated $c
@@ -236,7 +262,13 @@ if {[llength $clock_slew_candidates]} {
     set buffer [dict get $c buffer]
     $buffer setLocation [dict get $c x0] [dict get $c y0]
     if {[dict get $c chosen] eq ""} {
-      utl::error FLW 445 "No place on the line from [$buffer getName] to its loads brings its slew to $clock_slew_target ps."
+      # no point reaches the target: the point of the lowest predicted slew, if that is under the limit
+      if {![dict exists $c best] || [lindex [dict get $c best] 2] > $clock_slew_limit} {
+        utl::error FLW 445 "No place on the line from [$buffer getName] to its loads brings its slew under $clock_slew_limit ps."
+      }
+      dict set c chosen [dict get $c best]
+      puts [format "Clock slew: no place on the line from %s reaches %.0f ps; the lowest predicted slew is %.1f ps" \
+        [$buffer getName] $clock_slew_target [lindex [dict get $c best] 2]]
     }
     lassign [dict get $c chosen] x y slew shift
     if {[dict get $c setup_in] < -$shift + $clock_slew_setup_margin} {

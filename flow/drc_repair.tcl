@@ -53,6 +53,11 @@ set clock_slew_repair [env_var_exists_and_non_empty CLOCK_SLEW_REPAIR_TCL]
 set ::bus_layer_nets [dict create]
 set bus_layer_repair [env_var_exists_and_non_empty BUS_LAYER_REPAIR_TCL]
 
+# Endpoints still under the hold margin get delay cells inside the same incremental route
+# (flow/hold_repair.tcl), once the clock slew repair has read the extraction
+set hold_repair_nets [dict create]
+set hold_repair [expr {$clock_slew_repair && [env_var_exists_and_non_empty HOLD_REPAIR_TCL]}]
+
 # Signal nets over the data slew bound get their far loads split onto a new buffer inside the same
 # incremental route (flow/data_slew_repair.tcl), once the clock slew repair has read the extraction
 set data_slew_nets [dict create]
@@ -126,6 +131,10 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     source $::env(CLOCK_SLEW_REPAIR_TCL)
     set repair_nets [dict merge $repair_nets $clock_slew_nets]
   }
+  if {$hold_repair} {
+    source $::env(HOLD_REPAIR_TCL)
+    set repair_nets [dict merge $repair_nets $hold_repair_nets]
+  }
   if {$data_slew_repair} {
     source $::env(DATA_SLEW_REPAIR_TCL)
     set repair_nets [dict merge $repair_nets $data_slew_nets]
@@ -168,7 +177,7 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $data_slew_nets] of the data slew repair, [dict size $repair_nets] nets to route again"
+  puts "DRC repair: [dict size $mirror] cells mirrored, [dict size $clock_slew_nets] nets of the clock slew repair, [dict size $hold_repair_nets] of the hold repair, [dict size $data_slew_nets] of the data slew repair, [dict size $repair_nets] nets to route again"
   global_connect
   global_route -end_incremental -allow_congestion
 
