@@ -76,7 +76,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 	@echo "Placing"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-place
 
-$(STAMPS)/place.passed: $(RESULTS)/3_place.odb flow/check.tcl $(wildcard constraints/*.sdc)
+$(STAMPS)/check.md5: FORCE
+	$(call update_digest, cat flow/check.tcl constraints/*.sdc)
+
+$(STAMPS)/place.passed: $(RESULTS)/3_place.odb $(STAMPS)/check.md5
 	@rm -f $@
 	@echo "Checking constraints, macros and supplies of the placed design"
 	RESULTS_DIR=$(RESULTS) CHECK_SDC=constraints/moquegua_mct_flow.sdc $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/check_place.log; exit $${PIPESTATUS[0]}
@@ -99,7 +102,9 @@ $(STAMPS)/route.md5: FORCE
 
 # Clock tree, with setup and hold repair against the constraints read again on the built tree
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(STAMPS)/place.passed $(STAMPS)/cts.md5
+# The placement gate must pass, but its own run leaves the tree as it is: the tree's inputs are the
+# placed database and its digest.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.md5 | $(STAMPS)/place.passed
 	@echo "Building the clock tree"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-cts
 
