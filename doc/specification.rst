@@ -479,14 +479,18 @@ router then runs again. It starts every call from the global routes of all nets,
 route costs a whole detailed route, and with nothing to mend the ECO leaves the routed database
 as it is.
 
-At the start of the fill stage the routed database is extracted again, and four repairs run
+At the start of the fill stage the routed database is extracted again, and five repairs run
 before one detailed route of the nets that they touch (``flow/drc_repair.tcl``). The cells at
 the router's last violations are mirrored in their own sites. Each level net of the clock tree
-with a load pin over 200 ps of slew at any corner has its driving buffer moved toward its loads
-until the predicted slew is 100 ps or less, as far as the paths into its subtree keep 8 ps of
-setup slack. Before the move, each endpoint outside the subtree whose hold slack from it is
-below the predicted clock shift plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``).
-Each signal net with a load pin over 300 ps of slew at SS gets a BUFx12f
+(a net driven by a tree buffer whose loads are tree buffers or clock gates) with a load pin over
+200 ps of slew at any corner has its driving buffer moved toward its loads until the predicted
+slew is 100 ps or less, or to the point of the lowest predicted slew under 200 ps, as far as
+the paths into its subtree and its gates' enables keep 8 ps of setup slack. Before the move,
+each endpoint outside the subtree whose hold slack from it is below the predicted clock shift
+plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``). Each endpoint with less than
+10 ps of hold slack then gets up to six delay cells, one at a time, each on the worst hold path
+as read after the last, on the first pin from the launching register onward whose setup slack
+stays at 8 ps or more (``flow/hold_repair.tcl``). Each signal net with a load pin over 300 ps of slew at SS gets a BUFx12f
 (``flow/data_slew_repair.tcl``). Behind a register or a gate weaker than x4 the buffer stands
 beside the driver and takes every load, and behind a stronger driver it takes the farther half
 of the loads from their centroid. The bus

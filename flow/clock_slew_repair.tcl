@@ -50,6 +50,13 @@ proc clock_slew_read_spef {} {
 }
 clock_slew_read_spef
 set_propagated_clock [all_clocks]
+# Port budgets count from the mean clock arrival (constraints), which the stage's written
+# constraints froze when the tree was built: read them again on the routed tree, as sign-off
+# does. In run 21's first attempt the frozen budgets read 22.9 ps of setup at the W queue head
+# gate's enable, where run 20's sign-off read 61.3 ps.
+set ::clock_tree_built 1
+source $::env(MCT_SDC)
+set_propagated_clock [all_clocks]
 set clock_slew_block [ord::get_db_block]
 set clock_slew_dbu [$clock_slew_block getDefUnits]
 
@@ -248,6 +255,7 @@ if {[llength $clock_slew_candidates]} {
         lassign [[dict get $c buffer] getLocation] x y
         puts [format "  %s %.2f of the way (%.1f, %.1f) um: predicted worst load slew %.1f ps, register clock shift %.1f ps" \
           [[dict get $c buffer] getName] $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
+        dict lappend c steps [list $x $y $slew $shift]
         if {$slew <= $clock_slew_target} {
           dict set c chosen [list $x $y $slew $shift]
         } elseif {![dict exists $c best] || $slew < [lindex [dict get $c best] 2]} {
@@ -272,7 +280,20 @@ if {[llength $clock_slew_candidates]} {
     }
     lassign [dict get $c chosen] x y slew shift
     if {[dict get $c setup_in] < -$shift + $clock_slew_setup_margin} {
-      utl::error FLW 449 "Setup into the registers of [[dict get $c net] getName] ([dict get $c setup_in] ps) does not allow a shift of $shift ps."
+      # the farthest point whose shift the setup into the subtree allows, if its slew is under the limit
+      set allowed ""
+      foreach step [dict get $c steps] {
+        if {[dict get $c setup_in] >= -[lindex $step 3] + $clock_slew_setup_margin && [lindex $step 2] <= $clock_slew_limit} {
+          set allowed $step
+        }
+      }
+      if {$allowed eq ""} {
+        utl::error FLW 449 "Setup into the registers of [[dict get $c net] getName] ([dict get $c setup_in] ps) does not allow a shift of $shift ps."
+      }
+      puts [format "Clock slew: setup into the registers of %s (%.1f ps) allows no shift of %.1f ps; moved to the point of %.1f ps of shift, %.1f ps of predicted slew" \
+        [[dict get $c net] getName] [dict get $c setup_in] $shift [lindex $allowed 3] [lindex $allowed 2]]
+      dict set c chosen $allowed
+      lassign $allowed x y slew shift
     }
     lappend clock_slew_moves [list $buffer [dict get $c net] [dict get $c in_net] [dict get $c subtree] {*}[dict get $c chosen]]
   }
