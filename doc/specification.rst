@@ -484,8 +484,9 @@ before one detailed route of the nets that they touch (``flow/drc_repair.tcl``).
 the router's last violations are mirrored in their own sites. Each level net of the clock tree
 (a net driven by a tree buffer whose loads are tree buffers or clock gates) with a load pin over
 200 ps of slew at any corner has its driving buffer moved toward its loads until the predicted
-slew is 100 ps or less, or to the point of the lowest predicted slew under 200 ps, as far as
-the paths into its subtree and its gates' enables keep 8 ps of setup slack. Before the move,
+slew is 100 ps or less, or to the point of the lowest predicted slew under 200 ps, and no
+farther than the paths into its subtree and its gates' enables keep 8 ps of setup slack, with
+the port budgets read again from the routed tree's mean clock arrival. Before the move,
 each endpoint outside the subtree whose hold slack from it is below the predicted clock shift
 plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``). Each endpoint with less than
 10 ps of hold slack then gets up to six delay cells, one at a time, each on the worst hold path

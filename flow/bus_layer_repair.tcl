@@ -119,7 +119,9 @@ set bus_moved [dict create]
 set bus_missing 0
 set bus_run_count 0
 foreach row $bus_low {
-  foreach name [dict get $row nets] {
+  # the names are split on blanks, not read as a Tcl list, which would drop the backslashes of
+  # escaped names (run 20 missed 50 nets such as station_line_q\[66\])
+  foreach name [regexp -all -inline {\S+} [dict get $row nets]] {
     if {[dict exists $bus_moved $name]} {
       continue
     }
@@ -206,7 +208,7 @@ set worst_after 1.0
 foreach row $bus_low {
   set routed [expr {[dict get $row routed_um] * $bus_dbu}]
   set moved 0
-  foreach name [dict get $row nets] {
+  foreach name [regexp -all -inline {\S+} [dict get $row nets]] {
     incr moved [dict get $bus_moved $name]
   }
   set before [dict get $row main_share]
