@@ -197,7 +197,59 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
-  detailed_route {*}$route_args
+  # As in the router session's ECO (flow/eco.tcl), the route can stop with DRT-1231 (a pin without
+  # an access point) on a net that no repair touched, as run 21's first full attempt did in the
+  # router's second iteration: that net's wires are destroyed too and the router runs again, at
+  # most three times.
+  set route_log $::env(LOG_DIR)/5_3_repair_drt.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
+      break
+    }
+    if {![string match *DRT-1231* $route_error] || $attempt >= 3} {
+      error "Detailed routing of the DRC repair stopped ($route_error) on attempt $attempt"
+    }
+    set stream [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set freed 0
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$repair_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set repair_nets [$net getName] $net
+        incr freed
+      }
+      # and the routed signal nets of the cells within 2 um of that cell, whose pins the router
+      # may rip up next to it
+      set box [$inst getBBox]
+      set reach [expr {2 * $repair_dbu}]
+      foreach near [$repair_block getInsts] {
+        set nbox [$near getBBox]
+        if {[$nbox xMax] < [$box xMin] - $reach || [$nbox xMin] > [$box xMax] + $reach ||
+            [$nbox yMax] < [$box yMin] - $reach || [$nbox yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$near getITerms] {
+          set n [$iterm getNet]
+          if {$n ne "NULL" && ![$n isSpecial] && [$n getWire] ne "NULL"} {
+            odb::dbWire_destroy [$n getWire]
+            dict set repair_nets [$n getName] $n
+            incr freed
+          }
+        }
+      }
+    }
+    if {!$freed} {
+      error "DRT-1231 on attempt $attempt, and no routed net found at the pins it names"
+    }
+    puts "DRC repair: DRT-1231 on attempt $attempt, wires of $freed nets destroyed, routing again"
+  }
   set left 0
   if {[file exists $::env(REPORTS_DIR)/5_3_repair_drc.rpt]} {
     set stream [open $::env(REPORTS_DIR)/5_3_repair_drc.rpt]
