@@ -210,10 +210,10 @@ export CLOCK_SLEW_TARGET    = 100
 export CLOCK_SLEW_ESTIMATE_LAYER = M3
 export CLOCK_SLEW_HOLD_MARGIN = 20
 export CLOCK_SLEW_SPEF      = $(RESULTS_DIR)/5_2_route_clk.spef
-# Endpoints with hold slack under HOLD_REPAIR_MARGIN (ps) on the same extraction then get delay
-# cells on the launch side of their worst path, read again after each cell (flow/hold_repair.tcl).
-# Run 20's sign-off read -10.6 ps at FF on 17 endpoints that the router session's ECO had left,
-# and 42 endpoints under 10 ps.
+# After the data slew repair below, endpoints with hold slack under HOLD_REPAIR_MARGIN (ps) on the
+# same extraction get delay cells on the launch side of their worst path, read again after each
+# cell (flow/hold_repair.tcl). Run 20's sign-off read -10.6 ps at FF on 17 endpoints that the
+# router session's ECO had left, and 42 endpoints under 10 ps.
 export HOLD_REPAIR_TCL      = $(FLOW_SCRIPTS)/hold_repair.tcl
 export HOLD_REPAIR_MARGIN   = 10
 # Signal nets with a load pin over ECO_DATA_SLEW at SS on the same extraction get a BUFx12f

@@ -54,7 +54,7 @@ set ::bus_layer_nets [dict create]
 set bus_layer_repair [env_var_exists_and_non_empty BUS_LAYER_REPAIR_TCL]
 
 # Endpoints still under the hold margin get delay cells inside the same incremental route
-# (flow/hold_repair.tcl), once the clock slew repair has read the extraction
+# (flow/hold_repair.tcl), after the clock slew and data slew repairs
 set hold_repair_nets [dict create]
 set hold_repair [expr {$clock_slew_repair && [env_var_exists_and_non_empty HOLD_REPAIR_TCL]}]
 
@@ -131,13 +131,15 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     source $::env(CLOCK_SLEW_REPAIR_TCL)
     set repair_nets [dict merge $repair_nets $clock_slew_nets]
   }
-  if {$hold_repair} {
-    source $::env(HOLD_REPAIR_TCL)
-    set repair_nets [dict merge $repair_nets $hold_repair_nets]
-  }
   if {$data_slew_repair} {
     source $::env(DATA_SLEW_REPAIR_TCL)
     set repair_nets [dict merge $repair_nets $data_slew_nets]
+  }
+  # after the data slew repair, whose buffers speed up the slow nets' loads: in run 21, with the
+  # hold repair ahead of it, 8 scan inputs behind those buffers missed hold at FF (-13.4 ps)
+  if {$hold_repair} {
+    source $::env(HOLD_REPAIR_TCL)
+    set repair_nets [dict merge $repair_nets $hold_repair_nets]
   }
 
   # Mirror each cell in its own sites
@@ -250,13 +252,32 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
     }
     puts "DRC repair: DRT-1231 on attempt $attempt, wires of $freed nets destroyed, routing again"
   }
-  set left 0
-  if {[file exists $::env(REPORTS_DIR)/5_3_repair_drc.rpt]} {
-    set stream [open $::env(REPORTS_DIR)/5_3_repair_drc.rpt]
-    set left [regexp -all {violation type:} [read $stream]]
-    close $stream
+  proc repair_violations {} {
+    set left 0
+    if {[file exists $::env(REPORTS_DIR)/5_3_repair_drc.rpt]} {
+      set stream [open $::env(REPORTS_DIR)/5_3_repair_drc.rpt]
+      set left [regexp -all {violation type:} [read $stream]]
+      close $stream
+    }
+    return $left
   }
+  set left [repair_violations]
   puts "DRC repair: $left violations left by the router (report 5_3_repair_drc.rpt)"
+  # Route again from the routed state while violations are left and their count falls, at most
+  # twice: run 21's repair route, called again after DRT-1231, stopped at 253 violations
+  # (555, 499, 266, 263 and 253 after its iterations 0 to 5)
+  for {set again 1} {$left > 0 && $again <= 2} {incr again} {
+    file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
+    if {[catch {tee -file $::env(LOG_DIR)/5_3_repair_drt_again.log [list detailed_route {*}$route_args]} route_error]} {
+      error "Detailed routing of the DRC repair stopped ($route_error) when called again"
+    }
+    set before $left
+    set left [repair_violations]
+    puts "DRC repair: routed again ($again), $left violations left"
+    if {$left >= $before} {
+      break
+    }
+  }
 
   set kept 0
   set changed 0

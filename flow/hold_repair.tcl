@@ -1,7 +1,10 @@
 # Moquegua-MCT hold misses left by the router session's ECO: delay cells on the launch side, before fill
 
-# Sourced by flow/drc_repair.tcl in the fill stage, after the clock slew repair and before the data
-# slew repair, inside the incremental global route, with the routed database's extraction loaded.
+# Sourced by flow/drc_repair.tcl in the fill stage, after the clock slew and data slew repairs,
+# inside the incremental global route, with the routed database's extraction loaded. The data slew
+# repair's buffers speed up the loads of slow nets, whose hold is read here: in run 21, with this
+# repair ahead of that one, 8 scan inputs behind its buffers missed hold at FF (-13.4 ps). The
+# nets that those buffers split have no extracted wires here, which reads their loads' hold low.
 # Run 20's sign-off failed hold at FF by 10.6 ps on 17 endpoints of the issue register, each fed
 # through the park queue's multiplexer from four entries. The router session's ECO (flow/eco.tcl)
 # follows the worst path that it read first and puts cells on it until the endpoint meets its
