@@ -499,7 +499,7 @@ nets of each segment planned on M5 to M7 that has less than 60% of its length th
 vertical M3 and horizontal M4 runs of 2 um or more moved two layers up
 (``flow/bus_layer_repair.tcl``). Where the route leaves violations, it is called again from
 the routed state, at most twice, while their count falls, and a pin without an access point
-(``DRT-1231``) has its net and the nets of the cells within 2 um routed again. After the filler cells, a threshold-voltage ECO
+(``DRT-1231``) has its net routed again in a new call. After the filler cells, a threshold-voltage ECO
 (``flow/eco_vt.tcl``) swaps cells on the worst path of each endpoint within 5 ps of a setup
 miss to their SLVT twins, in up to four passes, leaving the clock tree alone. A swap is kept
 only if it raises the endpoint's setup slack and leaves the hold slack through the cell at 2 ps

@@ -202,7 +202,9 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
   # As in the router session's ECO (flow/eco.tcl), the route can stop with DRT-1231 (a pin without
   # an access point) on a net that no repair touched, as run 21's first full attempt did in the
   # router's second iteration: that net's wires are destroyed too and the router runs again, at
-  # most three times.
+  # most three times. Run 21 also destroyed the nets of the cells within 2 um of that pin's cell
+  # (220 nets), and its second call stopped at 253 violations; now only the named pin's net is
+  # destroyed, as in the ECO.
   set route_log $::env(LOG_DIR)/5_3_repair_drt.log
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
@@ -226,25 +228,6 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
         odb::dbWire_destroy [$net getWire]
         dict set repair_nets [$net getName] $net
         incr freed
-      }
-      # and the routed signal nets of the cells within 2 um of that cell, whose pins the router
-      # may rip up next to it
-      set box [$inst getBBox]
-      set reach [expr {2 * $repair_dbu}]
-      foreach near [$repair_block getInsts] {
-        set nbox [$near getBBox]
-        if {[$nbox xMax] < [$box xMin] - $reach || [$nbox xMin] > [$box xMax] + $reach ||
-            [$nbox yMax] < [$box yMin] - $reach || [$nbox yMin] > [$box yMax] + $reach} {
-          continue
-        }
-        foreach iterm [$near getITerms] {
-          set n [$iterm getNet]
-          if {$n ne "NULL" && ![$n isSpecial] && [$n getWire] ne "NULL"} {
-            odb::dbWire_destroy [$n getWire]
-            dict set repair_nets [$n getName] $n
-            incr freed
-          }
-        }
       }
     }
     if {!$freed} {
