@@ -74,6 +74,7 @@ if {[lindex $columns end] ne "nets" || [lsearch $columns main_share] < 0} {
 }
 set bus_low {}
 set bus_rows 0
+set bus_main_nets [dict create]
 while {[gets $stream line] >= 0} {
   set fields [split $line ,]
   if {[llength $fields] != [llength $columns]} {
@@ -93,6 +94,9 @@ while {[gets $stream line] >= 0} {
   }
   if {[dict get $row main_share] < $bus_share_target} {
     lappend bus_low $row
+  }
+  foreach name [regexp -all -inline {\S+} [dict get $row nets]] {
+    dict set bus_main_nets $name 1
   }
 }
 close $stream
@@ -118,87 +122,105 @@ proc bus_overlap {a b} {
 set bus_moved [dict create]
 set bus_missing 0
 set bus_run_count 0
+# The nets of the low segments; the names are split on blanks, not read as a Tcl list, which would
+# drop the backslashes of escaped names (run 20 missed 50 nets such as station_line_q\[66\])
+set bus_names {}
 foreach row $bus_low {
-  # the names are split on blanks, not read as a Tcl list, which would drop the backslashes of
-  # escaped names (run 20 missed 50 nets such as station_line_q\[66\])
-  foreach name [regexp -all -inline {\S+} [dict get $row nets]] {
-    if {[dict exists $bus_moved $name]} {
+  lappend bus_names {*}[regexp -all -inline {\S+} [dict get $row nets]]
+}
+# and the output net of every data slew buffer of this stage on a net of a planned M5-M7 segment,
+# at any share: that net did not exist when the segments were read, and in run 21 the one such
+# net of the line station to row 1 was routed on M2 to M5, which took its segment from 78% to 37%
+set bus_split 0
+foreach inst [$bus_block getInsts] {
+  if {![string match data_slew_split_* [$inst getName]]} {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net ne "NULL" && $out_net ne "NULL" && [dict exists $bus_main_nets [$in_net getName]]} {
+    lappend bus_names [$out_net getName]
+    incr bus_split
+  }
+}
+puts "Bus layer repair: $bus_split nets of the data slew repair's buffers on bus nets of M5-M7 segments"
+foreach name $bus_names {
+  if {[dict exists $bus_moved $name]} {
+    continue
+  }
+  set net [$bus_block findNet $name]
+  if {$net eq "NULL"} {
+    # A net that the clock slew repair of this stage split with a delay cell
+    incr bus_missing
+    dict set bus_moved $name 0
+    continue
+  }
+  set guides [$net getGuides]
+  set runs {}
+  foreach guide $guides {
+    set layer [[$guide getLayer] getName]
+    if {![dict exists $bus_up $layer] || [$guide getViaLayer] ne [$guide getLayer]} {
       continue
     }
-    set net [$bus_block findNet $name]
-    if {$net eq "NULL"} {
-      # A net that the clock slew repair of this stage split with a delay cell
-      incr bus_missing
-      dict set bus_moved $name 0
+    set box [$guide getBox]
+    set along [expr {[lindex [dict get $bus_up $layer] 2] eq "vertical" ? [$box dy] : [$box dx]}]
+    set across [expr {[lindex [dict get $bus_up $layer] 2] eq "vertical" ? [$box dx] : [$box dy]}]
+    if {$along <= $across || $along < $bus_min_run} {
       continue
     }
-    set guides [$net getGuides]
-    set runs {}
+    set over_macro 0
+    foreach macro $bus_macros {
+      if {[bus_overlap $box $macro]} {
+        set over_macro 1
+        break
+      }
+    }
+    if {$layer eq "M4" && $over_macro} {
+      continue
+    }
+    lappend runs [list $guide $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $along]
+  }
+  set moved 0
+  foreach item $runs {
+    lassign $item run layer_name coords along
+    lassign $coords x0 y0 x1 y1
+    lassign [dict get $bus_up $layer_name] mid_name top_name
+    set layer [$bus_tech findLayer $layer_name]
+    set mid [$bus_tech findLayer $mid_name]
+    set top [$bus_tech findLayer $top_name]
+    set box [$run getBox]
+    # Via stacks wherever another guide of the net meets the run
+    set stacks {}
     foreach guide $guides {
-      set layer [[$guide getLayer] getName]
-      if {![dict exists $bus_up $layer] || [$guide getViaLayer] ne [$guide getLayer]} {
+      if {$guide eq $run} {
         continue
       }
-      set box [$guide getBox]
-      set along [expr {[lindex [dict get $bus_up $layer] 2] eq "vertical" ? [$box dy] : [$box dx]}]
-      set across [expr {[lindex [dict get $bus_up $layer] 2] eq "vertical" ? [$box dx] : [$box dy]}]
-      if {$along <= $across || $along < $bus_min_run} {
+      set other [$guide getBox]
+      if {![bus_overlap $box $other]} {
         continue
       }
-      set over_macro 0
-      foreach macro $bus_macros {
-        if {[bus_overlap $box $macro]} {
-          set over_macro 1
-          break
-        }
-      }
-      if {$layer eq "M4" && $over_macro} {
-        continue
-      }
-      lappend runs [list $guide $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $along]
+      lappend stacks [list [expr {max($x0, [$other xMin])}] [expr {max($y0, [$other yMin])}] \
+        [expr {min($x1, [$other xMax])}] [expr {min($y1, [$other yMax])}]]
     }
-    set moved 0
-    foreach item $runs {
-      lassign $item run layer_name coords along
-      lassign $coords x0 y0 x1 y1
-      lassign [dict get $bus_up $layer_name] mid_name top_name
-      set layer [$bus_tech findLayer $layer_name]
-      set mid [$bus_tech findLayer $mid_name]
-      set top [$bus_tech findLayer $top_name]
-      set box [$run getBox]
-      # Via stacks wherever another guide of the net meets the run
-      set stacks {}
-      foreach guide $guides {
-        if {$guide eq $run} {
-          continue
-        }
-        set other [$guide getBox]
-        if {![bus_overlap $box $other]} {
-          continue
-        }
-        lappend stacks [list [expr {max($x0, [$other xMin])}] [expr {max($y0, [$other yMin])}] \
-          [expr {min($x1, [$other xMax])}] [expr {min($y1, [$other yMax])}]]
-      }
-      if {![llength $stacks]} {
-        utl::error FLW 548 "Bus layer repair: the $layer_name run of net $name at [expr {$x0 / double($bus_dbu)}] [expr {$y0 / double($bus_dbu)}] meets no other guide."
-      }
-      odb::dbGuide_create $net $top $top [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      foreach stack [lsort -unique $stacks] {
-        lassign $stack sx0 sy0 sx1 sy1
-        odb::dbGuide_create $net $layer $mid [odb::new_Rect $sx0 $sy0 $sx1 $sy1] 0
-        odb::dbGuide_create $net $mid $top [odb::new_Rect $sx0 $sy0 $sx1 $sy1] 0
-      }
-      incr moved $along
-      incr bus_run_count
+    if {![llength $stacks]} {
+      utl::error FLW 548 "Bus layer repair: the $layer_name run of net $name at [expr {$x0 / double($bus_dbu)}] [expr {$y0 / double($bus_dbu)}] meets no other guide."
     }
-    # The old runs go once every stack of the net is laid
-    foreach item $runs {
-      odb::dbGuide_destroy [lindex $item 0]
+    odb::dbGuide_create $net $top $top [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    foreach stack [lsort -unique $stacks] {
+      lassign $stack sx0 sy0 sx1 sy1
+      odb::dbGuide_create $net $layer $mid [odb::new_Rect $sx0 $sy0 $sx1 $sy1] 0
+      odb::dbGuide_create $net $mid $top [odb::new_Rect $sx0 $sy0 $sx1 $sy1] 0
     }
-    dict set bus_moved $name $moved
-    if {$moved} {
-      dict set ::bus_layer_nets $name $net
-    }
+    incr moved $along
+    incr bus_run_count
+  }
+  # The old runs go once every stack of the net is laid
+  foreach item $runs {
+    odb::dbGuide_destroy [lindex $item 0]
+  }
+  dict set bus_moved $name $moved
+  if {$moved} {
+    dict set ::bus_layer_nets $name $net
   }
 }
 
