@@ -69,6 +69,8 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 20                           route    -163.9 (42)  -47,895 (42)   -53.6 (42)   58         5 (42)    not read
 20                           vt ECO   +6.4 (43)    0              -10.6 (43)   n/a        0 (43)    not read
 20                           sign-off +6.4         0              -10.6        n/a        0 (44)    18,592
+21  run 20's routed database vt ECO   +6.0 (45)    0              -13.4 (45)   n/a        253 (45)  not read
+21                           sign-off +6.0         0              -13.4        n/a        0 (46)    18,598
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -235,6 +237,19 @@ failed hold at FF (17 endpoints), electrical failed slew (90 pins at SS, worst 0
 clocks failed port skew (57.0 ps at SS, 70.0 ps at FF against 55.55 ps); scan shift and the
 four-state check passed (excerpt ``020_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run
 18's figures.
+
+Run 21: run 20's routed database through the fill stage of commit e17e4ec; record
+``021_fill_repairs.rst``. (45) The threshold-voltage ECO's own timing at SS (setup) and FF
+(hold) after 39 swaps (-37.9 ps before them); the fill stage's clock slew repair moved 2 level
+nets (one driving the W queue's gates), its hold repair put 57 delay cells on 39 endpoints, its
+data slew repair buffered 89 nets beside their drivers, and its repair router, called again
+after ``DRT-1231``, left 253 violations of its own report; fill stage 1 h 15 min, peak 48.5 GB.
+(46) ``make signoff SIGNOFF_ARGS="-j 12 --record"``: SIGNOFF FAIL, 25 checks passed; slack
+failed hold at FF (8 scan inputs behind the data slew repair's buffers) and TT (2), electrical
+failed only on run 20's pending slew row (worst slew 0.3177 ns), clocks stayed open at SS (58.5
+ps, the R channel's register); drc (0 from KLayout) and routing passed; scan shift and the
+four-state check passed, the bus report missed one segment at 37% (excerpt
+``021_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run 18's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

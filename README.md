@@ -16,19 +16,28 @@ line-return credit granted after it, for good, and a fence or release right behi
 reported 8 cycles after the acquire's R beat instead of 5 (specification, changes after the
 freeze). Every bench run (`make bench`, 12 of 12, and `make bench-starts`, 109 of 109), the
 four-state check on a synthesized netlist, both ordering models and the function checks of
-sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilds that RTL from an
-empty build folder with the flow of commit bc1baa2 (record `runs/020_rtl_fixes.rst`, excerpt
-`runs/020_signoff_excerpt.txt`). Its sign-off, `make signoff SIGNOFF_ARGS="-j 12 --record"`,
-gives `SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, clocks,
-electrical`, each miss a row in `signoff/pending`: slack (hold 10.6 ps short at FF on 17 endpoints of the issue register; setup passes), electrical (90 pins over 0.32 ns of
-slew at SS, worst 0.4882 ns) and clocks (port registers 57.0 ps from the mean arrival at SS
-against 55.55 ps). Every other check of the command passes, drc, lvs, gatesim, equiv, mutants
-and coverage among them. Of the project's checks, scan shift, four-state (now a two-edge reset
-with the credit and a load after it), utilization and Vt mix pass, and the port-register report
-and the bus report (one segment at 37% on M5 to M7) fail, also rows in `signoff/pending`.
-Commit 3954d29 changes the fill stage's data slew repair for the
-electrical miss and was not run on the design. Its final database in the same view as the picture above is
-`doc/images/layout_run20.png`, written by `flow/picture.tcl` and resized as `make picture` does.
+sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilt that RTL from an
+empty build folder with the flow of commit bc1baa2 (record `runs/020_rtl_fixes.rst`) and failed
+sign-off on hold, signal slew and port skew. Run 21 is run 20's routed database through the fill
+stage of commit e17e4ec (record `runs/021_fill_repairs.rst`, excerpt
+`runs/021_signoff_excerpt.txt`); its sign-off, `make signoff SIGNOFF_ARGS="-j 12 --record"`,
+gives `SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, electrical; open:
+clocks`. Signal slew now passes (worst 0.3177 ns at SS), and electrical failed only because run
+20's pending slew row was still listed. Slack fails hold at FF (-13.4 ps on 8 scan inputs behind
+the fill stage's data slew buffers, whose hold repair ran ahead of that repair) and at TT (-2.4
+ps on 2); setup passes (+6.0 ps at SS). Clocks fail port skew at SS only: the R channel's input
+register 58.5 ps from the mean arrival against 55.55 ps (the W queue's head register, run 20's
+miss, is mended at every corner). drc, lvs, routing, gatesim, equiv, mutants, coverage and every
+other check of the command pass. Of the project's checks, scan shift, four-state (a two-edge
+reset with the credit and a load after it), utilization and Vt mix pass, and the port-register
+report (the same +58.5 ps) and the bus report (one segment of line station to row 1 at 37% on M5
+to M7) fail, each a row in `signoff/pending`. The hold and port-skew misses have no pending row:
+they fail plainly. The fill stage's router left 253 violations of its own report, which
+sign-off's drc and routing checks do not fail. Commits 529277d, f45788c and a4214f7 change the
+fill stage for the hold, router and bus misses and were not run on the design; nothing yet
+mends the R channel register's leaf. The final database of run 21 in the same view as the
+picture above is `doc/images/layout_run21.png`, written by `flow/picture.tcl` and resized as
+`make picture` does.
 
 **Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
@@ -58,12 +67,12 @@ specification, and the outline of 158.6 x 317.2 um is the die-area goal of the l
 
 Each column's bench rows are from its own RTL (`make bench`). The Run 18 column is run 18's
 sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`, SIGNOFF PASS) and the project's checks in the
-same target, on the RTL before commit dc6b83d. The last column is run 20's sign-off of the head's
-RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF FAIL); its misses are in bold and in
-`signoff/pending`. Figures that rest on the macros' typical-only timing views are estimates.
+same target, on the RTL before commit dc6b83d. The last column is run 21's sign-off of the head's
+RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF FAIL) and its project checks; its
+misses are in bold. Figures that rest on the macros' typical-only timing views are estimates.
 `runs/signoff.csv` holds run 18's recorded figures.
 
-| Target | Specification | Run 18 | Source | Run 20 (head RTL, not signed off) |
+| Target | Specification | Run 18 | Source | Run 21 (head RTL, not signed off) |
 |---|---|---|---|---|
 | Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
@@ -72,17 +81,17 @@ RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF FAIL); its misses are
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` | 5 |
 | Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 18 | 103,263 (size check passes) |
 | Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 18, goals | the same |
-| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | 66.1%, 53.4%, 131,899 cells |
-| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +6.4 ps (TT +178.0, FF +248.1) |
-| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | **-10.6 ps at FF**, 17 endpoints (SS +45.0, TT +27.9) |
-| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | 0 (5 after its router and ECO) |
+| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | 66.1%, 53.4%, 131,956 cells |
+| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +6.0 ps (TT +179.9, FF +251.1) |
+| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | **-13.4 ps at FF**, 8 endpoints, **-2.4 ps at TT**, 2 (SS +4.6), both modes |
+| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | **253 in the router's own report** after the fill stage's repair; sign-off's routing and drc checks pass |
 | DRC and LVS | clean | drc and lvs pass | run 18 | pass |
 | Flop clock-pin slew at TT | at most 60 ps | 56.1 ps | run 18 | 49.0 ps |
-| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | **0.4882 ns at SS**, 90 pins over |
-| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | **57.0 ps at SS, 70.0 ps at FF** |
-| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.70% |
+| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | 0.3177 ns at SS |
+| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | **58.5 ps at SS**, 45.6 ps at FF |
+| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.72% |
 | Static IR drop | at most 3% per rail | 2.42% VDD, 2.43% VSS at SS | run 18 | 2.34% |
-| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.9 mW |
+| Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.8 mW |
 | Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | 16 chains, 19,991 flops pass |
 | Four-state reset | no unknown control output | passes (9 outputs) with the check of that time (four-edge reset, no traffic) | run 18, `make four-state` | the present check (two-edge reset, the credit at the first edge after it and a load answered after it) passes, 9 outputs, line delivered |
 | Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | **1 miss**: one segment of line station to row 1 at 37% on M5-M7 |
@@ -128,28 +137,39 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
 Open:
 
 - The head's RTL has no signed-off layout. Run 20, its rebuild from an empty build folder,
-  fails sign-off on hold (-10.6 ps at FF), signal slew (0.4882 ns) and port skew (57.0 ps at
-  SS), each a row of `signoff/pending` (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup
-  and left +0.5 ps and hold at -7.6 ps with 317 endpoints it could not pad (run 13: +10.4,
-  +15.0 and 114), and 2,676 hold cells, 439 of them among the intake's port registers in the
-  south-west corner. The global route there stayed one track over in 42 GCells after 30 extra
-  iterations; the flow now keeps that overflow and skips the repair on the global routes, whose
-  incremental route could not finish with it, so the router session met 100 nets over 300 ps of
-  slew, setup at -163.9 ps and hold at -53.6 ps on the extracted routes. The cause in the tree
-  (126 ps of skew inside the return buffer's free bitmap, 196 ps between the park queue's gated
-  trees and the issue register at FF) was not traced further.
+  failed sign-off on hold (-10.6 ps at FF), signal slew (0.4882 ns) and port skew (57.0 ps at
+  SS) (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup and left
+  +0.5 ps and hold at -7.6 ps with 317 endpoints it could not pad (run 13: +10.4, +15.0 and 114),
+  and 2,676 hold cells, 439 of them among the intake's port registers in the south-west corner.
+  The global route there stayed one track over in 42 GCells after 30 extra iterations; the flow
+  keeps that overflow and skips the repair on the global routes, so the router session met 100
+  nets over 300 ps of slew, setup at -163.9 ps and hold at -53.6 ps on the extracted routes. The
+  cause in the tree (126 ps of skew inside the return buffer's free bitmap, 196 ps between the
+  park queue's gated trees and the issue register at FF) was not traced further.
+- Run 21 (run 20's routed database through a new fill stage, record
+  `runs/021_fill_repairs.rst`) mended signal slew and the W queue head register's port skew,
+  and fails hold (-13.4 ps at FF, -2.4 ps at TT, scan inputs behind the data slew repair's
+  buffers), port skew at SS (58.5 ps, the R channel's input register, whose leaf wire takes
+  124.8 ps) and the bus report (a data slew buffer's new net on one bus bit routed on M2 to M5).
+  Its repair router stopped once with `DRT-1231` (a pin without an access point, on a net no
+  repair touched), and its second call left 253 violations of its own report, which sign-off's
+  drc and routing checks pass. Commits 529277d (hold repair after the data slew repair, the
+  repair route called again while violations fall), f45788c (only the named net routed again on
+  `DRT-1231`) and a4214f7 (the data slew buffers' nets on bus nets in the bus layer repair) were
+  not run on the design. No step of the flow moves a port register's leaf on the routed
+  database.
 - Slow level nets of the clock tree are moved toward their leaves as the tree is built (commit
-  2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`);
-  run 19 read no level net over 200 ps after its tree or on its routed extraction. Run 19's
-  sign-off failed electrical on the 102 loads of one data net (0.4369 ns at SS), which the
-  router session's ECO can only upsize. The fill stage's data slew repair
-  (`flow/data_slew_repair.tcl`) split 89 nets in run 20 by a buffer at the far loads, which left
-  31 of those buffers' inputs over the limit behind scan flops; since commit 3954d29 a weak
-  driver gets its buffer beside it, which was tried on the kit's gcd example only.
-- Bus layers are closed by a repair in the fill stage (run 18): the global router still has no
+  2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`),
+  since run 21 also nets whose loads are clock gates. Run 19's sign-off failed electrical on the
+  102 loads of one data net (0.4369 ns at SS), which the router session's ECO can only upsize.
+- The data slew repair (`flow/data_slew_repair.tcl`) puts a weak driver's buffer beside it,
+  since run 20's buffers at the far loads left 31 of their inputs over the limit behind scan
+  flops; run 21 passed slew with it (worst 0.3177 ns at SS, 2.3 ps inside the limit).
+- Bus layers were closed by a repair in the fill stage in run 18, and runs 20 and 21 each miss
+  one segment (above). The global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
-- The fill stage peaked at 46.0 GiB in run 17 and 45.4 GiB in run 18, the whole of the
+- The fill stage peaked at 46.0 GiB in run 17, 45.4 GiB in run 18 and 48.5 GB in run 21, the whole of the
   machine's memory.
 - The ECOs that route (the router session's, the fill stage's repair) each cost a whole
   detailed route. Their count of untouched nets with rewritten wires (132,033 and 132,334 of
