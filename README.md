@@ -34,7 +34,7 @@ report (the same +58.5 ps) and the bus report (one segment of line station to ro
 to M7) fail, each a row in `signoff/pending`. The hold and port-skew misses have no pending row:
 they fail plainly. The fill stage's router left 253 violations of its own report, which
 sign-off's drc and routing checks do not fail. Commits 529277d, f45788c and a4214f7 change the
-fill stage for the hold, router and bus misses and were not run on the design; nothing yet
+fill stage for the hold, router and bus misses and have no finished run on the design; nothing yet
 mends the R channel register's leaf. The final database of run 21 in the same view as the
 picture above is `doc/images/layout_run21.png`, written by `flow/picture.tcl` and resized as
 `make picture` does.
@@ -155,8 +155,8 @@ Open:
   repair touched), and its second call left 253 violations of its own report, which sign-off's
   drc and routing checks pass. Commits 529277d (hold repair after the data slew repair, the
   repair route called again while violations fall), f45788c (only the named net routed again on
-  `DRT-1231`) and a4214f7 (the data slew buffers' nets on bus nets in the bus layer repair) were
-  not run on the design. No step of the flow moves a port register's leaf on the routed
+  `DRT-1231`) and a4214f7 (the data slew buffers' nets on bus nets in the bus layer repair) have
+  no finished run on the design. No step of the flow moves a port register's leaf on the routed
   database.
 - Slow level nets of the clock tree are moved toward their leaves as the tree is built (commit
   2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`),
