@@ -157,7 +157,12 @@ Open:
   repair route called again while violations fall), f45788c (only the named net routed again on
   `DRT-1231`) and a4214f7 (the data slew buffers' nets on bus nets in the bus layer repair) have
   no finished run on the design. No step of the flow moves a port register's leaf on the routed
-  database.
+  database. A start of that fill stage (commit a4214f7) on run 20's routed database, unfinished
+  when this was written, caught 44 hold endpoints (62 delay cells) after the data slew repair and
+  moved 291 guide runs of 79 bus nets, 15 of them the data slew buffers' nets; its repair route
+  stopped with `DRT-1231` at the same pin as run 21 (tail 0's `entry_q[307]/D`) and then at tail
+  1's `entry_q[309]/D`, each time after about 20 minutes, so the W queue's tail registers are
+  where the router loses access points; why was not read.
 - Slow level nets of the clock tree are moved toward their leaves as the tree is built (commit
   2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`),
   since run 21 also nets whose loads are clock gates. Run 19's sign-off failed electrical on the
