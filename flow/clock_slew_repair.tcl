@@ -33,6 +33,10 @@
 # read before the shift. A new cell's nets have no extracted wires in this session, which reads
 # such a pin's hold low and its setup high by the wire delay of the net that it splits. The moved
 # buffers and the new cells are legalized with every other cell locked.
+# A level net whose subtree holds a port register more than CLOCK_PORT_SKEW_TARGET (ps) after the mean
+# flop clock arrival, at a corner of the flow, is moved the same way, to the first point where that
+# register is predicted within the target at every corner (see "Port registers late on the mean
+# flop clock arrival" below).
 # Output: clock_slew_nets, a dict of net name to net, whose wires the caller destroys and routes.
 set clock_slew_nets [dict create]
 set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
@@ -132,6 +136,171 @@ foreach net [$clock_slew_block getNets] {
 puts [format "Clock slew: %d level nets of the tree over %.0f ps at any corner (worst load pin of any clock net %.1f ps)" \
   [llength $found] $clock_slew_limit $worst]
 
+# Port registers late on the mean flop clock arrival
+# Sign-off holds every register on a port path within 5% of the period (55.55 ps) of the mean clock
+# arrival of all flops, at every corner. Run 21's sign-off read the R channel's input registers on
+# four leaves at the east end of one level net of the read gate's tree (clknet_2_3__leaf of
+# u_axi_master.read_clk, driven from (89.0, 281.9) um to leaves at x 100 to 151 um, y 310 to 315 um)
+# 50 to 58.5 ps after the mean at SS (45.6 ps at FF), while that net's slew was under
+# CLOCK_SLEW_LIMIT. A level net (as above) whose subtree holds a port register later than the mean by
+# more than CLOCK_PORT_SKEW_TARGET (ps) at a corner of the flow is moved in the same way, to the
+# first point where that register's predicted offset at every corner is at most the target; a
+# net already over the slew limit must meet both.
+set clock_port_target $::env(CLOCK_PORT_SKEW_TARGET)
+# The clock arrival (ps) at a timer pin at one corner of the session
+proc clock_port_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \^max \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+      set found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    utl::error FLW 450 "No $corner rising clock arrival at [get_full_name $pin]."
+  }
+  return $found
+}
+# Port registers: every register that a data input port reaches or that reaches an output port,
+# as the tree stage counts them (flow/clock_repair.tcl)
+set clock_port_skip [concat [get_ports -quiet scan_enable] [get_ports -quiet scan_in*] [get_ports -quiet clk]]
+set clock_port_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $clock_port_skip $port] < 0} {
+    lappend clock_port_inputs $port
+  }
+}
+set clock_port_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend clock_port_outputs $port
+  }
+}
+set clock_port_registers [dict create]
+foreach cell [get_fanout -from $clock_port_inputs -endpoints_only -only_cells -flat -trace_arcs enabled] {
+  dict set clock_port_registers [get_full_name $cell] 1
+}
+foreach pin [get_fanin -to $clock_port_outputs -startpoints_only -flat -trace_arcs enabled] {
+  dict set clock_port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+# the mean flop arrival and each port register's offset from it, at each corner (the path
+# iterator reads arrivals only once timing is updated)
+sta::find_timing -full_update
+set clock_port_mean [dict create]
+set clock_port_offsets [dict create]
+set clock_port_pin_of [dict create]
+foreach corner $::env(CORNERS) {
+  set sum 0.0
+  set count 0
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match *DF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [clock_port_arrival $pin $corner]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[dict exists $clock_port_registers [get_full_name $cell]]} {
+      dict set arrivals [get_full_name $pin] $arrival
+      dict set clock_port_pin_of [get_full_name $pin] $pin
+    }
+  }
+  set mean [expr {$sum / $count}]
+  dict set clock_port_mean $corner $mean
+  dict for {name arrival} $arrivals {
+    dict set clock_port_offsets $name $corner [expr {$arrival - $mean}]
+  }
+  puts [format "Clock port skew: %d flops, mean clock arrival %.1f ps at %s; %d port registers" $count $mean $corner [dict size $arrivals]]
+}
+# the late port registers, by the level net above their leaf
+set clock_port_nets [dict create]
+set clock_port_worst 0.0
+dict for {name offsets} $clock_port_offsets {
+  set late [tcl::mathfunc::max {*}[dict values $offsets]]
+  set clock_port_worst [expr {max($clock_port_worst, abs($late), abs([tcl::mathfunc::min {*}[dict values $offsets]]))}]
+  if {$late <= $clock_port_target} {
+    continue
+  }
+  set pin [dict get $clock_port_pin_of $name]
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+  set level NULL
+  set branch [$iterm getNet]
+  for {set depth 0} {$depth < 12 && $branch ne "NULL"} {incr depth} {
+    if {[clock_slew_level_net $branch]} {
+      set level $branch
+      break
+    }
+    set driver [clock_slew_driver $branch]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set branch [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$level eq "NULL"} {
+    puts [format "Clock port skew: %s %+.1f ps, no level net of the tree above it, left as it is" $name $late]
+    continue
+  }
+  set key [$level getName]
+  if {![dict exists $clock_port_nets $key] || $late > [dict get $clock_port_nets $key late]} {
+    dict set clock_port_nets $key [dict create net $level pin $pin name $name late $late offsets $offsets]
+  }
+}
+puts [format "Clock port skew: worst port register %.1f ps off the mean; %d level nets hold port registers over %.0f ps" \
+  $clock_port_worst [dict size $clock_port_nets] $clock_port_target]
+# A net below a net over the slew limit (through buffers and clock gates) moves with that net's move
+# and is left as it is here: all nets are stepped at once and each stops at its own target, so two
+# moves on one path would each count only their own shift. In run 20's database the W queue head
+# gate's level net (moved 22 ps earlier, the head register mended at every corner in run 21) lies
+# above the head register's level nets.
+proc clock_port_above {net} {
+  set above {}
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [clock_slew_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    if {$net ne "NULL"} {
+      lappend above [$net getName]
+    }
+  }
+  return $above
+}
+set slew_names [lmap net $found {$net getName}]
+dict for {key entry} $clock_port_nets {
+  set offsets_text [join [lmap {corner offset} [dict get $entry offsets] {format "%+.1f ps (%s)" $offset $corner}] ", "]
+  set net [dict get $entry net]
+  set under ""
+  foreach name [clock_port_above $net] {
+    if {[lsearch -exact $slew_names $name] >= 0} {
+      set under $name
+      break
+    }
+  }
+  if {$under ne ""} {
+    puts [format "Clock port skew: %s, worst %s at %s, lies below %s, which is moved for its slew; left to that move" \
+      $key [dict get $entry name] $offsets_text $under]
+    dict unset clock_port_nets $key
+    continue
+  }
+  puts [format "Clock port skew: %s, worst %s at %s" $key [dict get $entry name] $offsets_text]
+  if {[lsearch -exact $found $net] < 0} {
+    lappend found $net
+  }
+}
+
 # Each net: its buffer, the registers of its subtree (through its clock gates), the loads' centroid
 # and the extraction's figures
 set clock_slew_candidates {}
@@ -170,6 +339,18 @@ foreach net $found {
   }
   set probe [clock_slew_sta_pin [lindex [dict values $subtree] 0]]
   set driver_input [clock_slew_sta_pin [$buffer findITerm A]]
+  # a net with late port registers is judged at its latest one: its offsets at each corner, and the
+  # extraction's delay from the driver's input to it at each corner, which scales the shift read on
+  # the estimate (timed at the slow corner) to the others
+  set port_entry ""
+  set port_delays [dict create]
+  if {[dict exists $clock_port_nets [$net getName]]} {
+    set port_entry [dict get $clock_port_nets [$net getName]]
+    set probe [dict get $port_entry pin]
+    foreach corner $::env(CORNERS) {
+      dict set port_delays $corner [expr {[clock_port_arrival $probe $corner] - [clock_port_arrival $driver_input $corner]}]
+    }
+  }
   set sx 0.0
   set sy 0.0
   set loads 0
@@ -209,7 +390,8 @@ foreach net $found {
   }
   lappend clock_slew_candidates [dict create buffer $buffer net $net in_net $in_net subtree $subtree \
     probe $probe driver_input $driver_input x0 $x0 y0 $y0 cx [expr {$sx / $loads}] cy [expr {$sy / $loads}] \
-    spef_slew $spef_slew spef_delay $spef_delay setup_in $setup_in]
+    spef_slew $spef_slew spef_delay $spef_delay setup_in $setup_in \
+    slew_kind [expr {$spef_slew > $clock_slew_limit}] port_entry $port_entry port_delays $port_delays]
 }
 
 # The estimate along the line, every net at once
@@ -253,13 +435,30 @@ if {[llength $clock_slew_candidates]} {
         set slew [expr {[dict get $c spef_slew] / [dict get $c est_slew] * max([clock_slew_worst_load $net], [clock_slew_worst_load [dict get $c in_net]])}]
         set shift [expr {[dict get $c spef_delay] / [dict get $c est_delay] * ([get_property [dict get $c probe] arrival_max_rise] - [dict get $c est_arrival])}]
         lassign [[dict get $c buffer] getLocation] x y
-        puts [format "  %s %.2f of the way (%.1f, %.1f) um: predicted worst load slew %.1f ps, register clock shift %.1f ps" \
-          [[dict get $c buffer] getName] $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift]
-        dict lappend c steps [list $x $y $slew $shift]
-        if {$slew <= $clock_slew_target} {
-          dict set c chosen [list $x $y $slew $shift]
-        } elseif {![dict exists $c best] || $slew < [lindex [dict get $c best] 2]} {
-          dict set c best [list $x $y $slew $shift]
+        # the latest port register's predicted offset, the worst over the corners
+        set port_late ""
+        if {[dict get $c port_entry] ne ""} {
+          set first [lindex $::env(CORNERS) 0]
+          set port_late -inf
+          dict for {corner offset} [dict get $c port_entry offsets] {
+            set scale [expr {[dict get $c port_delays $corner] / [dict get $c port_delays $first]}]
+            set port_late [expr {max($port_late, $offset + $shift * $scale)}]
+          }
+        }
+        puts [format "  %s %.2f of the way (%.1f, %.1f) um: predicted worst load slew %.1f ps, register clock shift %.1f ps%s" \
+          [[dict get $c buffer] getName] $t [expr {$x / double($clock_slew_dbu)}] [expr {$y / double($clock_slew_dbu)}] $slew $shift \
+          [expr {$port_late eq "" ? "" : [format ", latest port register %+.1f ps" $port_late]}]]
+        dict lappend c steps [list $x $y $slew $shift $port_late]
+        set slew_met [expr {[dict get $c slew_kind] ? $slew <= $clock_slew_target : $slew <= $clock_slew_limit}]
+        set port_met [expr {$port_late eq "" || $port_late <= $clock_port_target}]
+        if {$slew_met && $port_met} {
+          dict set c chosen [list $x $y $slew $shift $port_late]
+        } elseif {[dict get $c slew_kind]} {
+          if {![dict exists $c best] || $slew < [lindex [dict get $c best] 2]} {
+            dict set c best [list $x $y $slew $shift $port_late]
+          }
+        } elseif {$slew <= $clock_slew_limit && (![dict exists $c best] || $port_late < [lindex [dict get $c best] 4])} {
+          dict set c best [list $x $y $slew $shift $port_late]
         }
       }
       lappend updated $c
@@ -269,6 +468,19 @@ if {[llength $clock_slew_candidates]} {
   foreach c $clock_slew_candidates {
     set buffer [dict get $c buffer]
     $buffer setLocation [dict get $c x0] [dict get $c y0]
+    if {[dict get $c chosen] eq "" && ![dict get $c slew_kind]} {
+      # a net moved only for its port registers: the point of the earliest predicted port register,
+      # if that gains at least 5 ps; else the net stays
+      set late [dict get $c port_entry late]
+      if {![dict exists $c best] || [lindex [dict get $c best] 4] > $late - 5.0} {
+        puts [format "Clock port skew: no place on the line from %s brings its latest port register (%+.1f ps) 5 ps nearer the mean; left as it is" \
+          [$buffer getName] $late]
+        continue
+      }
+      dict set c chosen [dict get $c best]
+      puts [format "Clock port skew: no place on the line from %s reaches %.0f ps; the earliest predicted port register is %+.1f ps" \
+        [$buffer getName] $clock_port_target [lindex [dict get $c best] 4]]
+    }
     if {[dict get $c chosen] eq ""} {
       # no point reaches the target: the point of the lowest predicted slew, if that is under the limit
       if {![dict exists $c best] || [lindex [dict get $c best] 2] > $clock_slew_limit} {
@@ -286,6 +498,11 @@ if {[llength $clock_slew_candidates]} {
         if {[dict get $c setup_in] >= -[lindex $step 3] + $clock_slew_setup_margin && [lindex $step 2] <= $clock_slew_limit} {
           set allowed $step
         }
+      }
+      if {$allowed eq "" && ![dict get $c slew_kind]} {
+        puts [format "Clock port skew: setup into the registers of %s (%.1f ps) allows no shift; left as it is" \
+          [[dict get $c net] getName] [dict get $c setup_in]]
+        continue
       }
       if {$allowed eq ""} {
         utl::error FLW 449 "Setup into the registers of [[dict get $c net] getName] ([dict get $c setup_in] ps) does not allow a shift of $shift ps."

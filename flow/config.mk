@@ -210,6 +210,13 @@ export CLOCK_SLEW_TARGET    = 100
 export CLOCK_SLEW_ESTIMATE_LAYER = M3
 export CLOCK_SLEW_HOLD_MARGIN = 20
 export CLOCK_SLEW_SPEF      = $(RESULTS_DIR)/5_2_route_clk.spef
+# Level nets whose subtree holds a port register more than CLOCK_PORT_SKEW_TARGET (ps) after the
+# mean flop clock arrival, at a corner of the flow on the same extraction, are moved the same way
+# until that register is predicted within it (sign-off's window is 55.55 ps at every corner). Run 21's
+# sign-off read the R channel's input registers at the east end of one level net of the read gate's
+# tree 58.5 ps late at SS, 50.3 at TT and 45.6 at FF, with that net's slew under the limit; run 16's
+# move, predicted at 61.9 ps of shift, read 49 ps at sign-off, so the target keeps 15 ps of margin.
+export CLOCK_PORT_SKEW_TARGET = 40
 # After the data slew repair below, endpoints with hold slack under HOLD_REPAIR_MARGIN (ps) on the
 # same extraction get delay cells on the launch side of their worst path, read again after each
 # cell (flow/hold_repair.tcl). Run 20's sign-off read -10.6 ps at FF on 17 endpoints that the

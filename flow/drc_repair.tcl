@@ -202,9 +202,12 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
   # As in the router session's ECO (flow/eco.tcl), the route can stop with DRT-1231 (a pin without
   # an access point) on a net that no repair touched, as run 21's first full attempt did in the
   # router's second iteration: that net's wires are destroyed too and the router runs again, at
-  # most three times. Run 21 also destroyed the nets of the cells within 2 um of that pin's cell
-  # (220 nets), and its second call stopped at 253 violations; now only the named pin's net is
-  # destroyed, as in the ECO.
+  # most three times. The routed signal nets of the cells within 2 um of that pin's cell lose their
+  # wires too: run 21 did so (220 nets) and its second call routed to the end (253 violations left,
+  # which sign-off's drc and routing checks passed), while an attempt at commit a4214f7 that destroyed
+  # only the named pin's net stopped again with DRT-1231 at the next register of the same column
+  # (u_axi_master.g_queue[2].g_gated.g_tail[1].entry_q[309], 2 um from the first), each attempt a
+  # whole detailed route of about 30 minutes.
   set route_log $::env(LOG_DIR)/5_3_repair_drt.log
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
@@ -229,6 +232,23 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
         dict set repair_nets [$net getName] $net
         incr freed
       }
+      set box [$inst getBBox]
+      set reach [expr {2 * $repair_dbu}]
+      foreach near [$repair_block getInsts] {
+        set nbox [$near getBBox]
+        if {[$nbox xMax] < [$box xMin] - $reach || [$nbox xMin] > [$box xMax] + $reach ||
+            [$nbox yMax] < [$box yMin] - $reach || [$nbox yMin] > [$box yMax] + $reach} {
+          continue
+        }
+        foreach iterm [$near getITerms] {
+          set n [$iterm getNet]
+          if {$n ne "NULL" && ![$n isSpecial] && [$n getWire] ne "NULL"} {
+            odb::dbWire_destroy [$n getWire]
+            dict set repair_nets [$n getName] $n
+            incr freed
+          }
+        }
+      }
     }
     if {!$freed} {
       error "DRT-1231 on attempt $attempt, and no routed net found at the pins it names"
@@ -246,10 +266,10 @@ if {[llength $repair_markers] || $clock_slew_repair || $bus_layer_repair} {
   }
   set left [repair_violations]
   puts "DRC repair: $left violations left by the router (report 5_3_repair_drc.rpt)"
-  # Route again from the routed state while violations are left and their count falls, at most
-  # twice: run 21's repair route, called again after DRT-1231, stopped at 253 violations
-  # (555, 499, 266, 263 and 253 after its iterations 0 to 5)
-  for {set again 1} {$left > 0 && $again <= 2} {incr again} {
+  # Route again from the routed state once if violations are left: run 21's repair route, called
+  # again after DRT-1231, stopped at 253 violations (555, 499, 266, 263 and 253 after its
+  # iterations 0 to 5). Each call is a whole detailed route (about 15 to 30 minutes), so only one.
+  for {set again 1} {$left > 0 && $again <= 1} {incr again} {
     file delete -force $::env(REPORTS_DIR)/5_3_repair_drc.rpt
     if {[catch {tee -file $::env(LOG_DIR)/5_3_repair_drt_again.log [list detailed_route {*}$route_args]} route_error]} {
       error "Detailed routing of the DRC repair stopped ($route_error) when called again"
