@@ -488,7 +488,11 @@ slew is 100 ps or less, or to the point of the lowest predicted slew under 200 p
 farther than the paths into its subtree and its gates' enables keep 8 ps of setup slack, with
 the port budgets read again from the routed tree's mean clock arrival. Before the move,
 each endpoint outside the subtree whose hold slack from it is below the predicted clock shift
-plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``). Each signal net with a load pin
+plus 20 ps gets delay cells (``flow/clock_slew_repair.tcl``). A level net whose subtree holds a
+register on a port path more than 40 ps after the mean flop clock arrival, at the flow's slow or
+fast corner on that extraction, is moved in the same way to the first point where that register
+is predicted within 40 ps at both, unless a net above it in the tree moves for its slew, and
+stays where no point gains 5 ps. Each signal net with a load pin
 over 300 ps of slew at SS gets a BUFx12f (``flow/data_slew_repair.tcl``). Behind a register or a
 gate weaker than x4 the buffer stands beside the driver and takes every load, and behind a
 stronger driver it takes the farther half of the loads from their centroid. Each endpoint with
@@ -498,8 +502,8 @@ setup slack stays at 8 ps or more (``flow/hold_repair.tcl``). The bus
 nets of each segment planned on M5 to M7 that has less than 60% of its length there have their
 vertical M3 and horizontal M4 runs of 2 um or more moved two layers up
 (``flow/bus_layer_repair.tcl``). Where the route leaves violations, it is called again from
-the routed state, at most twice, while their count falls, and a pin without an access point
-(``DRT-1231``) has its net routed again in a new call. After the filler cells, a threshold-voltage ECO
+the routed state once, and a pin without an access point (``DRT-1231``) has its net and the
+signal nets of the cells within 2 um of its cell routed again in a new call, at most three calls. After the filler cells, a threshold-voltage ECO
 (``flow/eco_vt.tcl``) swaps cells on the worst path of each endpoint within 5 ps of a setup
 miss to their SLVT twins, in up to four passes, leaving the clock tree alone. A swap is kept
 only if it raises the endpoint's setup slack and leaves the hold slack through the cell at 2 ps
