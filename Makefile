@@ -39,7 +39,7 @@ all: place
 
 # Stage input digests
 # A digest file is rewritten only when the content behind it changes, so each stage restarts exactly when its own inputs do.
-config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Detailed route|Fill)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
+config_section = awk -v want="$(1)" '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|ECO|Detailed route|Fill|Hold ECO)$$/ { on = index(want, substr($$0, 3)) > 0 } on' flow/config.mk
 
 define update_digest
 	@mkdir -p $(STAMPS)
@@ -190,11 +190,29 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5 $(WORK_HOME)
 	ECO_VT_SPEF_SS=$$spef ECO_VT_SPEF_TT=$$spef ECO_VT_SPEF_FF=$$spef ECO_VT_WRITE=1 \
 	  $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(LOGS)/5_4_eco_vt.log; \
 	status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ] || ! grep -q "^Wrote " $(LOGS)/5_4_eco_vt.log; then rm -f $@; exit 1; fi
+	if [ $$status -ne 0 ] || ! grep -q "^Wrote " $(LOGS)/5_4_eco_vt.log; then rm -f $@; exit 1; fi; \
+	cp $@ $(RESULTS)/5_4_vt.odb
+
+# Hold ECO (flow/hold_eco.tcl) on the threshold-voltage ECO's database and the extraction that it
+# read, in a session of its own: delay cells at the endpoints under the margin, routed, and filler
+# cells again. Its database replaces 5_route.odb, which the final stage reads; 5_4_vt.odb keeps
+# the threshold-voltage ECO's, so that a change of this stage alone starts from there.
+$(STAMPS)/hold.md5: FORCE
+	$(call update_digest, cat flow/hold_eco.tcl flow/hold_repair.tcl flow/data_slew_repair.tcl constraints/moquegua_mct_flow.sdc constraints/moquegua_mct_func.sdc; $(call config_section,Hold ECO))
+
+$(RESULTS)/5_5_hold.odb: $(RESULTS)/5_route.odb $(STAMPS)/hold.md5
+	@test -f $(RESULTS)/5_4_vt.odb -a -f $(RESULTS)/5_route_vt.spef || { echo "No 5_4_vt.odb or 5_route_vt.spef: run make route again"; exit 1; }
+	@echo "Mending hold on the filled database"
+	@rm -f $@
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_hold HOLD_ECO_SPEF=$(RESULTS)/5_route_vt.spef
+	@test -f $@ && grep -q "^Wrote " $(LOGS)/5_5_hold.log || { echo "The hold ECO wrote no database"; rm -f $@; exit 1; }
+	cp $@ $(RESULTS)/5_route.odb
+	touch $@
 
 # Final database, netlist and reports
 final: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_5_hold.odb
 	@echo "Writing the final database"
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" do-finish
 

@@ -246,3 +246,13 @@ export BUS_LAYER_REPAIR_RUN_UM = 2
 export ECO_VT_SETUP_MARGIN  = 5
 export ECO_VT_HOLD_MARGIN   = 2
 export ECO_VT_PASSES        = 4
+# Hold ECO
+# After the threshold-voltage ECO, on the extraction of the filled database, signal nets with a load
+# pin over ECO_DATA_SLEW at SS are split by the fill stage's data slew repair and endpoints with hold
+# slack under HOLD_ECO_MARGIN (ps) at a corner of the flow get delay cells by its hold repair, and
+# their nets are routed again (flow/hold_eco.tcl, make's 5_5_hold.odb). Run 23's sign-off also read
+# 0.3555 ns of slew at SS on one net that the fill stage's repair route had routed again. In run 23 the fill
+# stage's hold repair, reading the nets that its data slew repair had split with their whole
+# extraction, left 4 endpoints under 0 at FF at sign-off (worst -9.7 ps), where the threshold-voltage
+# ECO's own timing on the new extraction read the same -9.7 ps.
+export HOLD_ECO_MARGIN      = 10
