@@ -71,6 +71,8 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 20                           sign-off +6.4         0              -10.6        n/a        0 (44)    18,592
 21  run 20's routed database vt ECO   +6.0 (45)    0              -13.4 (45)   n/a        253 (45)  not read
 21                           sign-off +6.0         0              -13.4        n/a        0 (46)    18,598
+23  run 20's routed database vt ECO   +5.1 (47)    0              -9.7 (47)    n/a        0 (47)    not read
+23                           sign-off +5.1         0              -9.7         n/a        0 (48)    18,599
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -250,6 +252,21 @@ failed only on run 20's pending slew row (worst slew 0.3177 ns), clocks stayed o
 ps, the R channel's register); drc (0 from KLayout) and routing passed; scan shift and the
 four-state check passed, the bus report missed one segment at 37% (excerpt
 ``021_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run 18's figures.
+
+Run 22 has no row: it was a start of the fill stage at commit a4214f7 that did not finish
+(``DRT-1231`` twice, then the session ended; record ``023_fill_port_skew.rst``).
+
+Run 23: run 20's routed database through the fill stage of commit 7077fd3; record
+``023_fill_port_skew.rst``. (47) The threshold-voltage ECO's own timing at SS (setup) and FF
+(hold) after 36 swaps (-37.8 ps before them); the fill stage's clock slew repair moved 4 level
+nets (the W queue's two as in run 21, and the read and intake gates' for their port registers),
+its hold repair (after the data slew repair) put 62 delay cells on 44 endpoints, and its repair
+router went from 3,409 violations to 0 with no ``DRT-1231``; fill stage 47 min 30 s, peak 48.0
+GB. (48) ``make signoff SIGNOFF_ARGS="-j 12 --record"``: SIGNOFF FAIL, 26 checks passed; slack
+failed hold at FF (4 endpoints, -9.7 ps), electrical failed slew at SS (3 pins, 0.3555 ns);
+clocks, drc and routing passed; scan shift, four-state, utilization, Vt mix, port-register skew
+and the bus report passed (excerpt ``023_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run
+18's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,
