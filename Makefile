@@ -198,14 +198,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb $(STAMPS)/fill.md5 $(WORK_HOME)
 # cells again. Its database replaces 5_route.odb, which the final stage reads; 5_4_vt.odb keeps
 # the threshold-voltage ECO's, so that a change of this stage alone starts from there.
 $(STAMPS)/hold.md5: FORCE
-	$(call update_digest, cat flow/hold_eco.tcl flow/hold_repair.tcl flow/data_slew_repair.tcl constraints/moquegua_mct_flow.sdc constraints/moquegua_mct_func.sdc; $(call config_section,Hold ECO))
+	$(call update_digest, cat flow/hold_eco.tcl flow/hold_repair.tcl flow/data_slew_repair.tcl flow/bus_layer_repair.tcl scripts/report_bus.tcl scripts/bus_segments.csv constraints/moquegua_mct_flow.sdc constraints/moquegua_mct_func.sdc; $(call config_section,Hold ECO))
 
 $(RESULTS)/5_5_hold.odb: $(RESULTS)/5_route.odb $(STAMPS)/hold.md5
 	@test -f $(RESULTS)/5_4_vt.odb -a -f $(RESULTS)/5_route_vt.spef || { echo "No 5_4_vt.odb or 5_route_vt.spef: run make route again"; exit 1; }
+	@echo "Reporting the bus segments of the filled database for the hold ECO's bus layer repair"
+	@rm -rf $(RESULTS)/bus_filled; mkdir -p $(RESULTS)/bus_filled; \
+	BUS_ODB=$(RESULTS)/5_4_vt.odb BUS_SPEF=$(RESULTS)/5_route_vt.spef BUS_PLAN=$(BUS_PLAN) BUS_SDC=$(BUS_SDC) \
+	BUS_DIR=$(RESULTS)/bus_filled openroad -no_splash -threads $(BUS_THREADS) -exit scripts/report_bus.tcl \
+	  > $(LOGS)/5_5_bus_report.log 2>&1; \
+	status=$$?; \
+	if [ $$status -gt 1 ] || ! grep -q "^BUS REPORT \(PASS\|FAIL\)" $(LOGS)/5_5_bus_report.log || [ ! -s $(RESULTS)/bus_filled/bus_segments.csv ]; then \
+	  tail -20 $(LOGS)/5_5_bus_report.log; exit 1; fi
 	@echo "Mending hold on the filled database"
 	@rm -f $@
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_5_hold HOLD_ECO_SPEF=$(RESULTS)/5_route_vt.spef
+	  RUN_LOG_NAME_STEM=5_5_hold HOLD_ECO_SPEF=$(RESULTS)/5_route_vt.spef BUS_LAYER_REPAIR_CSV=$(RESULTS)/bus_filled/bus_segments.csv
 	@test -f $@ && grep -q "^Wrote " $(LOGS)/5_5_hold.log || { echo "The hold ECO wrote no database"; rm -f $@; exit 1; }
 	cp $@ $(RESULTS)/5_route.odb
 	touch $@

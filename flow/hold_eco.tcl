@@ -21,7 +21,8 @@
 # of the new cells lose their wires and are routed again from an incremental global route, and a
 # pin without an access point (DRT-1231) has its net and the signal nets of the cells within 2 um
 # routed again in a new call, as in the fill stage's repair (flow/drc_repair.tcl). Filler cells
-# are then placed again. With no endpoint under the margin and no net over the slew bound, the
+# are then placed again. The bus layer repair runs before the route as in the fill stage. With no
+# endpoint under the margin and no net over the slew bound, the
 # database is written as it was. As in the fill stage, a net that the data slew repair splits keeps
 # the extraction of the whole net, which reads its loads' hold high in the hold repair after it.
 # Output: 5_5_hold.odb in the results folder.
@@ -131,6 +132,17 @@ if {$hold_eco_ends || $hold_eco_slew > $::env(ECO_DATA_SLEW)} {
   puts "Hold ECO: [dict size $hold_eco_route] nets to route again"
   global_connect
   global_route -end_incremental -allow_congestion
+
+  # Guides of the bus nets, as in the fill stage: the bus layer repair (flow/bus_layer_repair.tcl)
+  # on the bus report of the filled database (BUS_LAYER_REPAIR_CSV, written by make before this
+  # session) moves the long M3 and M4 guides of the nets of segments under their share, and of the
+  # output net of every data slew buffer on a bus net of a planned M5-M7 segment. In run 24 this
+  # session's data slew repair split one bit of the line station to row 1 (net31389, behind a hold
+  # cell of the router session's ECO), and the new net, routed on M2 to M4, left that segment at
+  # 46% on M5-M7 against the plan's 60%. The fill stage's buffers on bus nets are taken again too
+  # (their wires are routed again in the guides that the fill stage moved).
+  source $::env(BUS_LAYER_REPAIR_TCL)
+  puts "Hold ECO: [dict size $::bus_layer_nets] bus nets routed again in moved guides"
 
   # The router, as in the fill stage's repair
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_hold_drc.rpt -verbose 1]
