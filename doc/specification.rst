@@ -508,6 +508,13 @@ signal nets of the cells within 2 um of its cell routed again in a new call, at 
 miss to their SLVT twins, in up to four passes, leaving the clock tree alone. A swap is kept
 only if it raises the endpoint's setup slack and leaves the hold slack through the cell at 2 ps
 or more at SS, TT and FF, or no lower than before. It moves no cell and changes no wire.
+Then a hold ECO (``flow/hold_eco.tcl``) reads that ECO's database and the extraction that it
+read: with the filler cells removed and the supply stack columns blocked again, signal nets with
+a load pin over 300 ps of slew at SS are split by the data slew repair above and endpoints with
+less than 10 ps of hold slack at the flow's slow or fast corner get delay cells by the hold
+repair above, legalized with every other cell locked; the bus layer repair runs on a bus report
+of the filled database, the touched nets are routed again as in the fill stage, and the filler
+cells are placed again. The final stage reads its database.
 
 The detailed router stops after iteration 5, its last guide-tile iteration: in run 5 its
 stubborn-tile iteration 6 grew past the machine's memory with 50 violations left, all on M3

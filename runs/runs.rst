@@ -73,6 +73,8 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 21                           sign-off +6.0         0              -13.4        n/a        0 (46)    18,598
 23  run 20's routed database vt ECO   +5.1 (47)    0              -9.7 (47)    n/a        0 (47)    not read
 23                           sign-off +5.1         0              -9.7         n/a        0 (48)    18,599
+24  run 23's filled database hold ECO +5.0 (49)    0              +10.3 (49)   n/a        0 (49)    not read
+24                           sign-off +5.0         0              +10.3        n/a        0 (50)    18,602
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -267,6 +269,16 @@ failed hold at FF (4 endpoints, -9.7 ps), electrical failed slew at SS (3 pins, 
 clocks, drc and routing passed; scan shift, four-state, utilization, Vt mix, port-register skew
 and the bus report passed (excerpt ``023_signoff_excerpt.txt``). ``runs/signoff.csv`` keeps run
 18's figures.
+
+Run 24: run 23's filled database through the hold ECO of commit b44ce19; record
+``024_hold_eco.rst``. (49) Sign-off's own timing (the stage reads the flow's corners only; its
+hold repair left every endpoint at 11.5 ps or more on its reading): the ECO split 5 nets over 300
+ps of slew and put 18 delay cells on 19 endpoints, and its route went from 253 violations to 0
+with no ``DRT-1231``; stage 1 h 26 min with a pause of 35 minutes, peak 47.8 GB. (50) ``make
+signoff SIGNOFF_ARGS="-j 12 --record"``: SIGNOFF PASS, 28 checks passed; hold +10.3 ps at FF,
+setup +5.0 ps at SS, port registers within 38.4 ps; scan shift, four-state, utilization, Vt mix
+and port-register skew passed, and the bus report missed one segment of the line station to row
+1 at 46% (excerpt ``024_signoff_excerpt.txt``). ``runs/signoff.csv`` holds run 24's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

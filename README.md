@@ -8,38 +8,32 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 18 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
+<img src="doc/images/layout.png" width="160" alt="Run 24 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-**The RTL at the head of the branch has no signed-off layout yet.** Commit dc6b83d mends two
-defects of the RTL that run 18 signed off: a reset of the two-edge minimum lost the first
-line-return credit granted after it, for good, and a fence or release right behind an acquire was
-reported 8 cycles after the acquire's R beat instead of 5 (specification, changes after the
-freeze). Every bench run (`make bench`, 12 of 12, and `make bench-starts`, 109 of 109), the
-four-state check on a synthesized netlist, both ordering models and the function checks of
-sign-off (lock, design, bench, coverage, mutants) pass on it. Run 20 rebuilt that RTL from an
-empty build folder with the flow of commit bc1baa2 (record `runs/020_rtl_fixes.rst`) and failed
-sign-off on hold, signal slew and port skew. Run 21 is run 20's routed database through the fill
-stage of commit e17e4ec (record `runs/021_fill_repairs.rst`, excerpt
-`runs/021_signoff_excerpt.txt`); its sign-off, `make signoff SIGNOFF_ARGS="-j 12 --record"`,
-gives `SIGNOFF FAIL moquegua_mct (not signed off): 25 passed; failed: slack, electrical; open:
-clocks`. Signal slew now passes (worst 0.3177 ns at SS), and electrical failed only because run
-20's pending slew row was still listed. Slack fails hold at FF (-13.4 ps on 8 scan inputs behind
-the fill stage's data slew buffers, whose hold repair ran ahead of that repair) and at TT (-2.4
-ps on 2); setup passes (+6.0 ps at SS). Clocks fail port skew at SS only: the R channel's input
-register 58.5 ps from the mean arrival against 55.55 ps (the W queue's head register, run 20's
-miss, is mended at every corner). drc, lvs, routing, gatesim, equiv, mutants, coverage and every
-other check of the command pass. Of the project's checks, scan shift, four-state (a two-edge
-reset with the credit and a load after it), utilization and Vt mix pass, and the port-register
-report (the same +58.5 ps) and the bus report (one segment of line station to row 1 at 37% on M5
-to M7) fail, each a row in `signoff/pending`. The hold and port-skew misses have no pending row:
-they fail plainly. The fill stage's router left 253 violations of its own report, which
-sign-off's drc and routing checks do not fail. Commits 529277d, f45788c and a4214f7 change the
-fill stage for the hold, router and bus misses and have no finished run on the design; nothing yet
-mends the R channel register's leaf. The final database of run 21 in the same view as the
-picture above is `doc/images/layout_run21.png`, written by `flow/picture.tcl` and resized as
-`make picture` does.
+**Run 24 is the signed-off layout of the head's RTL** (commit dc6b83d and later: a reset of the
+two-edge minimum no longer loses the first line-return credit after it, and a fence or release
+right behind an acquire is reported 5 cycles after the acquire's R beat; specification, changes
+after the freeze). `make signoff SIGNOFF_ARGS="-j 12 --record"` on run 24 gives `SIGNOFF PASS
+moquegua_mct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` at the
+frozen outline (record `runs/024_hold_eco.rst`, excerpt `runs/024_signoff_excerpt.txt`, figures
+in `runs/signoff.csv`). Of the project's checks in the same target, scan shift (16 chains),
+four-state (a two-edge reset with the credit at the first edge after it and a load after it),
+utilization, Vt mix and port-register skew pass, and the bus report fails with **1 miss**: one
+segment of the line station to row 1 has 46% of its wire on M5 to M7, where the bus plan asks
+60%, listed in `signoff/pending`. The picture above is run 24's final database, written by
+`flow/picture.tcl` and resized by `make picture`.
 
-**Run 18 is the last signed-off layout**, of the RTL before commit dc6b83d, which has both
+Run 24 was built in parts, each in the same build folder with every earlier stage digest
+unchanged: run 20 (the head's RTL from an empty build folder, flow of commit bc1baa2) through
+the router session's ECO, run 23's fill stage (commit 7077fd3, record
+`runs/023_fill_port_skew.rst`) and run 24's hold ECO (commit b44ce19). The flow of commit
+d72676b and later holds all of these as stages, with one change to the hold ECO that run 24 did
+not have: it also runs the bus layer repair, for the bus miss above (run 25, not finished when
+this was written). The whole rebuild from an empty build folder was not run at any of these
+commits. To rebuild run 24 itself, check out commit b44ce19 and run `make signoff` into an empty
+build folder; no ECO script or patch of an earlier layout is carried, every repair is a stage.
+
+**Run 18 is the last signed-off layout of the RTL before commit dc6b83d**, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
 41197e7 from run 13's routed database (fill stage onward), gives `SIGNOFF PASS moquegua_mct: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every project
@@ -67,12 +61,12 @@ specification, and the outline of 158.6 x 317.2 um is the die-area goal of the l
 
 Each column's bench rows are from its own RTL (`make bench`). The Run 18 column is run 18's
 sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`, SIGNOFF PASS) and the project's checks in the
-same target, on the RTL before commit dc6b83d. The last column is run 21's sign-off of the head's
-RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF FAIL) and its project checks; its
-misses are in bold. Figures that rest on the macros' typical-only timing views are estimates.
-`runs/signoff.csv` holds run 18's recorded figures.
+same target, on the RTL before commit dc6b83d. The last column is run 24's sign-off of the head's
+RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF PASS) and its project checks; its one
+miss is in bold. Figures that rest on the macros' typical-only timing views are estimates.
+`runs/signoff.csv` holds run 24's recorded figures.
 
-| Target | Specification | Run 18 | Source | Run 21 (head RTL, not signed off) |
+| Target | Specification | Run 18 | Source | Run 24 (head RTL, signed off) |
 |---|---|---|---|---|
 | Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
@@ -81,20 +75,20 @@ misses are in bold. Figures that rest on the macros' typical-only timing views a
 | Request to AXI handshake, no contention | at most 5 cycles (interface) | 5 | bench `+test=latency` | 5 |
 | Cells at synthesis | about 50,000 | 103,363 at 48 slots (sign-off's size check passes) | run 18 | 103,263 (size check passes) |
 | Die area | at most 50,308 um2 | 50,307.9 um2 (158.6 x 317.2 um) | run 18, goals | the same |
-| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | 66.1%, 53.4%, 131,956 cells |
-| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +6.0 ps (TT +179.9, FF +251.1) |
-| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | **-13.4 ps at FF**, 8 endpoints, **-2.4 ps at TT**, 2 (SS +4.6), both modes |
-| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | **253 in the router's own report** after the fill stage's repair; sign-off's routing and drc checks pass |
+| Utilization at the end | reported | 66.2% with the macros, 53.6% less them, 131,857 cells | run 18, `make report-utilization` | 66.2%, 53.4%, 131,988 cells |
+| Setup at SS, 900 MHz | no negative slack | +7.6 ps (TT +173.9, FF +247.0) | run 18 | +5.0 ps (TT +181.7, FF +252.4) |
+| Hold | met at every corner | +10.7 ps at FF (SS +41.4, TT +26.6), both modes | run 18 | +10.3 ps at FF (SS +28.1, TT +18.8), both modes |
+| Detailed routing | no violation | 0 after the fill stage's repair (9 after run 13's router and ECO) | run 18 | 0 after the fill stage's repair and after the hold ECO's route |
 | DRC and LVS | clean | drc and lvs pass | run 18 | pass |
 | Flop clock-pin slew at TT | at most 60 ps | 56.1 ps | run 18 | 49.0 ps |
-| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | 0.3177 ns at SS |
-| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | **58.5 ps at SS**, 45.6 ps at FF |
-| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.72% |
+| Signal slew | at most 0.32 ns | 0.3157 ns at SS | run 18 | 0.2992 ns at SS |
+| Port registers against the mean clock arrival | within 55.5 ps | 44.8 ps at SS, 42.0 ps at FF | run 18, and `make report-clock` | 38.4 ps (sign-off), passes |
+| SLVT share | at most 32% of cells | 0.71% of 131,857 cells | run 18, `make report-vt` | 0.71% |
 | Static IR drop | at most 3% per rail | 2.42% VDD, 2.43% VSS at SS | run 18 | 2.34% |
 | Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.8 mW |
 | Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | 16 chains, 19,991 flops pass |
 | Four-state reset | no unknown control output | passes (9 outputs) with the check of that time (four-edge reset, no traffic) | run 18, `make four-state` | the present check (two-edge reset, the credit at the first edge after it and a load answered after it) passes, 9 outputs, line delivered |
-| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | **1 miss**: one segment of line station to row 1 at 37% on M5-M7 |
+| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | **1 miss**: one segment of line station to row 1 at 46% on M5-M7 (run 23, before the hold ECO: 0 misses) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 18 | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 99.76% and 99.62% | run 18 | 99.76% and 99.62% |
 
@@ -134,48 +128,62 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
   run 13's 9 violations became 0.
 - A rebuild of every stage from an empty build folder: runs 12 (to global route) and 13.
 
+Closed in runs 20 to 24 (records `runs/020_rtl_fixes.rst`, `runs/021_fill_repairs.rst`,
+`runs/023_fill_port_skew.rst` and `runs/024_hold_eco.rst`), on the head's RTL: signal slew
+(the fill stage's data slew repair, its buffer beside a weak driver), port skew (the fill stage's
+clock slew repair also moves a level net whose subtree holds a port register more than 40 ps
+after the mean flop arrival: the R channel's registers went from +58.5 ps at SS in run 21 to
++17.9 ps in run 23), the bus miss of runs 20 and 21 (the bus layer repair also takes the data
+slew buffers' nets), the fill stage's router violations (0 in run 23) and hold and slew on the
+filled database (the hold ECO stage, `flow/hold_eco.tcl`, on the filled database's own
+extraction: run 23's -9.7 ps at FF and 0.3555 ns at SS became +10.3 ps and 0.2992 ns in run 24).
+
 Open:
 
-- The head's RTL has no signed-off layout. Run 20, its rebuild from an empty build folder,
-  failed sign-off on hold (-10.6 ps at FF), signal slew (0.4882 ns) and port skew (57.0 ps at
-  SS) (record `runs/020_rtl_fixes.rst`). Its tree stage started from -121.1 ps of setup and left
-  +0.5 ps and hold at -7.6 ps with 317 endpoints it could not pad (run 13: +10.4, +15.0 and 114),
-  and 2,676 hold cells, 439 of them among the intake's port registers in the south-west corner.
-  The global route there stayed one track over in 42 GCells after 30 extra iterations; the flow
-  keeps that overflow and skips the repair on the global routes, so the router session met 100
-  nets over 300 ps of slew, setup at -163.9 ps and hold at -53.6 ps on the extracted routes. The
+- The bus report of run 24 misses one segment of the line station to row 1 (46% on M5 to M7,
+  plan 60%): the hold ECO's data slew buffer on one bit made a net routed on M2 to M4. Commit
+  d72676b runs the bus layer repair in the hold ECO (on a bus report of the filled database);
+  its run (run 25, in run 23's build folder copied) had not finished sign-off when this was
+  written.
+- The fill stage's hold repair reads the nets that its data slew repair splits with the
+  extraction of the whole net before the split, which reads their loads' hold high: in run 23
+  it left every endpoint at 10 ps or more on its reading and sign-off read -9.7 ps at FF. The
+  hold ECO after fill mends what is left on a fresh extraction, and carries the same reading for
+  the nets that it splits itself.
+- Run 20's tree stage started from -121.1 ps of setup and left +0.5 ps and hold at -7.6 ps with
+  317 endpoints it could not pad (run 13: +10.4, +15.0 and 114), and 2,676 hold cells, 439 of
+  them among the intake's port registers in the south-west corner. The global route there stayed
+  one track over in 42 GCells after 30 extra iterations; the flow keeps that overflow and skips
+  the repair on the global routes, so the router session met 100 nets over 300 ps of slew, setup
+  at -163.9 ps and hold at -53.6 ps on the extracted routes, all mended by the later stages. The
   cause in the tree (126 ps of skew inside the return buffer's free bitmap, 196 ps between the
   park queue's gated trees and the issue register at FF) was not traced further.
-- Run 21 (run 20's routed database through a new fill stage, record
-  `runs/021_fill_repairs.rst`) mended signal slew and the W queue head register's port skew,
-  and fails hold (-13.4 ps at FF, -2.4 ps at TT, scan inputs behind the data slew repair's
-  buffers), port skew at SS (58.5 ps, the R channel's input register, whose leaf wire takes
-  124.8 ps) and the bus report (a data slew buffer's new net on one bus bit routed on M2 to M5).
-  Its repair router stopped once with `DRT-1231` (a pin without an access point, on a net no
-  repair touched), and its second call left 253 violations of its own report, which sign-off's
-  drc and routing checks pass. Commits 529277d (hold repair after the data slew repair, the
-  repair route called again while violations fall), f45788c (only the named net routed again on
-  `DRT-1231`) and a4214f7 (the data slew buffers' nets on bus nets in the bus layer repair) have
-  no finished run on the design. No step of the flow moves a port register's leaf on the routed
-  database. A start of that fill stage (commit a4214f7) on run 20's routed database, unfinished
-  when this was written, caught 44 hold endpoints (62 delay cells) after the data slew repair and
-  moved 291 guide runs of 79 bus nets, 15 of them the data slew buffers' nets; its repair route
-  stopped with `DRT-1231` at the same pin as run 21 (tail 0's `entry_q[307]/D`) and then at tail
-  1's `entry_q[309]/D`, each time after about 20 minutes, so the W queue's tail registers are
-  where the router loses access points; why was not read.
+- The hand-off views (`make views`) were last written for run 18; run 24's were not written.
+- The repair route of the fill stage stopped with `DRT-1231` (a pin without an access point) at
+  the W queue's tail registers (`g_tail[0].entry_q[307]/D`, then `g_tail[1].entry_q[309]/D`) in
+  run 21 and in an unfinished start at commit a4214f7, each time after about 20 minutes, on nets
+  that no repair had touched; runs 23 and 24 met none. The router raises it where none of a
+  pin's access points lies in the routing box of the worker that holds the pin; why those
+  registers, was not read. The flow destroys the wires of the named pin's net and of the cells
+  within 2 um and routes again, at most three calls.
+- The port-skew move predicted +39.5 ps for the R channel's latest register and sign-off read
+  +17.9 ps: the estimate (clock wires on M3, scaled by the extraction's ratio at the old place) is
+  coarse, and a first version of the step that moved nets in two passes read a constant estimate
+  for that net in its second pass, why was not read.
 - Slow level nets of the clock tree are moved toward their leaves as the tree is built (commit
   2319654) and again on the routed database in the fill stage (`flow/clock_slew_repair.tcl`),
   since run 21 also nets whose loads are clock gates. Run 19's sign-off failed electrical on the
   102 loads of one data net (0.4369 ns at SS), which the router session's ECO can only upsize.
 - The data slew repair (`flow/data_slew_repair.tcl`) puts a weak driver's buffer beside it,
   since run 20's buffers at the far loads left 31 of their inputs over the limit behind scan
-  flops; run 21 passed slew with it (worst 0.3177 ns at SS, 2.3 ps inside the limit).
-- Bus layers were closed by a repair in the fill stage in run 18, and runs 20 and 21 each miss
-  one segment (above). The global router still has no
+  flops; runs 21 and 24 passed slew with it (worst 0.3177 and 0.2992 ns at SS).
+- Bus layers were closed by a repair in the fill stage in runs 18 and 23, and runs 20, 21 and 24
+  each miss one segment. The global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
-- The fill stage peaked at 46.0 GiB in run 17, 45.4 GiB in run 18 and 48.5 GB in run 21, the whole of the
-  machine's memory.
+- The fill stage peaked at 46.0 GiB in run 17, 45.4 GiB in run 18, 48.5 GB in run 21 and 48.0 GB
+  in run 23, and the hold ECO at 47.8 GB in run 24, the whole of the machine's memory; nothing
+  else can run beside their routes.
 - The ECOs that route (the router session's, the fill stage's repair) each cost a whole
   detailed route. Their count of untouched nets with rewritten wires (132,033 and 132,334 of
   about 132,100 until run 18) was a fault of the count: its signature held `dbWire getLength`,
