@@ -158,7 +158,6 @@ Open:
   at -163.9 ps and hold at -53.6 ps on the extracted routes, all mended by the later stages. The
   cause in the tree (126 ps of skew inside the return buffer's free bitmap, 196 ps between the
   park queue's gated trees and the issue register at FF) was not traced further.
-- The hand-off views (`make views`) were last written for run 18; run 24's were not written.
 - The repair route of the fill stage stopped with `DRT-1231` (a pin without an access point) at
   the W queue's tail registers (`g_tail[0].entry_q[307]/D`, then `g_tail[1].entry_q[309]/D`) in
   run 21 and in an unfinished start at commit a4214f7, each time after about 20 minutes, on nets
@@ -226,7 +225,13 @@ commit 7209116 with its run 18 build (`make views -j 3`, 5 minutes 40 seconds): 
 check passed with the same 2,571 pins, the functional models hold the arcs of all 2,499 ports
 that reach a register and the shift models those of all 2,500, and the functional models'
 clock-to-output arcs span 453 to 683 ps at SS, 342 to 514 ps at TT and 277 to 417 ps at FF, so
-each corner's model carries its own delays. See
+each corner's model carries its own delays. Run 24's views were written the same way from the
+worktree of commit b44ce19 with its build (`make views -j 3`, under 4 minutes): the abstract's
+check passed with the same 2,571 pins (south 1,199, north 1,262, west 110) and M9 supply straps,
+the functional models hold the arcs of all 2,499 ports that reach a register and the shift
+models those of all 2,500, and the functional models' clock-to-output arcs at the tables'
+smallest load (1.44 fF) span 485 to 760 ps at SS, 367 to 561 ps at TT and 295 to 453 ps at FF.
+The views are build outputs and are not committed. See
 [doc/integration.rst](doc/integration.rst).
 
 ## Required tools
