@@ -10,9 +10,10 @@ pair. The ports and their behaviour are specified in the *Moquegua-MCT interface
 and the block's own design in the *Moquegua-MCT specification*.
 
 Figures marked *(estimate)* rest on the macros' Liberty, which has a typical view alone, or on
-the macro power that the sign-off limits state. The block is signed off by run 18, and the
-figures below come from run 18's sign-off and from reports on its final database (see the
-*Runs* table), unless they name another run. Release 1.0 (tag ``v1.0``) is run 9.
+the macro power that the sign-off limits state. The block is signed off by run 24 (the RTL
+with both changes after the freeze), and the figures below come from run 24's sign-off and from
+reports on its final database (see the *Runs* table), unless they name another run. Run 18 was
+the sign-off of the RTL before those changes, and release 1.0 (tag ``v1.0``) is run 9.
 
 Outline
 -------
@@ -49,7 +50,7 @@ West   Register port, reset, scan enable, 16 scan chains,     110    M4, M6
 The clock pin ``clk`` is on M6 at the middle of the west edge. ``make views`` writes the
 position of every pin, edge by edge in order along the edge, into the pin table
 (``moquegua_mct_pins.rst``), generated from the abstract. The pin counts above are those of
-run 18's abstract.
+run 24's abstract (and of run 18's).
 
 Routing over the block
 ----------------------
@@ -80,8 +81,8 @@ VSS   M9     1.6            8.538 + 17.172 k, for k = 0 to 8
 VDD   M9     1.6            11.138 + 17.172 k, for k = 0 to 8
 ===== ====== ============== ============================================================
 
-These positions were read from run 18's abstract, and the pin table lists every strap of the
-final layout. Where the grid lays M8 straps, narrow pairs along the macro rows that join the
+These positions were read from run 18's abstract; run 24 has the same floorplan, and its pin
+table lists the same 18 straps on M9. The pin table lists every strap of the final layout. Where the grid lays M8 straps, narrow pairs along the macro rows that join the
 M9 straps alone, the abstract shows them as part of the supply pins too. Feed the block on M9.
 
 You can join the grid in either of two ways. You can continue each M9 strap over the block
@@ -98,9 +99,8 @@ bumps to the block's M9 straps, must hold its own drop within the chip's budget 
 ================================= =====================================================
 Figure at SS                      Value
 ================================= =====================================================
-Static drop, VDD                  2.42% (15.2 mV), run 18 *(estimate)*
-Static drop, VSS                  2.43% (15.3 mV), run 18 *(estimate)*
-Block power, workload activity    125.8 mW, run 18 *(estimate)*
+Static drop, worse rail            2.34% (14.7 mV), run 24 *(estimate)*
+Block power, workload activity    125.8 mW, run 24 *(estimate)*
 ================================= =====================================================
 
 Clock
@@ -116,16 +116,17 @@ at every corner.
 ====== ======================== =========================================
 Corner Mean arrival at flops    Port registers off that mean
 ====== ======================== =========================================
-SS     400.4 ps                 -32.8 to +44.8 ps
-TT     305.8 ps                 at most 42.7 ps either way
-FF     252.5 ps                 -27.0 to +42.0 ps
+SS     437.2 ps                 -37.4 to +38.4 ps
+TT     332.7 ps                 within sign-off's window
+FF     273.8 ps                 -28.2 to +37.8 ps
 ====== ======================== =========================================
 
-These figures come from run 18, measured from the ``clk`` pin on the extracted routing
-(``make report-clock`` at SS and FF, and sign-off's clocks check at TT). Every port register
-lies inside the 55.5 ps window at every corner. The worst is ``u_issue.input_q[87]``, 44.8 ps
-after the mean at SS. Over all flops the arrivals spread from 340.7 to 472.4 ps at SS and
-from 202.5 to 318.4 ps at FF.
+These figures come from run 24, measured from the ``clk`` pin on the extracted routing
+(``make report-clock`` at SS and FF; at TT the mean is sign-off's and its clocks check passed,
+and sign-off's worst port register over all corners is 38.4 ps from the mean). Every port
+register lies inside the 55.5 ps window at every corner. The worst is on the west edge, 38.4 ps
+after the mean at SS. Over all flops the arrivals spread from 392.2 to 519.6 ps at SS and from
+235.7 to 352.2 ps at FF.
 
 The tree's leaves also drive the macros' clock pins, whose load comes from the typical view
 at every corner, so these figures are *(estimate)* at SS and FF.
@@ -246,8 +247,8 @@ cover the core on M1 to M7 and touch no pin. Each model must hold setup and hold
 every input that reaches a register, and a clock-to-output arc for every output that a
 register drives, except ports that the mode holds constant. The parasitics must hold nets.
 
-The views in ``build/views`` were written from run 18's final database and GDS with ``make
-views -j 3``, which took 5 min 40 s. The abstract's check passed with 2,571 signal pins on the
+The views in ``build/views`` were written from run 24's final database and GDS with ``make
+views -j 3``, which took under 4 minutes. The abstract's check passed with 2,571 signal pins on the
 die edges, the supply straps on M9 and the core obstructed on M1 to M7. The functional models
 hold the arcs of all 2,499 ports that reach a register, and the shift models those of all
 2,500. The clock-to-output delays of the functional models (the first ``cell_rise`` entry of
@@ -257,9 +258,9 @@ was written in its own session.
 ====== ============================
 Corner Clock-to-output (ps)
 ====== ============================
-SS     453 to 683
-TT     342 to 514
-FF     277 to 417
+SS     486 to 752
+TT     367 to 561
+FF     295 to 453
 ====== ============================
 
 The constraints source the sign-off command's clock-arrival procedures

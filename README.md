@@ -229,8 +229,9 @@ each corner's model carries its own delays. Run 24's views were written the same
 worktree of commit b44ce19 with its build (`make views -j 3`, under 4 minutes): the abstract's
 check passed with the same 2,571 pins (south 1,199, north 1,262, west 110) and M9 supply straps,
 the functional models hold the arcs of all 2,499 ports that reach a register and the shift
-models those of all 2,500, and the functional models' clock-to-output arcs at the tables'
-smallest load (1.44 fF) span 485 to 760 ps at SS, 367 to 561 ps at TT and 295 to 453 ps at FF.
+models those of all 2,500, and the functional models' clock-to-output arcs (the first
+`cell_rise` entry of each of the 1,273 output arcs) span 486 to 752 ps at SS, 367 to 561 ps at
+TT and 295 to 453 ps at FF.
 The views are build outputs and are not committed. See
 [doc/integration.rst](doc/integration.rst).
 
