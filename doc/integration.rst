@@ -10,8 +10,8 @@ pair. The ports and their behaviour are specified in the *Moquegua-MCT interface
 and the block's own design in the *Moquegua-MCT specification*.
 
 Figures marked *(estimate)* rest on the macros' Liberty, which has a typical view alone, or on
-the macro power that the sign-off limits state. The block is signed off by run 24 (the RTL
-with both changes after the freeze), and the figures below come from run 24's sign-off and from
+the macro power that the sign-off limits state. The block is signed off by run 25 (the RTL
+with both changes after the freeze), and the figures below come from run 25's sign-off and from
 reports on its final database (see the *Runs* table), unless they name another run. Run 18 was
 the sign-off of the RTL before those changes, and release 1.0 (tag ``v1.0``) is run 9.
 
@@ -50,7 +50,7 @@ West   Register port, reset, scan enable, 16 scan chains,     110    M4, M6
 The clock pin ``clk`` is on M6 at the middle of the west edge. ``make views`` writes the
 position of every pin, edge by edge in order along the edge, into the pin table
 (``moquegua_mct_pins.rst``), generated from the abstract. The pin counts above are those of
-run 24's abstract (and of run 18's).
+run 25's abstract (and of run 18's).
 
 Routing over the block
 ----------------------
@@ -81,7 +81,7 @@ VSS   M9     1.6            8.538 + 17.172 k, for k = 0 to 8
 VDD   M9     1.6            11.138 + 17.172 k, for k = 0 to 8
 ===== ====== ============== ============================================================
 
-These positions were read from run 18's abstract; run 24 has the same floorplan, and its pin
+These positions were read from run 18's abstract; run 25 has the same floorplan, and its pin
 table lists the same 18 straps on M9. The pin table lists every strap of the final layout. Where the grid lays M8 straps, narrow pairs along the macro rows that join the
 M9 straps alone, the abstract shows them as part of the supply pins too. Feed the block on M9.
 
@@ -99,8 +99,8 @@ bumps to the block's M9 straps, must hold its own drop within the chip's budget 
 ================================= =====================================================
 Figure at SS                      Value
 ================================= =====================================================
-Static drop, worse rail            2.34% (14.7 mV), run 24 *(estimate)*
-Block power, workload activity    125.8 mW, run 24 *(estimate)*
+Static drop, worse rail            2.34% (14.7 mV), run 25 *(estimate)*
+Block power, workload activity    125.8 mW, run 25 *(estimate)*
 ================================= =====================================================
 
 Clock
@@ -121,7 +121,7 @@ TT     332.7 ps                 within sign-off's window
 FF     273.8 ps                 -28.2 to +37.8 ps
 ====== ======================== =========================================
 
-These figures come from run 24, measured from the ``clk`` pin on the extracted routing
+These figures come from run 25, measured from the ``clk`` pin on the extracted routing
 (``make report-clock`` at SS and FF; at TT the mean is sign-off's and its clocks check passed,
 and sign-off's worst port register over all corners is 38.4 ps from the mean). Every port
 register lies inside the 55.5 ps window at every corner. The worst is on the west edge, 38.4 ps
@@ -247,8 +247,8 @@ cover the core on M1 to M7 and touch no pin. Each model must hold setup and hold
 every input that reaches a register, and a clock-to-output arc for every output that a
 register drives, except ports that the mode holds constant. The parasitics must hold nets.
 
-The views in ``build/views`` were written from run 24's final database and GDS with ``make
-views -j 3``, which took under 4 minutes. The abstract's check passed with 2,571 signal pins on the
+The views in ``build/views`` were written from run 25's final database and GDS with ``make
+views -j 3``, which took about 6 minutes. The abstract's check passed with 2,571 signal pins on the
 die edges, the supply straps on M9 and the core obstructed on M1 to M7. The functional models
 hold the arcs of all 2,499 ports that reach a register, and the shift models those of all
 2,500. The clock-to-output delays of the functional models (the first ``cell_rise`` entry of

@@ -75,6 +75,8 @@ Run Design                   Stage    WNS (ps)     TNS (ps)       Hold (ps)    O
 23                           sign-off +5.1         0              -9.7         n/a        0 (48)    18,599
 24  run 23's filled database hold ECO +5.0 (49)    0              +10.3 (49)   n/a        0 (49)    not read
 24                           sign-off +5.0         0              +10.3        n/a        0 (50)    18,602
+25  run 23's filled database hold ECO +5.0 (51)    0              +10.3 (51)   n/a        0 (51)    not read
+25                           sign-off +5.0         0              +10.3        n/a        0 (52)    18,602
 === ======================== ======== ============ ============== ============ ========== ========= =================
 
 Run 4: setup at placement is in the functional constraints (the flow's own read -49.2 ps, all
@@ -278,7 +280,15 @@ with no ``DRT-1231``; stage 1 h 26 min with a pause of 35 minutes, peak 47.8 GB.
 signoff SIGNOFF_ARGS="-j 12 --record"``: SIGNOFF PASS, 28 checks passed; hold +10.3 ps at FF,
 setup +5.0 ps at SS, port registers within 38.4 ps; scan shift, four-state, utilization, Vt mix
 and port-register skew passed, and the bus report missed one segment of the line station to row
-1 at 46% (excerpt ``024_signoff_excerpt.txt``). ``runs/signoff.csv`` holds run 24's figures.
+1 at 46% (excerpt ``024_signoff_excerpt.txt``).
+
+Run 25: run 23's filled database through the hold ECO of commit d72676b, which also runs the bus
+layer repair; record ``025_hold_eco_bus.rst``. (51) Sign-off's own timing: the same data slew and
+hold edits as run 24, and the bus layer repair moved 8 guide runs of 4 nets; its route went from
+235 violations to 0 with no ``DRT-1231``; stage 43 min 31 s, peak 47.5 GB. (52) ``make signoff
+SIGNOFF_ARGS="-j 12 --record"``: SIGNOFF PASS, 28 checks passed, and every project check in the
+target passed (the bus report with 0 misses); the target exited 0 (excerpt
+``025_signoff_excerpt.txt``). ``runs/signoff.csv`` holds run 25's figures.
 
 Release 1.0: ``signoff run signoff/moquegua_mct.toml --release`` on run 9's build, beside the
 writing of these records (excerpt ``010_release_excerpt.txt``): SIGNOFF PASS, 29 checks passed,

@@ -11,8 +11,8 @@ moquegua_mct,excepted_endpoints,0
 moquegua_mct,exceptions,2
 moquegua_mct,hold_slack_ns,0.010305
 moquegua_mct,period_ns,1.111
-moquegua_mct,power_mw,125.823
-moquegua_mct,setup_slack_ns,0.005037
+moquegua_mct,power_mw,125.824
+moquegua_mct,setup_slack_ns,0.005035
 moquegua_mct,synth_cells,103263
 moquegua_mct,timed_endpoints,85658
 moquegua_mct,wire_length_um,1.28346e+06

@@ -8,30 +8,29 @@ accesses in four ordering epochs, reports completed fences and releases, and ret
 900 MHz with 18 `fakeram_256x64` return buffer macros and 2 `fakeregfile_128x64` context
 table macros, and the GPU holds 48 copies of it.
 
-<img src="doc/images/layout.png" width="160" alt="Run 24 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
+<img src="doc/images/layout.png" width="160" alt="Run 25 final database (signed off), placement view with routing and supply grid hidden: the macro field in three rows between the logic bands, and the empty columns under the supply via stacks">
 
-**Run 24 is the signed-off layout of the head's RTL** (commit dc6b83d and later: a reset of the
+**Run 25 is the signed-off layout of the head's RTL** (commit dc6b83d and later: a reset of the
 two-edge minimum no longer loses the first line-return credit after it, and a fence or release
 right behind an acquire is reported 5 cycles after the acquire's R beat; specification, changes
-after the freeze). `make signoff SIGNOFF_ARGS="-j 12 --record"` on run 24 gives `SIGNOFF PASS
+after the freeze). `make signoff SIGNOFF_ARGS="-j 12 --record"` on run 25 gives `SIGNOFF PASS
 moquegua_mct: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` at the
-frozen outline (record `runs/024_hold_eco.rst`, excerpt `runs/024_signoff_excerpt.txt`, figures
-in `runs/signoff.csv`). Of the project's checks in the same target, scan shift (16 chains),
-four-state (a two-edge reset with the credit at the first edge after it and a load after it),
-utilization, Vt mix and port-register skew pass, and the bus report fails with **1 miss**: one
-segment of the line station to row 1 has 46% of its wire on M5 to M7, where the bus plan asks
-60%, listed in `signoff/pending`. The picture above is run 24's final database, written by
-`flow/picture.tcl` and resized by `make picture`.
+frozen outline, and every project check in the same target passes, so the target exits 0: scan
+shift (16 chains), four-state (a two-edge reset with the credit at the first edge after it and a
+load after it), utilization, Vt mix, port-register skew and the bus report (0 misses) (record
+`runs/025_hold_eco_bus.rst`, excerpt `runs/025_signoff_excerpt.txt`, figures in
+`runs/signoff.csv`). `signoff/pending` is empty. The picture above is run 25's final database,
+written by `flow/picture.tcl` and resized by `make picture`.
 
-Run 24 was built in parts, each in the same build folder with every earlier stage digest
+Run 25 was built in parts, each in the same build folder with every earlier stage digest
 unchanged: run 20 (the head's RTL from an empty build folder, flow of commit bc1baa2) through
 the router session's ECO, run 23's fill stage (commit 7077fd3, record
-`runs/023_fill_port_skew.rst`) and run 24's hold ECO (commit b44ce19). The flow of commit
-d72676b and later holds all of these as stages, with one change to the hold ECO that run 24 did
-not have: it also runs the bus layer repair, for the bus miss above (run 25, not finished when
-this was written). The whole rebuild from an empty build folder was not run at any of these
-commits. To rebuild run 24 itself, check out commit b44ce19 and run `make signoff` into an empty
-build folder; no ECO script or patch of an earlier layout is carried, every repair is a stage.
+`runs/023_fill_port_skew.rst`) and the hold ECO of commit d72676b (run 24, record
+`runs/024_hold_eco.rst`, was the same hold ECO without its bus layer repair: SIGNOFF PASS, with
+one bus segment at 46% on M5 to M7). The flow at the head is that of commit d72676b. The whole
+rebuild from an empty build folder was not run at that commit; to rebuild run 25, check out the
+head and run `make signoff` into an empty build folder. No ECO script or patch of an earlier
+layout is carried: every repair is a stage of the flow.
 
 **Run 18 is the last signed-off layout of the RTL before commit dc6b83d**, which has both
 defects. `make signoff SIGNOFF_ARGS="-j 8 --record"` on run 18, built by the flow at commit
@@ -61,12 +60,12 @@ specification, and the outline of 158.6 x 317.2 um is the die-area goal of the l
 
 Each column's bench rows are from its own RTL (`make bench`). The Run 18 column is run 18's
 sign-off (`make signoff SIGNOFF_ARGS="-j 8 --record"`, SIGNOFF PASS) and the project's checks in the
-same target, on the RTL before commit dc6b83d. The last column is run 24's sign-off of the head's
-RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF PASS) and its project checks; its one
-miss is in bold. Figures that rest on the macros' typical-only timing views are estimates.
-`runs/signoff.csv` holds run 24's recorded figures.
+same target, on the RTL before commit dc6b83d. The last column is run 25's sign-off of the head's
+RTL (`make signoff SIGNOFF_ARGS="-j 12 --record"`, SIGNOFF PASS) and its project checks, all of
+which pass. Figures that rest on the macros' typical-only timing views are estimates.
+`runs/signoff.csv` holds run 25's recorded figures.
 
-| Target | Specification | Run 18 | Source | Run 24 (head RTL, signed off) |
+| Target | Specification | Run 18 | Source | Run 25 (head RTL, signed off) |
 |---|---|---|---|---|
 | Requests issued | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
 | Lines delivered | at least 57.6 GB/s | 57.600 GB/s | bench `+test=workload` | 57.600 GB/s |
@@ -88,7 +87,7 @@ miss is in bold. Figures that rest on the macros' typical-only timing views are 
 | Power, workload activity | reported | 125.8 mW at SS (estimate: typical-only macro views) | run 18 | 125.8 mW |
 | Scan shift | every chain | 16 chains, 19,991 flops pass | run 18, `make scan-shift` | 16 chains, 19,991 flops pass |
 | Four-state reset | no unknown control output | passes (9 outputs) with the check of that time (four-edge reset, no traffic) | run 18, `make four-state` | the present check (two-edge reset, the credit at the first edge after it and a load answered after it) passes, 9 outputs, line delivered |
-| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | **1 miss**: one segment of line station to row 1 at 46% on M5-M7 (run 23, before the hold ECO: 0 misses) |
+| Bus segments | the bus plan | passes, 0 misses: every length row inside its plan, every segment meets setup (pins to R from +25.1 ps), every M5-M7 segment at least 60% there | run 18, `make bus-report` | passes, 0 misses: every length row inside its plan, every M5-M7 segment at least 60% there (line station to row 1 from 60%) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run 18 | 27 of 30, 19 of 20 |
 | Coverage | 90% of lines and branches | 99.76% and 99.62% | run 18 | 99.76% and 99.62% |
 
@@ -128,23 +127,23 @@ Closed in runs 11 to 14 (record `runs/013_seats_and_bus_layers.rst`):
   run 13's 9 violations became 0.
 - A rebuild of every stage from an empty build folder: runs 12 (to global route) and 13.
 
-Closed in runs 20 to 24 (records `runs/020_rtl_fixes.rst`, `runs/021_fill_repairs.rst`,
-`runs/023_fill_port_skew.rst` and `runs/024_hold_eco.rst`), on the head's RTL: signal slew
-(the fill stage's data slew repair, its buffer beside a weak driver), port skew (the fill stage's
-clock slew repair also moves a level net whose subtree holds a port register more than 40 ps
-after the mean flop arrival: the R channel's registers went from +58.5 ps at SS in run 21 to
-+17.9 ps in run 23), the bus miss of runs 20 and 21 (the bus layer repair also takes the data
-slew buffers' nets), the fill stage's router violations (0 in run 23) and hold and slew on the
-filled database (the hold ECO stage, `flow/hold_eco.tcl`, on the filled database's own
-extraction: run 23's -9.7 ps at FF and 0.3555 ns at SS became +10.3 ps and 0.2992 ns in run 24).
+Closed in runs 20 to 25 (records `runs/020_rtl_fixes.rst`, `runs/021_fill_repairs.rst`,
+`runs/023_fill_port_skew.rst`, `runs/024_hold_eco.rst` and `runs/025_hold_eco_bus.rst`), on the
+head's RTL: signal slew (the fill stage's data slew repair, its buffer beside a weak driver),
+port skew (the fill stage's clock slew repair also moves a level net whose subtree holds a port
+register more than 40 ps after the mean flop arrival: the R channel's registers went from +58.5
+ps at SS in run 21 to +17.9 ps in run 23), the bus misses of runs 20, 21 and 24 (the bus layer
+repair also takes the data slew buffers' nets, in the fill stage and in the hold ECO), the fill
+stage's router violations (0 in run 23) and hold and slew on the filled database (the hold ECO
+stage, `flow/hold_eco.tcl`, on the filled database's own extraction: run 23's -9.7 ps at FF and
+0.3555 ns at SS became +10.3 ps and 0.2992 ns in runs 24 and 25).
 
 Open:
 
-- The bus report of run 24 misses one segment of the line station to row 1 (46% on M5 to M7,
-  plan 60%): the hold ECO's data slew buffer on one bit made a net routed on M2 to M4. Commit
-  d72676b runs the bus layer repair in the hold ECO (on a bus report of the filled database);
-  its run (run 25, in run 23's build folder copied) had not finished sign-off when this was
-  written.
+- Run 25 was built from run 20's build folder with later stages run again where their digests
+  changed; the rebuild of the head from an empty build folder to sign-off was not run, so that
+  the stages reproduce run 25 exactly from committed files is inferred from the unchanged stage
+  digests, not shown.
 - The fill stage's hold repair reads the nets that its data slew repair splits with the
   extraction of the whole net before the split, which reads their loads' hold high: in run 23
   it left every endpoint at 10 ps or more on its reading and sign-off read -9.7 ps at FF. The
@@ -161,7 +160,7 @@ Open:
 - The repair route of the fill stage stopped with `DRT-1231` (a pin without an access point) at
   the W queue's tail registers (`g_tail[0].entry_q[307]/D`, then `g_tail[1].entry_q[309]/D`) in
   run 21 and in an unfinished start at commit a4214f7, each time after about 20 minutes, on nets
-  that no repair had touched; runs 23 and 24 met none. The router raises it where none of a
+  that no repair had touched; runs 23 to 25 met none. The router raises it where none of a
   pin's access points lies in the routing box of the worker that holds the pin; why those
   registers, was not read. The flow destroys the wires of the named pin's net and of the cells
   within 2 um and routes again, at most three calls.
@@ -176,12 +175,12 @@ Open:
 - The data slew repair (`flow/data_slew_repair.tcl`) puts a weak driver's buffer beside it,
   since run 20's buffers at the far loads left 31 of their inputs over the limit behind scan
   flops; runs 21 and 24 passed slew with it (worst 0.3177 and 0.2992 ns at SS).
-- Bus layers were closed by a repair in the fill stage in runs 18 and 23, and runs 20, 21 and 24
-  each miss one segment. The global router still has no
+- Bus layers were closed by a repair in the fill stage in runs 18 and 23 and in the hold ECO in
+  run 25, and runs 20, 21 and 24 each miss one segment. The global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
   segment 60%, against an expected 77%); why was not read.
 - The fill stage peaked at 46.0 GiB in run 17, 45.4 GiB in run 18, 48.5 GB in run 21 and 48.0 GB
-  in run 23, and the hold ECO at 47.8 GB in run 24, the whole of the machine's memory; nothing
+  in run 23, and the hold ECO at 47.8 GB in run 24 and 47.5 GB in run 25, the whole of the machine's memory; nothing
   else can run beside their routes.
 - The ECOs that route (the router session's, the fill stage's repair) each cost a whole
   detailed route. Their count of untouched nets with rewritten wires (132,033 and 132,334 of
@@ -225,8 +224,9 @@ commit 7209116 with its run 18 build (`make views -j 3`, 5 minutes 40 seconds): 
 check passed with the same 2,571 pins, the functional models hold the arcs of all 2,499 ports
 that reach a register and the shift models those of all 2,500, and the functional models'
 clock-to-output arcs span 453 to 683 ps at SS, 342 to 514 ps at TT and 277 to 417 ps at FF, so
-each corner's model carries its own delays. Run 24's views were written the same way from the
-worktree of commit b44ce19 with its build (`make views -j 3`, under 4 minutes): the abstract's
+each corner's model carries its own delays. Run 25's views were written the same way from the
+worktree of commit d72676b with its build (`make views -j 3`, about 6 minutes), and run 24's
+before them with the same figures: the abstract's
 check passed with the same 2,571 pins (south 1,199, north 1,262, west 110) and M9 supply straps,
 the functional models hold the arcs of all 2,499 ports that reach a register and the shift
 models those of all 2,500, and the functional models' clock-to-output arcs (the first
