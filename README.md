@@ -174,7 +174,7 @@ Open:
   102 loads of one data net (0.4369 ns at SS), which the router session's ECO can only upsize.
 - The data slew repair (`flow/data_slew_repair.tcl`) puts a weak driver's buffer beside it,
   since run 20's buffers at the far loads left 31 of their inputs over the limit behind scan
-  flops; runs 21 and 24 passed slew with it (worst 0.3177 and 0.2992 ns at SS).
+  flops; runs 21, 24 and 25 passed slew with it (worst 0.3177, 0.2992 and 0.2992 ns at SS).
 - Bus layers were closed by a repair in the fill stage in runs 18 and 23 and in the hold ECO in
   run 25, and runs 20, 21 and 24 each miss one segment. The global router still has no
   layer range for a signal net, and the router kept less of the moved length than expected (worst
